@@ -5,7 +5,7 @@ Inishmore-RA takes fail records from the capture front end of a four-site DRAM t
 signature for every repair region of every site. A region is 1,024 rows by 1,024 columns with ``SPARES`` spare
 rows and ``SPARES`` spare columns (16 at full size). Everything runs on the one clock ``clk`` at 115 MHz
 (8.70 ns). This document gives what is seen at the ports, which is enough to build a checker from. The sizes,
-floorplan and clocking are in the plan (``doc/plan.rst``).
+floorplan and clocking are in the *Inishmore-RA plan*.
 
 All handshakes are valid/ready. A transfer happens at a rising edge of ``clk`` where valid and ready are both
 high. Once valid is high it stays high, with its data unchanged, until the transfer. Ready may change at any
@@ -91,8 +91,8 @@ A lane with ``valid`` and ``last`` both low carries nothing. A lane with ``last`
 the region without a fail, so a region with no fails is a lone ``last``. The front end must report each failing
 cell once per region, with the address of its first failing compare, in the way that the repair array of *A
 Novel Approach of Repair in BISR for RAMs* (Proposed System) stores each fault address once. A site counts
-records, so a cell that is reported twice is counted twice. That can cost spares, or make a line must-repair, but
-a repaired signature still covers every reported cell.
+records, so a cell that is reported twice is counted twice. That can cost spares, make a line must-repair, or
+abort or fail a region that could have been repaired, but a repaired signature still covers every reported cell.
 
 A region opens at the first lane of its site with ``valid`` or ``last`` high, and closes with the lane that has
 ``last`` high.
@@ -134,7 +134,8 @@ when a region opens, so a region uses the last geometry and repair settings that
 first lane. A command that arrives while a region is open therefore applies from the next region on, and the open
 region is not disturbed.
 
-A BIST start in lane 0 is not passed to site 0. The other lanes of that beat are passed to their sites as usual.
+A BIST start in lane 0 is not passed to site 0. The other lanes of that beat are passed to their sites as usual,
+ahead of the start.
 
 Capture
 -------
@@ -350,8 +351,8 @@ asserted or being released, ``fail_ready`` is low and ``result_valid`` is low, a
 
 A reset in mid-traffic discards everything held: open regions, the lists, allocation in progress, packets on the
 links and in the result unit, and a BIST run. Settings return to their defaults and region numbers restart at 0.
-After reset each site clears its count memories (256 cycles) before it takes a record, so ``fail_ready`` may stay
-low for about 260 cycles after release.
+After reset each site clears its count memories (256 cycles) before it takes a record. The elastic buffers may
+take a few beats in that time, so ``fail_ready`` can rise and fall again before the sites take records.
 
 Errors
 ------

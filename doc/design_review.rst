@@ -1,0 +1,127 @@
+Inishmore-RA design review
+==========================
+
+The plan was reviewed before design work, by working concrete cases through it, and again once the interface was
+written. Each row is a fault that a case showed, with the change now in the plan and the interface and the test or
+run that covers it. Rows 13 to 17 come from the second review, and some of them replace a fix of the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Row 5 gets records at (5,7), (9,300), (12,600) and (5,40). The first write lands at the edge where the
+       fourth is read, but forwarding looked back only two updates, so row 5 ends at 1 and later underflows.
+     - serious
+     - Stage 3 compares with all three updates still in flight, on the word address, and merges the other count
+       of the word.
+     - bench run cases (same word at distances 1 to 4, one column walking rows 0 to 3)
+   * - 2
+     - A single fail at (5,7). Row 5 is assigned and column 7 falls to 0 by a masked write, but its word summary
+       stays set, so the finder reads an empty word.
+     - serious
+     - Map moves are read-modify-writes with forwarding, so each summary follows its word exactly.
+     - model case one_cell, bench run cases (one cell, one cell per map word)
+   * - 3
+     - Sites 0 to 2 send one-word packets and site 3 a two-word one. The fifth link word waits for a partner that
+       never comes.
+     - serious
+     - Packets are padded to an even number of words.
+     - bench run cases (clean regions, odd spare counts)
+   * - 4
+     - A beat taken right behind a BIST start opens a region. The start waits for idle while the stream is
+       closed, or runs and erases the open region.
+     - serious
+     - Beats behind a start are held in the ingress, and a start that finds a region open is refused with a
+       report (refined in row 14).
+     - model case bist_refused, bench run bist
+   * - 5
+     - Rows 0 to 15 fail whole wordlines and columns 100 to 115 add 256 fails. The 512-entry bound counted the
+       entries on must-repair lines and aborted a region that 16 rows and 16 columns repair.
+     - serious
+     - Only entries off must-repair lines count against 2RC (now checked after ``last``, row 16). The list packs
+       eight entries in five words and holds 819.
+     - model cases review_wordlines and past_bound, bench run cases
+   * - 6
+     - A stuck cell fails six reads of March SS and is reported six times. Rows of three such cells pass 16 and
+       become must-repair, and 17 of them abort a repairable region.
+     - serious
+     - The interface requires one report per cell and region, and a repeat costs spares but leaves no reported
+       cell uncovered (see row 15).
+     - model case repeated_cell, bench run cases (repeats, coverage of every reported cell)
+   * - 7
+     - Seventeen rows with two fails each on 34 columns. Once the 16 spare rows are used, the finder offers the
+       seventeenth row again.
+     - serious
+     - A dimension with no spare left is masked in the finder (backtrack rule corrected in row 13).
+     - model case exhausted_masked, bench run cases
+   * - 8
+     - A zero shifted into the reset synchronizer or a partition's reset register clears every chain in
+       mid-shift.
+     - serious
+     - In ``test_mode`` a mux drives the reset trees from the ``rst_n`` pin, and the reset flops stay off the
+       chains.
+     - scan shift simulation with all-zero patterns
+   * - 9
+     - With ``rec_ready`` from a register, the next region's first record arrives in the cycle after ``last`` and
+       a single input register cannot hold it through allocation.
+     - serious
+     - Every valid/ready input has a two-entry skid buffer.
+     - bench run cases (next record right behind ``last``)
+   * - 10
+     - 131 fail-stream pins on Metal3 at 0.42 um need more than the 119 tracks of the arm's 50 um.
+     - minor
+     - The pins alternate between Metal3 and Metal5, and the reset and test ports move to the south.
+     - floorplan check
+   * - 11
+     - The link from site 3 to site 2 needs about 0.32 ns of hold at the fast corner against 0.15 ns of
+       clock-to-output, and a partition port has no logic before its register.
+     - minor
+     - The top's hold repair puts the delay on the link and scan nets in the cross.
+     - flat timing, hold at the fast corner
+   * - 12
+     - Padding every driven macro input for about 1.0 ns of hold takes 6 to 7% of a partition's cells against
+       the 10% limit.
+     - minor
+     - Unused bit masks are tied, the BIST background fans out after one delayed root per port, and the macro
+       clocks lead (reduced in row 17).
+     - hold-buffer area script
+   * - 13
+     - The backtrack test fired on any line whose count passed the other dimension's spares, even while its own
+       dimension had spares, and rejected repairable regions, among them the 512-entry workload.
+     - serious
+     - The test applies only to a line whose own dimension has no spare left.
+     - model cases backtrack_depth1 to backtrack_depth4 and workload_512, bench run workload
+   * - 14
+     - A BIST start right after the record that opens a region could run before the site's ``idle`` fell and
+       erase the fail. A start right after ``last`` was refused while the site was still allocating.
+     - serious
+     - The top tracks open regions from the accepted lanes and refuses only on an open region. Otherwise it
+       waits for empty buffers, eight cycles and idle.
+     - model cases bist_run and bist_refused, bench run bist
+   * - 15
+     - Repeated March fails of one cell inflate the counts and can abort a repairable region.
+     - serious
+     - Open. The interface makes one report per cell a requirement on the front end. An exact repeat filter
+       would need a memory of every cell of a region (1 Mbit), which the partition does not have, so none is
+       built.
+     - model case repeated_cell, bench run cases (repeats, coverage only)
+   * - 16
+     - The 2RC bound could not be kept during capture, since taking a flagged line's entries off a running count
+       can go below zero.
+     - serious
+     - Capture aborts only when the list overflows (819). One scan after ``last`` counts the entries on no
+       flagged line against 2RC.
+     - model cases rows_then_column (rows 0 to 15 by columns 0 to 16, then (100,0)) and past_bound
+   * - 17
+     - A macro clock lead of 0.50 ns and a tap spread of 0.15 ns leave 0.05 ns for every other skew within the
+       0.70 ns flat limit.
+     - serious
+     - The partition gets its own skew limit of 0.50 ns with the macro lead included, and the lead is reduced to
+       about 0.30 ns.
+     - flat skew script (clock-tree stage, not built yet)
