@@ -180,7 +180,8 @@ oldest decision, which then stays. With D of 0 the stack is always empty.
 To backtrack, the allocator pops the newest decision and undoes it, and every line that it assigned is free
 again with its old count. If that decision was already flipped, it goes on to the next one. The first unflipped
 decision popped is retried the other way: instead of the line, every crossing line that holds one of its
-remaining fails is assigned, in the order in which the fail list first names them. If the other dimension has too
+remaining fails is assigned, in the order of those fails in the fail list (a crossing line that holds several of
+them is assigned at the first). If the other dimension has too
 few spares left for that, the flip fails and the allocator backtracks again. Otherwise the flipped decision is
 pushed back and the loop goes on at step 1. When the stack is empty the region is *unrepairable*.
 
