@@ -302,8 +302,8 @@ A BIST report is a packet of two result words, sent between signature packets.
 Memory BIST
 -----------
 
-A BIST start closes the ingress. ``fail_ready`` goes low, and a beat accepted behind the start is held in the
-ingress until the report has been sent. The start waits until the beats ahead of it are in the elastic buffers.
+A BIST start closes the ingress. ``fail_ready`` is low from the second cycle after the start is accepted, so at
+most one beat can follow it, and that beat is held in the ingress until the report has been sent. The start waits until the beats ahead of it are in the elastic buffers.
 If a site then has an open region, the start is refused at once with a report whose refused bit is set and whose
 flags are zero, because that region can only be closed by a ``last`` that is held behind the start. Otherwise the
 start waits until every elastic buffer is empty, then eight more cycles, then until every site is idle, and the

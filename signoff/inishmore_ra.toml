@@ -1,0 +1,47 @@
+# Top-level sign-off configuration
+include = "signoff/inishmore_ra.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/inishmore_ra/synth.v"
+odb = "build/inishmore_ra/final.odb"
+gds = "build/inishmore_ra/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/inishmore_ra.func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/inishmore_ra.mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/inishmore_ra.shift.sdc"]
+
+# SRAMs inside the partitions
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
+
+# Hardened partition, placed four times
+[[macro]]
+name = "ra_site"
+lef = "build/ra_site/views/ra_site.lef"
+gds = "build/ra_site/final.gds"
+lib = { slow = "build/ra_site/views/ra_site_slow.lib", typical = "build/ra_site/views/ra_site_typ.lib", fast = "build/ra_site/views/ra_site_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the flow after placement; the RTL ties scan_out low"

@@ -1,0 +1,40 @@
+# Partition sign-off configuration
+include = "signoff/ra_site.limits.toml"
+design = "designs/ra_site.json"
+patience = 3
+
+[files]
+synth = "build/ra_site/synth.v"
+odb = "build/ra_site/final.odb"
+gds = "build/ra_site/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ra_site.func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ra_site.mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ra_site.shift.sdc"]
+
+# SRAMs: own behavioural models with fault injection for the bench
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the flow after placement; the RTL ties scan_out low"
