@@ -8,6 +8,23 @@ synth = "build/inishmore_ra/synth.v"
 odb = "build/inishmore_ra/final.odb"
 gds = "build/inishmore_ra/final.gds"
 
+# Ports that the specification gives no budget: clock, reset and test
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/inishmore_ra.func.sdc"]

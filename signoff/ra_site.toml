@@ -8,6 +8,29 @@ synth = "build/ra_site/synth.v"
 odb = "build/ra_site/final.odb"
 gds = "build/ra_site/final.gds"
 
+# Partition port budgets, ours: derived in the plan from the top's registers in the cross
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.35, 29.75]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.35, 5.45]
+output_ns = [0.0, 5.45]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.35, 36.75]
+output_ns = [0.0, 36.75]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ra_site.func.sdc"]

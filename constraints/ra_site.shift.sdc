@@ -1,0 +1,53 @@
+# ra_site, scan shift mode
+
+# Clock
+set period 40.0
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Shift: every scan flop takes SCD and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode: the reset tree runs from the rst_n pin, so that shifted data can't reset the chains.
+set_case_analysis 1 [get_ports test_mode]
+
+# Port budgets
+#
+# The same split as in functional mode: each partition keeps 3.0 ns inside, for clock-to-output or setup
+# and its wire, and the top takes the rest of the 40 ns shift period. Scan data hops between sites like the
+# link, so its hold comes from the top's repair in the cross as well (0.35 ns after our mean arrival).
+# In test mode rst_n feeds the whole reset tree through the bypass mux, so it gets 10 ns inside.
+set inside 3.0
+set outside [expr {$period - 0.25 - $inside}]
+set reset_inside 10.0
+
+set inputs [get_ports {site_id[*] rec_valid rec_cfg rec_data[*] link_in_valid link_in_data[*] link_out_ready
+  bist_en bist_port bist_op[*] bist_addr[*] bist_data scan_in[*]}]
+set outputs [get_ports {rec_ready link_in_ready link_out_valid link_out_data[*] bist_fail[*] idle scan_out[*]}]
+
+# The timing view for the top is written without a clock driver, since the top's tree drives clk and a
+# driver here would be counted into every arc of the view.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+}
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports rst_n]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
+set_load 0.010 $outputs
+
+source /opt/signoff/sdc.tcl
+set reference [at_mean_arrival clk]
+set_input_delay {*}$reference -max [expr {$period - 0.25 - $reset_inside}] [get_ports rst_n]
+set_input_delay {*}$reference -min 0.35 [get_ports rst_n]
+set_input_delay {*}$reference -max $outside $inputs
+set_input_delay {*}$reference -min 0.35 $inputs
+set_output_delay {*}$reference -max $outside $outputs
+set_output_delay {*}$reference -min 0.0 $outputs

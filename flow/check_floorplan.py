@@ -1,0 +1,277 @@
+"""Floorplan and scan check of a placed database against the flow's settings and the specification's layers.
+
+Usage: openroad -python -exit flow/check_floorplan.py LEVEL DATABASE SETTINGS...
+"""
+import fnmatch
+import os
+import re
+import sys
+import tomllib
+
+import traceback
+
+import odb
+from openroad import Design, Tech
+
+
+def leave(exception_type, value, trace):
+    traceback.print_exception(exception_type, value, trace)
+    sys.stdout.flush()
+    sys.stderr.flush()
+    os._exit(2)
+
+
+# A crash counts as a failure; os._exit skips the teardown that lists the bindings' unowned rectangles
+sys.excepthook = leave
+
+UTILIZATION_TOLERANCE = 2.0
+ASPECT_TOLERANCE = 0.05
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+level, database = sys.argv[1:3]
+settings = {}
+for path in sys.argv[3:]:
+    with open(path) as text:
+        for line in text:
+            found = re.match(r"^\s*([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
+            if found:
+                value = re.sub(r"\$\((\w+)\)", lambda ref: settings.get(ref[1], os.environ.get(ref[1], "")), found[2])
+                settings[found[1]] = value
+with open(f"signoff/{level}.limits.toml", "rb") as limits_file:
+    limits = tomllib.load(limits_file)
+
+failures = []
+
+
+def check(condition, message):
+    print(("PASS " if condition else "FAIL ") + message)
+    if not condition:
+        failures.append(message)
+
+
+def words(name):
+    return settings.get(name, "").split()
+
+
+def layer_range(low, high):
+    return METALS[METALS.index(low):METALS.index(high) + 1]
+
+
+def within(box, area):
+    return area.xMin() <= box.xMin() and area.yMin() <= box.yMin() and box.xMax() <= area.xMax() and box.yMax() <= area.yMax()
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+
+
+tech = Tech()
+design = Design(tech)
+design.readDb(database)
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+core = block.getCoreArea()
+die = block.getDieArea()
+
+# Routing layers against the specification
+routing = limits.get("routing", {})
+signal_layers = layer_range(settings["ROUTE_MIN_LAYER"], settings["ROUTE_MAX_LAYER"])
+check(settings["ROUTE_MAX_LAYER"] == routing.get("top_layer"),
+      f"top signal layer {settings['ROUTE_MAX_LAYER']}, specified {routing.get('top_layer')}")
+if "top_supply_layer" in routing:
+    check(settings.get("PDN_PIN_LAYER") == routing["top_supply_layer"],
+          f"supply pin layer {settings.get('PDN_PIN_LAYER')}, specified {routing['top_supply_layer']}")
+for name in [key for key in settings if key.startswith("PINS_") and key.endswith("_LAYERS")]:
+    outside = [layer for layer in words(name) if layer not in signal_layers]
+    check(not outside, f"{name} within {signal_layers[0]} to {signal_layers[-1]}" + (f": {outside}" if outside else ""))
+
+# Supply pins
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        layers = {box.getTechLayer().getName() for pin in bterm.getBPins() for box in pin.getBoxes()}
+        if "PDN_PIN_LAYER" in settings:
+            check(layers == {settings["PDN_PIN_LAYER"]}, f"supply pins of {bterm.getName()} on {sorted(layers)}")
+
+# Every instance placed, supplies connected
+unplaced = [inst.getName() for inst in block.getInsts() if not inst.isPlaced()]
+check(not unplaced, f"all instances placed ({len(unplaced)} not)")
+floating = [inst.getName() for inst in block.getInsts() for iterm in inst.getITerms()
+            if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None]
+check(not floating, f"supply pins connected ({len(floating)} not)")
+
+macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
+         and inst.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP")]
+core_area = core.dx() * core.dy() / dbu**2
+
+# Utilization and shape
+if "FLOOR_UTILIZATION" in settings:
+    used = (sum(inst.getMaster().getArea() for inst in cells + macros)) / dbu**2
+    utilization = 100 * used / core_area
+    target = float(settings["FLOOR_UTILIZATION"])
+    check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+          f"utilization {utilization:.1f}% (cells and macros over the core), target {target:.0f} +-{UTILIZATION_TOLERANCE:.0f}")
+if "FLOOR_ASPECT" in settings:
+    aspect = core.dx() / core.dy()
+    target = float(settings["FLOOR_ASPECT"])
+    check(abs(aspect - target) <= ASPECT_TOLERANCE, f"aspect {aspect:.3f} (width over height), target {target} +-{ASPECT_TOLERANCE}")
+
+# Macros: inside the core, in their strip, pins towards the logic, keep-outs clear
+halo = int(float(settings.get("FLOOR_MACRO_HALO", "0")) * dbu)
+rows = [row.getBBox() for row in block.getRows()]
+for inst in macros:
+    box = inst.getBBox()
+    name = inst.getName()
+    inside = core.xMin() <= box.xMin() and core.yMin() <= box.yMin() and box.xMax() <= core.xMax() and box.yMax() <= core.yMax()
+    check(inside, f"{name} inside the core")
+    master = inst.getMaster().getName()
+    pins = [shape for mterm in inst.getITerms() if mterm.getSigType() not in ("POWER", "GROUND")
+            for shape in [mterm.getBBox()]]
+    pin_y = sum((shape.yMin() + shape.yMax()) / 2 for shape in pins) / max(len(pins), 1)
+    for side in ("SOUTH", "NORTH"):
+        if master in words(f"FLOOR_{side}_MACROS"):
+            orient = settings[f"FLOOR_{side}_ORIENT"]
+            check(inst.getOrient() == orient, f"{name} orientation {inst.getOrient()}, expected {orient}")
+            if side == "SOUTH":
+                check(box.yMin() == core.yMin(), f"{name} flush with the south edge")
+                check(pin_y > (box.yMin() + box.yMax()) / 2, f"{name} pins face north")
+            else:
+                check(box.yMax() == core.yMax(), f"{name} flush with the north edge")
+                check(pin_y < (box.yMin() + box.yMax()) / 2, f"{name} pins face south")
+    if halo:
+        kept = inst.getHalo()
+        check(kept is not None and min(kept.xMin(), kept.yMin(), kept.xMax(), kept.yMax()) >= halo,
+              f"{name} keep-out of {halo / dbu} um")
+        zone = odb.Rect(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
+        crossing = [row for row in rows if
+                    min(row.xMax(), zone.xMax()) > max(row.xMin(), zone.xMin()) and
+                    min(row.yMax(), zone.yMax()) > max(row.yMin(), zone.yMin())]
+        check(not crossing, f"no rows in the keep-out of {name}")
+        intruders = [cell.getName() for cell in cells if cell.isPlaced() and
+                     min(cell.getBBox().xMax(), zone.xMax()) > max(cell.getBBox().xMin(), zone.xMin()) and
+                     min(cell.getBBox().yMax(), zone.yMax()) > max(cell.getBBox().yMin(), zone.yMin())]
+        check(not intruders, f"no cells in the keep-out of {name}" + (f": {intruders[:5]}" if intruders else ""))
+if "FLOOR_OPENING" in settings:
+    north_end = max([inst.getBBox().xMax() for inst in macros if inst.getBBox().yMax() == core.yMax()], default=core.xMin())
+    opening = (core.xMax() - north_end) / dbu
+    check(opening >= float(settings["FLOOR_OPENING"]), f"opening at the northeast corner {opening:.1f} um")
+
+# Partitions of a top level: 2x2 array about the cross, mirrored, top cells in the cross only
+if "FLOOR_CROSS" in settings:
+    cross = float(settings["FLOOR_CROSS"])
+    margin = float(settings["FLOOR_MARGIN"])
+    row_height = block.getRows()[0].getSite().getHeight() / dbu if block.getRows() else 0
+    check(min(core.xMin() - die.xMin(), core.yMin() - die.yMin(), die.xMax() - core.xMax(), die.yMax() - core.yMax()) / dbu >= margin,
+          f"margin of at least {margin} um around the array")
+    expected = dict(zip(words("FLOOR_SITES"), words("FLOOR_SITE_ORIENTS")))
+    corners = dict(zip(words("FLOOR_SITES"), ["southwest", "northwest", "southeast", "northeast"]))
+    boxes = {}
+    for name, orient in expected.items():
+        inst = block.findInst(name)
+        check(inst is not None, f"partition {name} present")
+        if inst is None:
+            continue
+        box = inst.getBBox()
+        boxes[corners[name]] = box
+        check(inst.getOrient() == orient, f"{name} orientation {inst.getOrient()}, expected {orient}")
+        corner = ("south" if box.yMin() == core.yMin() else "north" if box.yMax() == core.yMax() else "middle") + \
+                 ("west" if box.xMin() == core.xMin() else "east" if box.xMax() == core.xMax() else "middle")
+        check(corner == corners[name], f"{name} in the {corner} corner of the array, expected {corners[name]}")
+    if len(boxes) == 4:
+        gap_x = (boxes["southeast"].xMin() - boxes["southwest"].xMax()) / dbu
+        gap_y = (boxes["northwest"].yMin() - boxes["southwest"].yMax()) / dbu
+        check(cross - row_height < gap_x <= cross and cross - row_height < gap_y <= cross,
+              f"cross of {gap_x:.2f} by {gap_y:.2f} um, at most {cross} um")
+        vertical_arm = odb.Rect(boxes["southwest"].xMax(), core.yMin(), boxes["southeast"].xMin(), core.yMax())
+        horizontal_arm = odb.Rect(core.xMin(), boxes["southwest"].yMax(), core.xMax(), boxes["northwest"].yMin())
+        outside = [cell.getName() for cell in cells if not (within(cell.getBBox(), vertical_arm) or within(cell.getBBox(), horizontal_arm))]
+        check(not outside, f"top cells only in the cross ({len(outside)} outside)" + (f": {outside[:5]}" if outside else ""))
+
+        def pin_box(name):
+            return [box for pin in block.findBTerm(name).getBPins() for box in pin.getBoxes()][0]
+
+        clock = pin_box("clk")
+        check(clock.xMin() == die.xMin() and clock.yMax() <= core.yMin(), "clk on the west edge at the southwest corner")
+        stream = [bterm.getName() for bterm in block.getBTerms() if fnmatch.fnmatchcase(bterm.getName(), "fail_*")]
+        inside = [name for name in stream if pin_box(name).xMin() == die.xMin() and
+                  horizontal_arm.yMin() <= pin_box(name).yMin() and pin_box(name).yMax() <= horizontal_arm.yMax()]
+        check(len(inside) == len(stream), f"fail stream on the west edge in the horizontal arm ({len(inside)} of {len(stream)})")
+        layers = [pin_box(name).getTechLayer().getName() for name in sorted(stream, key=lambda n: pin_box(n).yMin())]
+        alternating = all(first != second for first, second in zip(layers, layers[1:]))
+        check(alternating and set(layers) == set(words("PINS_WEST_LAYERS")),
+              f"fail stream alternates {' and '.join(words('PINS_WEST_LAYERS'))}")
+        south = [bterm.getName() for bterm in block.getBTerms() if matches(bterm.getName(), words("PINS_SOUTH"))]
+        inside = [name for name in south if pin_box(name).yMin() == die.yMin() and
+                  vertical_arm.xMin() <= pin_box(name).xMin() and pin_box(name).xMax() <= vertical_arm.xMax()]
+        check(len(inside) == len(south), f"results, reset and test on the south edge in the vertical arm ({len(inside)} of {len(south)})")
+
+# Ports: side and layer
+for key in [key for key in settings if re.fullmatch(r"PINS_(NORTH|SOUTH|EAST|WEST)", key)]:
+    side = key.split("_")[1].lower()
+    layers = words(f"{key}_LAYERS")
+    others = [other for other in settings if re.fullmatch(r"PINS_(NORTH|SOUTH|EAST|WEST)", other) and other != key]
+    span = [float(value) for value in words(f"{key}_SPAN")]
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND") or not matches(name, words(key)):
+            continue
+        if words(key) == ["*"] and any(matches(name, words(other)) for other in others):
+            continue
+        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if len(boxes) != 1:
+            check(False, f"port {name} has {len(boxes)} pin shapes")
+            continue
+        box = boxes[0]
+        edge = {"north": box.yMax() == die.yMax(), "south": box.yMin() == die.yMin(),
+                "east": box.xMax() == die.xMax(), "west": box.xMin() == die.xMin()}
+        layer = box.getTechLayer().getName()
+        good = edge[side] and layer in layers
+        where = (box.xMin() + box.xMax()) / 2 / dbu if side in ("north", "south") else (box.yMin() + box.yMax()) / 2 / dbu
+        if span:
+            good = good and span[0] <= where <= span[1]
+        if not good:
+            check(False, f"port {name} on the {side} edge, layer {layer}, at {where:.2f} um")
+    check(True, f"ports {' '.join(words(key))} checked on the {side} edge, layers {' '.join(layers)}")
+if "PINS_NORTH_IN_OPENING" in settings or "FLOOR_OPENING" in settings:
+    north_end = max([inst.getBBox().xMax() for inst in macros if inst.getBBox().yMax() == core.yMax()], default=core.xMin())
+    outside = [bterm.getName() for bterm in block.getBTerms() for pin in bterm.getBPins() for box in pin.getBoxes()
+               if box.yMax() == die.yMax() and box.xMin() < north_end]
+    check(not outside, "north ports inside the opening" + (f": {outside[:5]}" if outside else ""))
+
+# Scan: every flop with a scan twin swapped, except the reset-generating ones
+exclude = words("SCAN_EXCLUDE")
+plain = []
+scan_flops = []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    names = {mterm.getName() for mterm in master.getMTerms()}
+    if {"CLK", "D"} <= names:
+        if "SCE" in names:
+            scan_flops.append(inst)
+        elif not matches(inst.getName(), exclude):
+            plain.append(inst.getName())
+check(not plain, f"scan flops replaced: {len(scan_flops)} scan, {len(plain)} plain" + (f": {plain[:5]}" if plain else ""))
+enable = block.findBTerm(settings.get("SCAN_ENABLE", "scan_en"))
+
+
+def driven_by_port(net, port, depth=0):
+    """Follow buffers back from a net to see whether the port drives it."""
+    if net is None or depth > 20:
+        return False
+    if any(bterm.getName() == port for bterm in net.getBTerms()):
+        return True
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            master = iterm.getInst().getMaster().getName()
+            if re.match(r"sg13g2_buf_\d+$", master):
+                return driven_by_port(iterm.getInst().findITerm("A").getNet(), port, depth + 1)
+    return False
+
+
+if enable is not None:
+    loose = [inst.getName() for inst in scan_flops if not driven_by_port(inst.findITerm("SCE").getNet(), enable.getName())]
+    check(not loose, f"scan enables driven by {enable.getName()} ({len(loose)} not)")
+
+print(f"{len(failures)} failed")
+sys.stdout.flush()
+os._exit(1 if failures else 0)

@@ -1,0 +1,64 @@
+#!/bin/bash
+# Run a flow stage only when the content of its inputs has changed since its last good run.
+# Usage: stage.sh LEVEL_DIR STAGE "VARIABLES" "OUTPUTS" INPUT... -- COMMAND...
+set -euo pipefail
+
+level_dir=$1
+stage=$2
+variables=$3
+outputs=$4
+shift 4
+
+inputs=()
+while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+  inputs+=("$1")
+  shift
+done
+shift
+[ $# -gt 0 ] || { echo "stage.sh: $stage has no command" >&2; exit 2; }
+
+for input in "${inputs[@]}"; do
+  [ -f "$input" ] || { echo "stage.sh: $stage: missing input $input" >&2; exit 1; }
+done
+
+mkdir -p "$level_dir"
+stamp=$level_dir/$stage.sha256
+log=$level_dir/$stage.log
+
+# Inputs by content, then the stage's settings and command
+digest=$( {
+  for input in "${inputs[@]}"; do
+    printf '%s ' "$input"
+    sha256sum < "$input"
+  done
+  for name in $variables; do
+    printf '%s=%s\n' "$name" "${!name-}"
+  done
+  printf '%s\n' "$*"
+} | sha256sum | cut -d' ' -f1 )
+
+current=0
+if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
+  current=1
+  for output in $outputs; do
+    [ -f "$output" ] || current=0
+  done
+fi
+if [ $current = 1 ]; then
+  echo "$stage: up to date"
+  exit 0
+fi
+
+rm -f "$stamp"
+echo "$stage: running, log in $log"
+start=$(date +%s)
+if ! "$@" > "$log" 2>&1; then
+  tail -n 30 "$log" >&2
+  echo "$stage: failed, see $log" >&2
+  exit 1
+fi
+for output in $outputs; do
+  [ -f "$output" ] || { echo "$stage: did not write $output" >&2; exit 1; }
+done
+echo "$digest" > "$stamp"
+echo "$stage: done in $(( $(date +%s) - start )) s"
