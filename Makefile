@@ -1,0 +1,29 @@
+# Inishmore-RA: model tests, bench, physical flow and sign-off, from the repository root
+include flow/Makefile
+
+SIGNOFF = signoff
+SIGNOFF_JOBS = 8
+CI_OUT = build/ci
+
+.PHONY: test ci model-test bench-checks early-checks floorplan-checks signoff
+
+# The test command of the README, run by CI
+test: ci
+
+ci: model-test bench-checks floorplan-checks early-checks
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider tests
+
+# Bench, coverage and mutants on the RTL, at both levels
+bench-checks:
+	$(SIGNOFF) run signoff/ra_site.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ra_site.bench
+	$(SIGNOFF) run signoff/inishmore_ra.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/inishmore_ra.bench
+
+# The partition through placement, the top on its abstract, and the floorplan and scan targets
+floorplan-checks: ra_site-check inishmore_ra-check check-cases
+
+# Constraints and taps of each placed level
+early-checks: ra_site-place inishmore_ra-place
+	$(SIGNOFF) run signoff/ra_site.toml --early build/ra_site/place.odb -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/inishmore_ra.toml --early build/inishmore_ra/place.odb -j $(SIGNOFF_JOBS)
