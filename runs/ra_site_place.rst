@@ -22,9 +22,9 @@ power grid and timing-driven placement (8 threads, about 3 minutes in all). The 
 
 The worst paths run from the fail list's output register into the allocator's decrement queue, and from the column
 count's result register into the must-repair table. Both have 0.4 to 0.5 ns to spare, so no RTL change was needed.
-Earlier working copies of the RTL placed at -1.45 ns (``u_alloc/queue_read[0]`` to ``u_alloc/queue[13]`` through the
-must-repair lookup) and then at -0.319 ns. The lookup was moved a stage ahead of the queue before the commit.
-Those two runs were made on uncommitted RTL, so their figures can't be rebuilt.
+Two earlier runs on uncommitted working copies of the RTL placed at -1.45 ns (``u_alloc/queue_read[0]`` to
+``u_alloc/queue[13]`` through the must-repair lookup) and then at -0.319 ns. The allocator changed between them and
+the commit, but those copies were not kept, so the runs can't be rebuilt and the change isn't recorded here.
 
 Every hold miss (150 endpoints, worst -0.454 ns with an ideal clock) is SRAM input hold, such as the fail list's
 ``A_DIN``, which needs 0.79 ns. The clock tree stage repairs them.
