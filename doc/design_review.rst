@@ -125,3 +125,11 @@ run that covers it. Rows 13 to 17 come from the second review, and some of them 
      - The partition gets its own skew limit of 0.50 ns with the macro lead included, and the lead is reduced to
        about 0.30 ns.
      - flat skew script (clock-tree stage, not built yet)
+   * - 18
+     - With each cell reported once, the newest decision's flip always fails. The line it picked has a count at
+       least that of the line that set off the backtrack, and that count already passes the other dimension's
+       spares. So depth D gives D - 1 useful flips, and depth 1 helps only with repeated reports.
+     - minor
+     - None. The allocation rule stays as specified, since a region that needs a deeper search is rare and is
+       reported as unrepairable rather than repaired wrongly. The interface states the rule exactly.
+     - model case backtrack_depth1 (it needs a repeated cell to repair at depth 1)
