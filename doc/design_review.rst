@@ -130,6 +130,6 @@ run that covers it. Rows 13 to 17 come from the second review, and some of them 
        least that of the line that set off the backtrack, and that count already passes the other dimension's
        spares. So depth D gives D - 1 useful flips, and depth 1 helps only with repeated reports.
      - minor
-     - None. The allocation rule stays as specified, since a region that needs a deeper search is rare and is
-       reported as unrepairable rather than repaired wrongly. The interface states the rule exactly.
+     - None. The allocation rule stays as specified. A region that the bounded search misses is reported as
+       unrepairable, never repaired wrongly, and the interface states the rule exactly.
      - model case backtrack_depth1 (it needs a repeated cell to repair at depth 1)
