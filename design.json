@@ -55,7 +55,7 @@
       "+test=bist_fault +fault_site=1 +fault_memory=fail_list +fault_addr=300 +fault_bit=17 +fault_value=0",
       "+test=bist_fault +fault_site=3 +fault_memory=count_row +fault_addr=0 +fault_bit=0 +fault_value=1",
       "+test=bist_fault +fault_site=0 +fault_memory=count_col +fault_addr=511 +fault_bit=15 +fault_value=0",
-      "+test=bist_fault +fault_site=1 +fault_memory=level_row +fault_addr=256 +fault_bit=31 +fault_value=1",
+      "+test=bist_fault +fault_site=1 +fault_memory=level_row +fault_port=B +fault_bit=31 +fault_value=1",
       "+test=reset"
     ]
   },

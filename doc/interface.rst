@@ -350,6 +350,10 @@ There is one clock domain and one reset. ``rst_n`` is asynchronous. Asserting it
 Its release is synchronized (two ``clk`` edges at the top and one more register in each partition). While reset is
 asserted or being released, ``fail_ready`` is low and ``result_valid`` is low, and no port accepts a transfer.
 
+With ``test_mode`` high and ``scan_en`` low, as in a scan capture cycle, ``rst_n`` drives every reset tree directly
+without the synchronizers, so a release takes effect at the first ``clk`` edge after ``rst_n`` rises and
+``fail_ready`` rises at that edge.
+
 A reset in mid-traffic discards everything held: open regions, the lists, allocation in progress, packets on the
 links and in the result unit, and a BIST run. Settings return to their defaults and region numbers restart at 0.
 After reset each site clears its count memories (256 cycles) before it takes a record. The elastic buffers may

@@ -53,6 +53,7 @@ module inishmore_ra_tb;
   longint max_cycles;
   int fault_site;
   string fault_memory;
+  string fault_port;
   logic [8:0] fault_flags [4];
 
   // bookkeeping
@@ -66,6 +67,7 @@ module inishmore_ra_tb;
   int reports_seen;
   int reports_total;
   int release_edges;
+  int ready_edges;
   int beats_behind_start;
 
   // stimulus
@@ -320,6 +322,11 @@ module inishmore_ra_tb;
     else begin
       if ($isunknown({fail_ready, result_valid}))
         fail("handshake output unknown after reset");
+      if (ready_edges > 0) begin
+        ready_edges--;
+        if (ready_edges == 0 && fail_ready !== 1'b1)
+          fail("fail_ready not high from the first edge after a release in test mode");
+      end
 
       // result stream
       if (stall_seen && (result_valid !== 1'b1 || result_data !== stall_data))
@@ -385,11 +392,22 @@ module inishmore_ra_tb;
       fail("fail_ready or result_valid still high just after reset was asserted");
   endtask
 
-  // the top synchronizer takes two edges
+  // The top synchronizer takes two edges. In test mode the pin drives the reset trees, so fail_ready rises at the
+  // first edge and is seen high at the second.
   task automatic release_reset(int cycles);
     wait_cycles(cycles);
     rst_n = 1;
-    release_edges = 2;
+    release_edges = test_mode ? 0 : 2;
+    ready_edges = test_mode ? 2 : 0;
+  endtask
+
+  // a pulse between two edges, which no edge sees
+  task automatic pulse_reset();
+    assert_reset();
+    #(period_ns * 0.25);
+    rst_n = 1;
+    release_edges = test_mode ? 0 : 2;
+    ready_edges = test_mode ? 2 : 0;
   endtask
 
   function automatic bit drained();
@@ -493,6 +511,31 @@ module inishmore_ra_tb;
         stimulus.backtrack_case(k, depth);
       wait_drain(20000, $sformatf("backtracking at depth %0d", depth));
     end
+
+    for (int k = 0; k < 4; k++)
+      stimulus.backtrack_when_out(k);
+    wait_drain(20000, "backtracking with one dimension out");
+
+    for (int k = 0; k < 4; k++)
+      stimulus.flip_fills_queue(k);
+    wait_drain(20000, "flip that fills the entry queue");
+
+    for (int k = 0; k < 4; k++) begin
+      stimulus.assignment_order(k, 0);
+      stimulus.assignment_order(k, 1);
+      stimulus.assignment_order(k, 0);
+    end
+    wait_drain(40000, "assignment order");
+
+    for (int k = 0; k < 4; k++)
+      for (int variant = 0; variant < 4; variant++)
+        stimulus.must_repair_neighbors(k, variant[0], variant[1]);
+    wait_drain(80000, "records one bit away from must-repair lines");
+
+    for (int step = 0; step < 8; step++)
+      for (int k = 0; k < 4; k++)
+        stimulus.level_ladder(k, step);
+    wait_drain(200000, "every level in every map group");
   endtask
 
   // one or more per row of the Errors table
@@ -667,6 +710,49 @@ module inishmore_ra_tb;
     if (expected_reports.size() == 0)
       fail("BIST ended before the reset that should cut it");
     reset_then_traffic(5, "after reset in BIST");
+
+    // pulses shorter than a period, in traffic and in allocation
+    pulse_cases("short pulse");
+
+    // Test mode with scan_en low, as in a scan capture cycle: the reset trees follow the pin
+    test_mode = 1;
+    reset_then_traffic(2, "after reset in test mode");
+    pulse_cases("short pulse in test mode");
+    test_mode = 0;
+    reset_then_traffic(1, "after leaving test mode");
+  endtask
+
+  task automatic pulse_cases(string what);
+    for (int k = 0; k < 4; k++)
+      for (int i = 0; i < 20; i++)
+        stimulus.random_region_in(k, 10, 0, 8, 0, 8);
+    stimulus.merge();
+    wait_cycles(700);
+    if (stimulus.beats.size() == 0)
+      fail("traffic ended before the reset pulse that should cut it");
+    pulse_reset();
+    for (int k = 0; k < 4; k++)
+      stimulus.after_reset(k);
+    wait_drain(20000, {what, " in traffic"});
+
+    stimulus.full_list(2);
+    wait_accepted(20000);
+    wait_cycles(2000);
+    if (expected[2].size() == 0)
+      fail("allocation of the full list ended before the reset pulse that should cut it");
+    pulse_reset();
+    for (int k = 0; k < 4; k++)
+      stimulus.after_reset(k);
+    wait_drain(20000, {what, " in allocation"});
+
+    stimulus.bist_start(stimulus.none_word(), stimulus.none_word(), stimulus.none_word());
+    wait_cycles(6000);
+    if (expected_reports.size() == 0)
+      fail("BIST ended before the reset pulse that should cut it");
+    pulse_reset();
+    for (int k = 0; k < 4; k++)
+      stimulus.after_reset(k);
+    wait_drain(20000, {what, " in BIST"});
   endtask
 
   // sustained capture of four full lists, with figures
@@ -742,6 +828,17 @@ module inishmore_ra_tb;
         "fail_list": fault_flags[fault_site] = 9'b100000000;
         default: fail({"unknown fault memory ", fault_memory});
       endcase
+      // a stuck bit of one read port shows in that port's flag alone
+      if ($value$plusargs("fault_port=%s", fault_port)) begin
+        if (fault_port == "A")
+          fault_flags[fault_site] &= 9'b001010101;
+        else if (fault_port == "B")
+          fault_flags[fault_site] &= 9'b010101010;
+        else
+          fail({"unknown fault port ", fault_port});
+        if (fault_memory == "fail_list")
+          fail("the fail list has one port, so a port fault needs a two-port memory");
+      end
     end
 
     stimulus = new();
@@ -751,6 +848,7 @@ module inishmore_ra_tb;
     ready_mode = READY_ALWAYS;
     ready_stretch = 0;
     release_edges = 0;
+    ready_edges = 0;
     reports_total = 0;
     current_valid = 0;
     scan_en = 0;

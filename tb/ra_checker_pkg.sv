@@ -854,6 +854,111 @@ package ra_checker_pkg;
       settings(site, 4, 16, 16);
     endfunction
 
+    // 16 must-repair lines of one dimension, then a record on every line one bit away from one of them. The
+    // neighbor records of bit b sit on crossing line 100 + b (16 each), and crossing line 99 holds 15 others,
+    // so a neighbor record dropped by a false table hit moves its crossing line behind line 99. The complement
+    // variant flips every bit of the assigned lines, so each table bit is tried at 0 and at 1.
+    function void must_repair_neighbors(int site, bit column, bit complement);
+      int lines[16];
+      int value;
+      int count;
+      value = 163;
+      count = 0;
+      while (count < 16) begin
+        value = (value * 5 + 311) % 1024;
+        if ($countones(value) % 2 == 0) begin
+          lines[count] = complement ? 1023 - value : value;
+          count++;
+        end
+      end
+      for (int i = 0; i < 16; i++)
+        for (int j = 0; j < 17; j++)
+          line_record(site, column, lines[i], 300 + 17 * i + j);
+      for (int b = 0; b < 10; b++)
+        for (int i = 0; i < 16; i++)
+          line_record(site, column, lines[i] ^ (1 << b), 100 + b);
+      // Lines of even parity are never one bit apart. Line 99 takes lines of odd parity, which are never assigned.
+      count = 0;
+      value = 0;
+      while (count < 15) begin
+        value++;
+        if ($countones(value) % 2 == 1) begin
+          line_record(site, column, value, 99);
+          count++;
+        end
+      end
+      close(site);
+    endfunction
+
+    // a record given by its line and crossing line
+    function void line_record(int site, bit column, int line, int crossing);
+      if (column)
+        record(site, crossing, line, 0);
+      else
+        record(site, line, crossing, 0);
+    endfunction
+
+    // 16 lines of one dimension with 3 fails and 16 of the other with 2, so positions 16 to 31 of the signature
+    // take the second dimension
+    function void assignment_order(int site, bit columns_first);
+      for (int i = 0; i < 16; i++)
+        for (int j = 0; j < 3; j++)
+          line_record(site, columns_first, 400 + i, 500 + 3 * i + j);
+      for (int i = 0; i < 16; i++)
+        for (int j = 0; j < 2; j++)
+          line_record(site, !columns_first, 600 + i, 700 + 2 * i + j);
+      close(site);
+    endfunction
+
+    // Columns run out while column 3 still holds more fails than the free rows, so the allocator backtracks
+    // instead of taking a row, and the same with the dimensions swapped
+    function void backtrack_when_out(int site);
+      int rows[$];
+      int columns[$];
+      settings(site, 3, 3, 2);
+      rows = '{2, 1, 2, 1, 5, 0, 3, 4, 4, 3};
+      columns = '{5, 4, 4, 1, 5, 3, 3, 4, 3, 5};
+      region(site, rows, columns, 0);
+      settings(site, 3, 2, 3);
+      region(site, columns, rows, 0);
+      settings(site, 4, 16, 16);
+    endfunction
+
+    // Fifteen must-repair columns leave one spare column. Column 5 beats rows 1 to 16, then column 6 no longer
+    // fits the free rows, and the flip of column 5 assigns rows 1 to 16. Their 240 entries head the list, so the
+    // allocator's entry queue fills while the flip's line operations hold its pops.
+    function void flip_fills_queue(int site);
+      for (int i = 0; i < 16; i++) begin
+        record(site, 1 + i, 5, 0);
+        for (int j = 0; j < 14; j++)
+          record(site, 1 + i, 100 + 14 * i + j, 0);
+      end
+      for (int i = 0; i < 16; i++)
+        record(site, 40 + i, 6, 0);
+      for (int i = 0; i < 15; i++)
+        for (int j = 0; j < 17; j++)
+          record(site, 600 + 17 * i + j, 900 + i, 0);
+      close(site);
+    endfunction
+
+    // One row and one column at each count from 1 to 16, each in its own map group. Over regions 0 to 7 of the
+    // four sites every level of both maps is found in every group. The fails of those lines lie on lines of
+    // count 1 at other offsets in their groups.
+    function void level_ladder(int site, int step);
+      int group;
+      int crossing;
+      crossing = 0;
+      for (int count = 1; count <= 16; count++) begin
+        group = (count - 1 + 4 * step + site) % 32;
+        for (int i = 0; i < count; i++) begin
+          record(site, 32 * group, 32 * (crossing % 32) + crossing / 32, 0);
+          record(site, 32 * (crossing % 32) + 1 + crossing / 32, 32 * ((group + 16) % 32) + 31, 0);
+          crossing++;
+        end
+      end
+      close(site);
+    endfunction
+
     // error cases
 
     // 544 entries on must-repair lines plus extra ones

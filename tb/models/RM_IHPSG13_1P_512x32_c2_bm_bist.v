@@ -115,6 +115,12 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     if (armed && ((a_change && (a_access || a_access_last)) || (a_change_last && a_access))) begin
       $error("%m: access next to a change of A_BIST_EN");
     end
+
+    // The macro allows write-through, but the design never uses it: the port takes one operation a cycle, in
+    // functional use as in March SS.
+    if (armed && a_read && a_write) begin
+      $error("%m: read and write at one edge");
+    end
     a_enable_last = A_BIST_EN;
     a_access_last = a_access;
     a_change_last = a_change;

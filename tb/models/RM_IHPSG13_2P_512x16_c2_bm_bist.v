@@ -4,7 +4,8 @@
 // The macro has no collision handling: a read of a word that the other port writes at the same edge returns the
 // inverse of the old word, and two writes of one word leave it random. Contents start random.
 // A stuck-at cell is injected with +fault_site=K +fault_memory=NAME +fault_addr=A +fault_bit=B +fault_value=V,
-// in the instance whose path holds u_siteK. and u_sram_NAME.
+// in the instance whose path holds u_siteK. and u_sram_NAME. Adding +fault_port=A or +fault_port=B makes it a
+// stuck output bit of that read port instead, at every address, which only that port's BIST flag may report.
 module RM_IHPSG13_2P_512x16_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -52,6 +53,7 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
   int               fault_addr;
   int               fault_bit;
   int               fault_value;
+  string            fault_port;
 
   function automatic bit contains(input string text, input string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
@@ -75,22 +77,30 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     fault_addr  = 0;
     fault_bit   = 0;
     fault_value = 0;
+    fault_port  = "";
     path = $sformatf("%m");
     if ($value$plusargs("fault_site=%d", site) && $value$plusargs("fault_memory=%s", name)) begin
       void'($value$plusargs("fault_addr=%d", fault_addr));
       void'($value$plusargs("fault_bit=%d", fault_bit));
       void'($value$plusargs("fault_value=%d", fault_value));
+      void'($value$plusargs("fault_port=%s", fault_port));
       fault_here = contains(path, $sformatf("u_site%0d.", site)) && contains(path, {"u_sram_", name, "."});
-      if (fault_here) begin
+      if (fault_here && fault_port != "") begin
+        $display("%m: bit %0d of read port %s stuck at %0d", fault_bit, fault_port, fault_value);
+      end else if (fault_here) begin
         $display("%m: bit %0d of word %0d stuck at %0d", fault_bit, fault_addr, fault_value);
       end
     end
   end
 
-  function automatic logic [WIDTH-1:0] sensed(input logic [8:0] address, input logic [WIDTH-1:0] word);
+  function automatic logic [WIDTH-1:0] sensed(input string port, input logic [8:0] address,
+                                              input logic [WIDTH-1:0] word);
     logic [WIDTH-1:0] value;
     value = word;
-    if (fault_here && int'(address) == fault_addr) begin
+    if (fault_here && fault_port == "" && int'(address) == fault_addr) begin
+      value[fault_bit] = fault_value[0];
+    end
+    if (fault_here && fault_port == port) begin
       value[fault_bit] = fault_value[0];
     end
     return value;
@@ -109,6 +119,8 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
   logic [WIDTH-1:0] b_din;
   logic [WIDTH-1:0] b_bm;
   logic             b_access;
+  logic             a_bist_access;
+  logic             b_bist_access;
 
   assign a_read   = A_BIST_EN ? (A_BIST_MEN & A_BIST_REN) : (A_MEN & A_REN);
   assign a_write  = A_BIST_EN ? (A_BIST_MEN & A_BIST_WEN) : (A_MEN & A_WEN);
@@ -122,6 +134,8 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
   assign b_din    = B_BIST_EN ? B_BIST_DIN : B_DIN;
   assign b_bm     = B_BIST_EN ? B_BIST_BM : B_BM;
   assign b_access = (B_MEN & (B_REN | B_WEN)) | (B_BIST_MEN & (B_BIST_REN | B_BIST_WEN));
+  assign a_bist_access = A_BIST_EN & A_BIST_MEN & (A_BIST_REN | A_BIST_WEN);
+  assign b_bist_access = B_BIST_EN & B_BIST_MEN & (B_BIST_REN | B_BIST_WEN);
 
   // BIST_EN rule: no access at the edge before, at or after a change. The check starts once the pins have been
   // quiet with BIST_EN low for three edges, which a reset gives, so that power-up states raise nothing.
@@ -158,6 +172,19 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     if (armed && ((b_change && (b_access || b_access_last)) || (b_change_last && b_access))) begin
       $error("%m: port B access next to a change of B_BIST_EN");
     end
+
+    // The macro allows these, but the design never makes them. Every port takes one operation a cycle, in
+    // functional use as in March SS, so it never relies on write-through. March SS runs through port A and then
+    // through port B, so BIST never drives both ports at one edge.
+    if (armed && a_read && a_write) begin
+      $error("%m: port A reads and writes at one edge");
+    end
+    if (armed && b_read && b_write) begin
+      $error("%m: port B reads and writes at one edge");
+    end
+    if (armed && a_bist_access && b_bist_access) begin
+      $error("%m: BIST accesses on both ports at one edge");
+    end
     a_enable_last = A_BIST_EN;
     a_access_last = a_access;
     a_change_last = a_change;
@@ -181,20 +208,20 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     same_word = a_addr == b_addr;
     if (a_read) begin
       if (a_write) begin
-        A_DOUT <= sensed(a_addr, a_new);
+        A_DOUT <= sensed("A", a_addr, a_new);
       end else if (b_write && same_word) begin
-        A_DOUT <= ~sensed(a_addr, a_old);
+        A_DOUT <= ~sensed("A", a_addr, a_old);
       end else begin
-        A_DOUT <= sensed(a_addr, a_old);
+        A_DOUT <= sensed("A", a_addr, a_old);
       end
     end
     if (b_read) begin
       if (b_write) begin
-        B_DOUT <= sensed(b_addr, b_new);
+        B_DOUT <= sensed("B", b_addr, b_new);
       end else if (a_write && same_word) begin
-        B_DOUT <= ~sensed(b_addr, b_old);
+        B_DOUT <= ~sensed("B", b_addr, b_old);
       end else begin
-        B_DOUT <= sensed(b_addr, b_old);
+        B_DOUT <= sensed("B", b_addr, b_old);
       end
     end
     if (a_write && b_write && same_word) begin
