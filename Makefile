@@ -17,8 +17,8 @@ model-test:
 
 # Bench, coverage and mutants on the RTL, at both levels
 bench-checks:
-	$(SIGNOFF) run signoff/ra_site.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ra_site.bench
-	$(SIGNOFF) run signoff/inishmore_ra.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/inishmore_ra.bench
+	$(SIGNOFF) run signoff/ra_site.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ra_site.bench
+	$(SIGNOFF) run signoff/inishmore_ra.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/inishmore_ra.bench
 
 # The partition through placement, the top on its abstract, and the floorplan and scan targets
 floorplan-checks: ra_site-check inishmore_ra-check check-cases
