@@ -67,6 +67,7 @@ module inishmore_ra_tb;
   int reports_seen;
   int reports_total;
   int release_edges;
+  int startup_edges = 2;
   int ready_edges;
   int beats_behind_start;
 
@@ -310,7 +311,12 @@ module inishmore_ra_tb;
   // one edge: transfers, checks and the next drive
   always @(posedge clk) begin
     cycle++;
-    if (rst_n !== 1'b1 || release_edges > 0) begin
+    // A netlist that starts at random can hold a synchronized reset low from time zero, so that no edge of it
+    // reaches the registers behind it before the first clock edge. Outputs are judged once that edge has acted.
+    if (startup_edges > 0) begin
+      startup_edges--;
+    end
+    else if (rst_n !== 1'b1 || release_edges > 0) begin
       if (fail_ready !== 1'b0)
         fail("fail_ready not low while reset is asserted or released");
       if (result_valid !== 1'b0)
