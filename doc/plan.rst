@@ -668,9 +668,13 @@ gates take ``scan_en`` on their test enable.
 Partition boundary budgets
 --------------------------
 
-Every data, handshake and BIST port of the partition has a register right at the pin, with no logic between. A path
+Every data, handshake and BIST input of the partition goes into a register right at the pin, with no logic
+between. Outputs come from registers, and the link output passes a two-way select on its way out: its ready input
+is itself registered, so the word to show after a transfer is picked from the two-word output buffer by the
+registered ready. Both ends of a stream can't be bare registers with a plain valid/ready handshake at one word a
+cycle, and we chose the registered input, which keeps the hold-critical side of every crossing free of logic. A path
 across the boundary therefore runs from a register inside one block, through a net in the cross, to a register
-inside another. We give each inside 3.0 ns, which covers a clock-to-output or a setup time and a buffered wire
+inside another, with at most that select at the sending end. We give each inside 3.0 ns, which covers a clock-to-output or a setup time and a buffered wire
 across the partition, and leave the rest of the period to the top.
 
 .. list-table::

@@ -1,0 +1,244 @@
+# The project's own checks beside sign-off, from the repository root: make -f checks/checks.mk checks, or
+# make checks where the root Makefile includes this file. Each check-NAME-bad target passes when its bad input fails.
+CHECKS_OUT = $(or $(BUILD_ROOT),build)/checks
+CHECKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_SIGNOFF = $(or $(BUILD_ROOT),build)/signoff
+
+.PHONY: checks checks-bad-inputs
+checks: check-xprop check-scan check-flat-timing check-ir check-em check-floorplan-targets
+checks-bad-inputs: check-xprop-bad check-scan-bad check-flat-timing-bad check-ir-bad check-em-bad check-floorplan-targets-bad
+
+# Four-state simulation of the top RTL in Icarus
+XPROP_RTL = $(sort $(wildcard rtl/*.sv))
+XPROP_FILES = $(wildcard tb/models/*.v) checks/xprop_tb.sv
+XPROP_BAD = tests/cases/xprop_ingress_lock_no_reset.patch
+
+.PHONY: check-xprop check-xprop-bad
+check-xprop:
+	@mkdir -p $(CHECKS_OUT)/xprop
+	iverilog -g2012 -gsupported-assertions -s xprop_tb -o $(CHECKS_OUT)/xprop/rtl.vvp \
+	  $(XPROP_FILES) $(XPROP_RTL) > $(CHECKS_OUT)/xprop/compile.log 2>&1
+	vvp -n $(CHECKS_OUT)/xprop/rtl.vvp +report=$(CHECKS_OUT)/xprop.txt > $(CHECKS_OUT)/xprop/run.log 2>&1 \
+	  || { cat $(CHECKS_OUT)/xprop.txt; exit 1; }
+	@cat $(CHECKS_OUT)/xprop.txt
+
+# The same bench on a copy of the ingress without the reset of its lock register: fail_ready must be caught
+check-xprop-bad:
+	@mkdir -p $(CHECKS_OUT)/xprop_bad
+	patch -s -o - rtl/ra_ingress.sv $(XPROP_BAD) > $(CHECKS_OUT)/xprop_bad/ra_ingress.sv
+	iverilog -g2012 -gsupported-assertions -s xprop_tb -o $(CHECKS_OUT)/xprop_bad/rtl.vvp \
+	  $(XPROP_FILES) $(filter-out %/ra_ingress.sv,$(XPROP_RTL)) $(CHECKS_OUT)/xprop_bad/ra_ingress.sv \
+	  > $(CHECKS_OUT)/xprop_bad/compile.log 2>&1
+	@if vvp -n $(CHECKS_OUT)/xprop_bad/rtl.vvp +report=$(CHECKS_OUT)/xprop_bad.txt \
+	  > $(CHECKS_OUT)/xprop_bad/run.log 2>&1; then echo "$(XPROP_BAD): not rejected"; exit 1; fi; \
+	  grep -q '^FAIL fail_ready' $(CHECKS_OUT)/xprop_bad.txt \
+	  && echo "$(XPROP_BAD): rejected as expected: $$(head -1 $(CHECKS_OUT)/xprop_bad.txt)" \
+	  || { echo "$(XPROP_BAD): failed for another reason, see $(CHECKS_OUT)/xprop_bad.txt"; exit 1; }
+
+# Flat timing of both levels, every mode at both corners, from each level's final netlist and extracted
+# parasitics. Before a level is final, FLAT_SITE or FLAT_TOP names the stage whose database it is timed from
+# (FLAT_SITE=place FLAT_TOP=place), with parasitics estimated from placement.
+FLAT_SITE = final
+FLAT_TOP = final
+FLAT_STAGE = $(FLAT_SITE)_$(FLAT_TOP)
+FLAT_DIR = $(CHECKS_OUT)/flat/$(FLAT_STAGE)
+FLAT_MODES = func mbist shift
+FLAT_CORNERS = slow fast
+FLAT_SITES = u_site0 u_site1 u_site2 u_site3
+FLAT_LIBS_slow = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAMS:%=$(CHECKS_KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
+FLAT_LIBS_fast = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAMS:%=$(CHECKS_KIT)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
+SRAMS ?= RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# The specification's clock targets
+FLAT_LIMITS = INSERTION_MAX=5.1 TAP_SPREAD_MAX=0.150 SKEW_MAX=0.7 SITE_SKEW_MAX=0.50 HOLD_AREA_MAX_PCT=10
+# Cells that hold repair inserts (repair_timing names them hold*) and the delay cells that pad the SRAM inputs
+FLAT_HOLD = HOLD_NAMES='hold*' HOLD_CELLS='sg13g2_dlygate*'
+
+# Netlist and parasitics of a level: $(call flat_level,LEVEL,STAGE,MACRO LIBERTY)
+define flat_level
+ifeq ($(2),final)
+FLAT_NETLIST_$(1) = $(or $(BUILD_ROOT),build)/$(1)/final.v
+FLAT_SPEF_$(1)_slow = $(or $(BUILD_ROOT),build)/$(1)/final_slow.spef
+FLAT_SPEF_$(1)_fast = $(or $(BUILD_ROOT),build)/$(1)/final_fast.spef
+FLAT_INPUTS += $$(FLAT_NETLIST_$(1)) $$(FLAT_SPEF_$(1)_slow) $$(FLAT_SPEF_$(1)_fast)
+else
+FLAT_NETLIST_$(1) = $(FLAT_DIR)/$(1).v
+FLAT_SPEF_$(1)_slow = $(FLAT_DIR)/$(1).spef
+FLAT_SPEF_$(1)_fast = $(FLAT_DIR)/$(1).spef
+FLAT_INPUTS += $(or $(BUILD_ROOT),build)/$(1)/$(2).odb
+
+$(FLAT_DIR)/$(1).v $(FLAT_DIR)/$(1).spef: $(or $(BUILD_ROOT),build)/$(1)/$(2).odb
+	@mkdir -p $(FLAT_DIR)
+	DATABASE=$$< LIB_SLOW="$$(word 1,$$(FLAT_LIBS_slow))" MACRO_LIBS="$(3)" OUT=$(FLAT_DIR)/$(1) \
+	  openroad -no_init -no_splash -threads 1 -exit checks/flat_views.tcl > $(FLAT_DIR)/$(1).log 2>&1
+endif
+endef
+$(eval $(call flat_level,ra_site,$(FLAT_SITE),$(wordlist 2,9,$(FLAT_LIBS_slow))))
+$(eval $(call flat_level,inishmore_ra,$(FLAT_TOP),$(or $(BUILD_ROOT),build)/ra_site/views/ra_site_slow.lib))
+FLAT_SITE_NETLIST = $(FLAT_NETLIST_ra_site)
+FLAT_TOP_NETLIST = $(FLAT_NETLIST_inishmore_ra)
+FLAT_SITE_SPEF_slow = $(FLAT_SPEF_ra_site_slow)
+FLAT_SITE_SPEF_fast = $(FLAT_SPEF_ra_site_fast)
+FLAT_TOP_SPEF_slow = $(FLAT_SPEF_inishmore_ra_slow)
+FLAT_TOP_SPEF_fast = $(FLAT_SPEF_inishmore_ra_fast)
+
+# The SDC propagates the clock once the top's tree is built
+FLAT_TREE = $(if $(filter floorplan scan pdn place,$(FLAT_TOP)),0,1)
+FLAT_NO_TREE = The top has no clock tree yet, so the clock figures are those of unbuffered clock nets.
+FLAT_HEADER = Flat timing of ra_site at $(FLAT_SITE) and inishmore_ra at $(FLAT_TOP). Parasitics are extracted for a final level \
+  and estimated from placement for any other. $(if $(filter 0,$(FLAT_TREE)),$(FLAT_NO_TREE))
+
+# One flat SPEF a corner, the crossing nets joined
+define flat_spef
+$(FLAT_DIR)/flat_$(1).spef: $(FLAT_SITE_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SITE_SPEF_$(1)) $(FLAT_TOP_SPEF_$(1)) checks/spef_flat.py
+	@mkdir -p $(FLAT_DIR)
+	python3 checks/spef_flat.py $$@ $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_$(1)) $$(foreach site,$$(FLAT_SITES),$$(site)=$(FLAT_SITE_SPEF_$(1)))
+endef
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_spef,$(corner))))
+
+$(FLAT_DIR)/%.txt: $(FLAT_CORNERS:%=$(FLAT_DIR)/flat_%.spef) checks/flat_timing.tcl
+	-MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) LIBS="$(FLAT_LIBS_$(lastword $(subst _, ,$*)))" \
+	  SITE_NETLIST=$(FLAT_SITE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) SPEF=$(FLAT_DIR)/flat_$(lastword $(subst _, ,$*)).spef CLOCK_TREE_BUILT=$(FLAT_TREE) OUT=$@ \
+	  $(FLAT_LIMITS) $(FLAT_HOLD) sta -no_splash -exit checks/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
+
+.PHONY: check-flat-timing check-flat-timing-bad flat-timing-reports
+check-flat-timing:
+	@mkdir -p $(CHECKS_OUT)
+	@missing=""; for file in $(FLAT_INPUTS); do [ -f $$file ] || missing="$$missing $$file"; done; \
+	  if [ -n "$$missing" ]; then echo "FAIL input missing:$$missing" | tee $(CHECKS_OUT)/flat_timing_$(FLAT_STAGE).txt; exit 1; fi
+	@$(MAKE) -s $(foreach file,$(MAKEFILE_LIST),-f $(file)) flat-timing-reports
+
+flat-timing-reports: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
+	@{ echo "$(FLAT_HEADER)"; for report in $^; do cat $$report 2>/dev/null || echo "FAIL $$report missing"; \
+	  grep -q 'failed$$' $$report 2>/dev/null || echo "FAIL $$report did not finish, see its log"; done; } \
+	  > $(CHECKS_OUT)/flat_timing_$(FLAT_STAGE).txt
+	@grep '^FAIL\|^[A-Z][a-z]' $(CHECKS_OUT)/flat_timing_$(FLAT_STAGE).txt
+	@! grep -q '^FAIL' $(CHECKS_OUT)/flat_timing_$(FLAT_STAGE).txt
+
+# One session on the placed databases, functional at the slow corner, with the partitions' SPEF left out
+FLAT_BAD = tests/cases/flat_timing_no_partition_spef.mk
+check-flat-timing-bad:
+	@rm -rf $(CHECKS_OUT)/bad/flat
+	@mkdir -p $(CHECKS_OUT)/bad
+	@if $(MAKE) -s -f checks/checks.mk -f $(FLAT_BAD) check-flat-timing FLAT_SITE=place FLAT_TOP=place FLAT_MODES=func FLAT_CORNERS=slow \
+	  CHECKS_OUT=$(CHECKS_OUT)/bad > $(CHECKS_OUT)/bad/flat_timing.log 2>&1; then echo "$(FLAT_BAD): not rejected"; exit 1; fi; \
+	  grep -q '^FAIL func slow: [1-9][0-9]* drivers without parasitics' $(CHECKS_OUT)/bad/flat_timing_place_place.txt \
+	  && echo "$(FLAT_BAD): rejected as expected: $$(grep -m1 '^FAIL' $(CHECKS_OUT)/bad/flat_timing_place_place.txt | cut -c1-160)" \
+	  || { echo "$(FLAT_BAD): failed for another reason, see $(CHECKS_OUT)/bad/flat_timing.log"; exit 1; }
+
+# Scan shift through every chain of the flat netlists, with cell models written from the kit's Liberty
+SCAN_NETLISTS = $(or $(BUILD_ROOT),build)/ra_site/final.v $(or $(BUILD_ROOT),build)/inishmore_ra/final.v
+SCAN_CHAIN_LISTS = $(or $(BUILD_ROOT),build)/inishmore_ra/scan_chains.txt:1 $(or $(BUILD_ROOT),build)/ra_site/scan_chains.txt:4
+SCAN_MODELS = $(CHECKS_OUT)/scan/cells.v
+SCAN_TINY = tests/cases/scan_tiny_chain.v
+SCAN_BAD = tests/cases/scan_tiny_chain_cut.v
+SCAN_TINY_CHAINS = tests/cases/scan_tiny_chains.txt:1
+
+$(SCAN_MODELS): checks/liberty_cells.py
+	@mkdir -p $(dir $@)
+	python3 checks/liberty_cells.py $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $@
+
+# $(call scan_shift,NAME,NETLISTS,CHAIN LISTS): report in $(CHECKS_OUT)/NAME.txt
+define scan_shift
+	@mkdir -p $(CHECKS_OUT)/$(1)
+	@for file in $(2); do [ -f $$file ] || { echo "FAIL netlist missing: $$file" | tee $(CHECKS_OUT)/$(1).txt; exit 1; }; done
+	@lengths=$$(python3 checks/scan_lengths.py $(3) 2> $(CHECKS_OUT)/$(1)/lengths.log) \
+	  || { echo "FAIL $$lengths" | tee $(CHECKS_OUT)/$(1).txt; exit 1; }; \
+	iverilog -g2012 -s scan_tb -o $(CHECKS_OUT)/$(1)/scan.vvp $(SCAN_MODELS) $(wildcard tb/models/RM_IHPSG13_*.v) \
+	  $(2) checks/scan_tb.sv > $(CHECKS_OUT)/$(1)/compile.log 2>&1 || { cat $(CHECKS_OUT)/$(1)/compile.log; exit 1; }; \
+	{ echo "Scan shift of $(2)"; cat $(CHECKS_OUT)/$(1)/lengths.log; } > $(CHECKS_OUT)/$(1)/header.txt; \
+	vvp -n $(CHECKS_OUT)/$(1)/scan.vvp $$lengths +report=$(CHECKS_OUT)/$(1)/result.txt > $(CHECKS_OUT)/$(1)/run.log 2>&1; \
+	status=$$?; cat $(CHECKS_OUT)/$(1)/header.txt $(CHECKS_OUT)/$(1)/result.txt > $(CHECKS_OUT)/$(1).txt; \
+	cat $(CHECKS_OUT)/$(1).txt; exit $$status
+endef
+
+.PHONY: check-scan check-scan-tiny check-scan-bad
+check-scan: $(SCAN_MODELS)
+	$(call scan_shift,scan,$(SCAN_NETLISTS),$(SCAN_CHAIN_LISTS))
+
+check-scan-tiny: $(SCAN_MODELS)
+	$(call scan_shift,scan_tiny,$(SCAN_TINY),$(SCAN_TINY_CHAINS))
+
+check-scan-bad: $(SCAN_MODELS)
+	@if $(MAKE) -s -f checks/checks.mk check-scan-tiny SCAN_TINY=$(SCAN_BAD) CHECKS_OUT=$(CHECKS_OUT)/bad > /dev/null 2>&1; \
+	  then echo "$(SCAN_BAD): not rejected"; exit 1; fi; \
+	  grep -q '^FAIL chain 2' $(CHECKS_OUT)/bad/scan_tiny.txt && ! grep -q '^FAIL chain [013]' $(CHECKS_OUT)/bad/scan_tiny.txt \
+	  && echo "$(SCAN_BAD): rejected as expected: $$(grep '^FAIL' $(CHECKS_OUT)/bad/scan_tiny.txt)" \
+	  || { echo "$(SCAN_BAD): failed for another reason, see $(CHECKS_OUT)/bad/scan_tiny.txt"; exit 1; }
+
+# Floorplan targets on the final databases: the flow's own floorplan check at both levels, then the four
+# channels and the top's cells in the cross. FLOORPLAN_STAGE=place runs them on the placed databases.
+FLOORPLAN_STAGE = final
+FLOORPLAN_CHANNEL_MAX = 50
+FLOORPLAN_BAD = tests/cases/floorplan_wide_channel.def
+FLOORPLAN_LEFS = $(CHECKS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(CHECKS_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(or $(BUILD_ROOT),build)/ra_site/views/ra_site.lef
+
+.PHONY: check-floorplan-targets check-floorplan-targets-bad
+check-floorplan-targets:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; for level in ra_site inishmore_ra; do \
+	  database=$(or $(BUILD_ROOT),build)/$$level/$(FLOORPLAN_STAGE).odb; report=$(CHECKS_OUT)/floorplan_$${level}_$(FLOORPLAN_STAGE).txt; \
+	  if [ -f $$database ]; then \
+	    openroad -python -no_splash -exit flow/check_floorplan.py $$level $$database flow/config/platform.mk \
+	      flow/config/$$level.mk 2>&1 | grep '^PASS\|^FAIL\|failed$$' > $$report; \
+	    grep -q '^0 failed' $$report || status=1; \
+	  else echo "FAIL database missing: $$database" > $$report; status=1; fi; \
+	  echo "== $$report"; cat $$report; done; \
+	database=$(or $(BUILD_ROOT),build)/inishmore_ra/$(FLOORPLAN_STAGE).odb; report=$(CHECKS_OUT)/floorplan_cross_$(FLOORPLAN_STAGE).txt; \
+	if [ -f $$database ]; then \
+	  openroad -python -no_splash -exit checks/floorplan_targets.py $$report $(FLOORPLAN_CHANNEL_MAX) $$database \
+	    > $(CHECKS_OUT)/floorplan_cross.log 2>&1 || status=1; \
+	else echo "FAIL database missing: $$database" > $$report; status=1; fi; \
+	echo "== $$report"; cat $$report; exit $$status
+
+check-floorplan-targets-bad:
+	@mkdir -p $(CHECKS_OUT)/bad
+	@if openroad -python -no_splash -exit checks/floorplan_targets.py $(CHECKS_OUT)/bad/floorplan_cross.txt \
+	  $(FLOORPLAN_CHANNEL_MAX) $(FLOORPLAN_BAD) $(FLOORPLAN_LEFS) > $(CHECKS_OUT)/bad/floorplan_cross.log 2>&1; \
+	  then echo "$(FLOORPLAN_BAD): not rejected"; exit 1; fi; \
+	  grep -q '^FAIL channel southwest to southeast 60.00' $(CHECKS_OUT)/bad/floorplan_cross.txt \
+	  && grep -q '^FAIL top cells in the cross: 1 ' $(CHECKS_OUT)/bad/floorplan_cross.txt \
+	  && echo "$(FLOORPLAN_BAD): rejected as expected: $$(grep -c '^FAIL' $(CHECKS_OUT)/bad/floorplan_cross.txt) misses" \
+	  || { echo "$(FLOORPLAN_BAD): failed for another reason, see $(CHECKS_OUT)/bad/floorplan_cross.txt"; exit 1; }
+
+# Static IR drop of the two levels added per rail, from the sign-off runs with power
+IR_TOTAL_MAX = 3.0
+IR_RUNS = $(CHECKS_SIGNOFF)/ra_site $(CHECKS_SIGNOFF)/inishmore_ra
+IR_BAD = tests/cases/ir_levels_over
+
+.PHONY: check-ir check-ir-bad
+check-ir:
+	@mkdir -p $(CHECKS_OUT)
+	python3 checks/ir_levels.py $(CHECKS_OUT)/ir_levels.txt $(IR_TOTAL_MAX) $(IR_RUNS)
+
+check-ir-bad:
+	@mkdir -p $(CHECKS_OUT)/bad
+	@if python3 checks/ir_levels.py $(CHECKS_OUT)/bad/ir_levels.txt $(IR_TOTAL_MAX) $(IR_BAD)/ra_site $(IR_BAD)/inishmore_ra \
+	  > /dev/null; then echo "$(IR_BAD): not rejected"; exit 1; fi; \
+	  grep -q '^FAIL VDD: 1.900 + 1.200' $(CHECKS_OUT)/bad/ir_levels.txt \
+	  && echo "$(IR_BAD): rejected as expected: $$(grep '^FAIL' $(CHECKS_OUT)/bad/ir_levels.txt)" \
+	  || { echo "$(IR_BAD): failed for another reason, see $(CHECKS_OUT)/bad/ir_levels.txt"; exit 1; }
+
+# DC current density of each level's grid, from the segment currents of the sign-off runs with power
+EM_TECH_LEF = $(CHECKS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+EM_BAD = tests/cases/em_strap_over
+EM_BAD_DEF = tests/cases/em_strap.def
+
+.PHONY: check-em check-em-bad
+check-em:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; for level in ra_site inishmore_ra; do \
+	  openroad -python -no_splash -exit checks/em_density.py $(CHECKS_OUT)/em_$$level.txt $(EM_TECH_LEF) \
+	    $(CHECKS_SIGNOFF)/$$level/ir $(or $(BUILD_ROOT),build)/$$level/final.odb > $(CHECKS_OUT)/em_$$level.log 2>&1 || status=1; \
+	  echo "== $(CHECKS_OUT)/em_$$level.txt"; cat $(CHECKS_OUT)/em_$$level.txt; done; exit $$status
+
+check-em-bad:
+	@mkdir -p $(CHECKS_OUT)/bad
+	@if openroad -python -no_splash -exit checks/em_density.py $(CHECKS_OUT)/bad/em.txt $(EM_TECH_LEF) $(EM_BAD) \
+	  $(EM_BAD_DEF) $(EM_TECH_LEF) > $(CHECKS_OUT)/bad/em.log 2>&1; then echo "$(EM_BAD): not rejected"; exit 1; fi; \
+	  grep -q '^FAIL VDD Metal5: 2.5 mA/um' $(CHECKS_OUT)/bad/em.txt \
+	  && echo "$(EM_BAD): rejected as expected: $$(grep '^FAIL' $(CHECKS_OUT)/bad/em.txt)" \
+	  || { echo "$(EM_BAD): failed for another reason, see $(CHECKS_OUT)/bad/em.txt"; exit 1; }

@@ -1,0 +1,176 @@
+# Flat timing of inishmore_ra with its four ra_site copies, one mode and one corner a session
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set sites {u_site0 u_site1 u_site2 u_site3}
+
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(SITE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design inishmore_ra
+read_spef $::env(SPEF)
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+read_sdc constraints/inishmore_ra.$mode.sdc
+
+set report [open $::env(OUT) w]
+fconfigure $report -buffering line
+set failures 0
+proc judge {good text} {
+  puts $::report "[expr {$good ? "PASS" : "FAIL"}] $text"
+  if {!$good} {
+    incr ::failures
+  }
+}
+
+# Every loaded net carries parasitics, so that no wire is timed as ideal; tie cells aside
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set missing {}
+set partial 0
+set listing 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) (partially )?unannotated} $line -> count partially]} {
+    set listing [expr {$partially eq ""}]
+    if {$partially ne ""} {
+      set partial $count
+    }
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $listing} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      lappend missing $name
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {$loads ne "" && ![string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend missing $name
+    }
+  }
+}
+judge [expr {[llength $missing] == 0 && $partial == 0}] \
+  "$mode $corner: [llength $missing] drivers without parasitics, $partial partly annotated [lrange $missing 0 4]"
+
+# Slack
+foreach {side name} {max setup min hold} {
+  set worst [sta::worst_slack -$side]
+  set total [sta::total_negative_slack -$side]
+  judge [expr {$worst >= 0}] [format "%s %s %s: WNS %.3f ns, TNS %.3f ns" $mode $corner $name $worst $total]
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
+    puts $report [format "     %s %s %s worst: %s -> %s" $mode $corner $name \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# Worst paths across the partition boundary, through each copy's pins
+foreach {side name} {max setup min hold} {
+  foreach site $sites {
+    set ports [get_pins $site/* -filter "name != clk"]
+    foreach path [find_timing_paths -through $ports -path_delay $side -group_path_count 3 -endpoint_path_count 1 -sort_by_slack] {
+      puts $report [format "     %s %s %s %s: %.3f ns, %s -> %s" $mode $corner $name $site [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
+# Clock figures, in the functional mode only: every register and SRAM clock pin, the taps and the copies
+if {$mode eq "func"} {
+  set_propagated_clock [all_clocks]
+  sta::worst_slack_cmd max
+  set sinks [all_registers -clock_pins]
+  foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    foreach pin [get_pins -of_objects $macro -filter "name =~ *CLK"] {
+      lappend sinks $pin
+    }
+  }
+  # Late arrival of the clock's rising edge at the pin, whether the pin sees it rise or, behind an inverter, fall
+  proc latency {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set found ""
+    foreach transition {rise fall} {
+      set paths [$vertex path_iterator $transition max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> clock]} {
+          set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+          set found [expr {$found eq "" ? $time : max($found, $time)}]
+        }
+      }
+      $paths finish
+    }
+    return $found
+  }
+
+  set arrivals {}
+  foreach pin $sinks {
+    set arrival [latency $pin]
+    if {$arrival ne ""} {
+      lappend arrivals [list [get_full_name $pin] $arrival]
+    }
+  }
+  set arrivals [lsort -real -index 1 $arrivals]
+  judge [expr {[llength $arrivals] == [llength $sinks]}] "$corner: [llength $arrivals] of [llength $sinks] clock sinks reached by the clock"
+  if {$arrivals eq ""} {
+    set arrivals {{none 1e9}}
+  }
+  set first [lindex $arrivals 0]
+  set last [lindex $arrivals end]
+  judge [expr {[lindex $last 1] <= $::env(INSERTION_MAX)}] [format "%s: insertion %.3f ns at %s, at most %s" \
+    $corner [lindex $last 1] [lindex $last 0] $::env(INSERTION_MAX)]
+  judge [expr {[lindex $last 1] - [lindex $first 1] <= $::env(SKEW_MAX)}] [format "%s: skew over all sinks %.3f ns (%s to %s), at most %s" \
+    $corner [expr {[lindex $last 1] - [lindex $first 1]}] [lindex $first 0] [lindex $last 0] $::env(SKEW_MAX)]
+
+  # A tap is the partition's clock pin, timed at the first cell behind it
+  set taps {}
+  foreach site $sites {
+    set roots {}
+    foreach pin [get_pins -of_objects [get_nets $site/clk] -filter "direction == input"] {
+      set arrival [latency $pin]
+      if {$arrival ne ""} {
+        lappend roots $arrival
+      }
+    }
+    if {$roots eq ""} {
+      judge 0 "$corner: no clock reaches the clock pin of $site"
+      continue
+    }
+    set tap [tcl::mathfunc::min {*}$roots]
+    lappend taps $tap
+    puts $report [format "     %s: tap %s %.3f ns" $corner $site $tap]
+
+    set inside [lmap entry $arrivals {expr {[string match $site/* [lindex $entry 0]] ? [lindex $entry 1] : [continue]}}]
+    if {$inside eq ""} {
+      continue
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$inside] - [tcl::mathfunc::min {*}$inside]}]
+    judge [expr {$spread <= $::env(SITE_SKEW_MAX)}] [format "%s: skew inside %s %.3f ns over %d sinks, at most %s" \
+      $corner $site $spread [llength $inside] $::env(SITE_SKEW_MAX)]
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
+  judge [expr {$spread <= $::env(TAP_SPREAD_MAX)}] [format "%s: tap spread %.3f ns, at most %s" $corner $spread $::env(TAP_SPREAD_MAX)]
+}
+
+# Hold padding at each level, by the names that hold repair gives and the delay cells
+if {$mode eq "func" && $corner eq "slow"} {
+  foreach {level cells} [list inishmore_ra [get_cells * -filter "ref_name != ra_site"] ra_site [get_cells u_site0/*]] {
+    set total 0.0
+    set hold 0.0
+    set count 0
+    foreach cell $cells {
+      set master [get_property $cell liberty_cell]
+      if {$master eq "" || [string match RM_IHPSG13_* [get_name $master]]} {
+        continue
+      }
+      set area [get_property $master area]
+      set total [expr {$total + $area}]
+      if {[string match $::env(HOLD_NAMES) [get_name $cell]] || [string match $::env(HOLD_CELLS) [get_name $master]]} {
+        set hold [expr {$hold + $area}]
+        incr count
+      }
+    }
+    judge [expr {$hold < $::env(HOLD_AREA_MAX_PCT) / 100.0 * $total}] [format "%s: %d hold cells, %.0f of %.0f um2 (%.2f%%), under %s%%" \
+      $level $count $hold $total [expr {100 * $hold / $total}] $::env(HOLD_AREA_MAX_PCT)]
+  }
+}
+
+puts $report "$failures failed"
+close $report
+exit [expr {$failures ? 1 : 0}]
