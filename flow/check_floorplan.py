@@ -105,12 +105,19 @@ cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()
 core_area = core.dx() * core.dy() / dbu**2
 
 # Utilization and shape
+# The target is the final layout's. Before routing, the cells that the clock tree and repair will add are
+# counted in by the flow's own allowance.
 if "FLOOR_UTILIZATION" in settings:
-    used = (sum(inst.getMaster().getArea() for inst in cells + macros)) / dbu**2
+    routed = any(net.getWire() is not None for net in block.getNets())
+    cell_used = sum(inst.getMaster().getArea() for inst in cells) / dbu**2
+    if not routed:
+        cell_used *= 1 + float(settings.get("FLOOR_TREE_GROWTH", "0")) / 100
+    used = cell_used + sum(inst.getMaster().getArea() for inst in macros) / dbu**2
     utilization = 100 * used / core_area
     target = float(settings["FLOOR_UTILIZATION"])
+    stage = "final" if routed else "expected after the clock tree and repair"
     check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-          f"utilization {utilization:.1f}% (cells and macros over the core), target {target:.0f} +-{UTILIZATION_TOLERANCE:.0f}")
+          f"utilization {utilization:.1f}% {stage} (cells and macros over the core), target {target:.0f} +-{UTILIZATION_TOLERANCE:.0f}")
 if "FLOOR_ASPECT" in settings:
     aspect = core.dx() / core.dy()
     target = float(settings["FLOOR_ASPECT"])

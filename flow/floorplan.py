@@ -20,12 +20,12 @@ scan_growth = sum(twin.getArea() - inst.getMaster().getArea()
 macro_area = sum(inst.getMaster().getArea() for inst in macros) / dbu**2
 print(f"cells {len(cells)}, {cell_area:.0f} um2, scan adds {scan_growth:.0f} um2; macros {len(macros)}, {macro_area:.0f} um2")
 
-# Core from utilization and aspect, long side horizontal. Placement adds buffers and ties, which the
-# growth allowance covers, so that the placed design lands on the target.
+# Core from utilization and aspect, long side horizontal. Utilization is the final layout's, as sign-off
+# reports it, so the allowance covers what placement, the clock tree and repair add to the cells.
 utilization = env_float("FLOOR_UTILIZATION") / 100
 aspect = env_float("FLOOR_ASPECT")
-placed_area = (cell_area + scan_growth) * (1 + env_float("FLOOR_PLACE_GROWTH") / 100)
-core_area = (placed_area + macro_area) / utilization
+final_area = (cell_area + scan_growth) * (1 + env_float("FLOOR_FINAL_GROWTH") / 100)
+core_area = (final_area + macro_area) / utilization
 row_height = site.getHeight() / dbu
 site_width = site.getWidth() / dbu
 height = round(math.sqrt(core_area / aspect) / row_height) * row_height

@@ -19,7 +19,11 @@ FLOOR_SCRIPT = flow/floorplan.py
 FLOOR_UTILIZATION = 52
 FLOOR_ASPECT = 1.5
 # Buffers and ties that placement adds, in percent of the cell area
-FLOOR_PLACE_GROWTH = 4
+# Cell area added after synthesis and scan (buffers, clock tree, repair), and after placement alone, as the
+# routed partition of the first full pass measured them (449,000 um2 synthesized with scan, 481,000 placed,
+# 528,000 final)
+FLOOR_FINAL_GROWTH = 17
+FLOOR_TREE_GROWTH = 10
 FLOOR_CORE_MARGIN_X = 0.96
 FLOOR_CORE_MARGIN_Y = 3.78
 FLOOR_OPENING = 200

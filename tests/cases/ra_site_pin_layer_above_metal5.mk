@@ -20,7 +20,8 @@ FLOOR_SCRIPT = flow/floorplan.py
 FLOOR_UTILIZATION = 52
 FLOOR_ASPECT = 1.5
 # Buffers and ties that placement adds, in percent of the cell area
-FLOOR_PLACE_GROWTH = 4
+FLOOR_FINAL_GROWTH = 17
+FLOOR_TREE_GROWTH = 10
 FLOOR_CORE_MARGIN_X = 0.96
 FLOOR_CORE_MARGIN_Y = 3.78
 FLOOR_OPENING = 200
