@@ -31,13 +31,26 @@ chformal -remove
 delete {t:$print}
 
 # Generic synthesis, keeping the units named in the settings as modules
-synth -top $top -run :fine
+synth -top $top -run :coarse
+yosys proc
+
+# Every RTL register stays a flop of its own until mapping. The RTL check can't pair registers that were merged
+# with an equal one (the collars' copies of the BIST bus), and one merged flop would drive all five macros.
+# State machines keep their encoding, so that each state register matches the RTL bit by bit.
+yosys select -set registers {t:$*dff} {t:$dffsr} {t:$dlatch} %u %u a:keep %d
+setattr -set keep 1 -set synth_register 1 @registers
+synth -top $top -nofsm -run coarse:fine
 foreach module $::env(SYNTH_KEEP_MODULES) {
   setattr -mod -set keep_hierarchy 1 ${module}*
 }
 flatten
 synth -top $top -run fine: -noabc
+setattr -unset keep -unset synth_register a:synth_register
 opt_clean -purge
+
+# Flops named after their registers
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
 
 # Mapping to the slow corner's cells
 set dont_use {}
