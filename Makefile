@@ -1,5 +1,6 @@
 # Inishmore-RA: model tests, bench, physical flow and sign-off, from the repository root
 include flow/Makefile
+include checks/checks.mk
 
 SIGNOFF = signoff
 SIGNOFF_JOBS = 8
@@ -27,3 +28,12 @@ floorplan-checks: ra_site-check inishmore_ra-check check-cases
 early-checks: ra_site-place inishmore_ra-place
 	$(SIGNOFF) run signoff/ra_site.toml --early build/ra_site/place.odb -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/inishmore_ra.toml --early build/inishmore_ra/place.odb -j $(SIGNOFF_JOBS)
+
+# Every level from a clean checkout to GDS, the whole sign-off of each level and the project's own checks. Each
+# step runs even when an earlier one fails, and the target fails at the end if any did.
+signoff: ra_site-final inishmore_ra-final
+	@status=0; \
+	$(SIGNOFF) run signoff/ra_site.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/inishmore_ra.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
