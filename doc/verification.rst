@@ -143,34 +143,43 @@ word, and a scan reads only the part of the list that the region has written.
 Coverage and mutants
 --------------------
 
-Both are planned. Mutants run from the first landing whose bench passes, and a surviving mutant is answered with a
-better test. Coverage is held to its limits from RTL freeze on, and any exclusion gives its reason.
+The sign-off command draws mutants in the RTL and holds the bench to catching 26 of 30 over all modules and 14 of
+20 in control logic. Each survivor was answered with a better test. The SRAM models can fail one read port alone
+(``+fault_port``), so the collars' per-port flags and port decode are seen, and they stop a run on a port that reads
+and writes at one edge or on BIST accesses to both ports at one edge, which this design never makes. Directed cases
+cover every count in every word group of both maps, a must-repair table of 16 lines with records one bit away from
+each, the assignment order switching dimension at every position, a flip whose entries fill the allocator's queue,
+running out of one dimension, and the test-mode reset bypass with reset pulses shorter than a clock period.
+
+Four survivors can't change a port. A skid buffer's port register and the partition's copy of ``bist_en`` reload
+from reset values at every edge of a reset that lasts at least three edges, a collar's guard around ``BIST_EN``
+repeats what the BIST controller already keeps, and one load condition of the signature unit is overwritten before
+it is read. Coverage is held to 90% of lines and branches at both levels and runs in CI.
 
 Scan and four-state simulation
 ------------------------------
 
-Both are planned as short scripts of the project.
-
-The scan shift simulation runs on the scan-inserted netlist with the kit's cells. It flushes patterns of all zeros,
-all ones and 0011 through each of the four chains from ``scan_in`` to ``scan_out`` and checks the length of every
-chain. The all-zero pattern also shows that shifted data never resets a chain.
-
-The four-state simulation runs the netlist in Icarus for a short reset and a few beats. After reset no control
-output of the top or of a partition may be unknown (``fail_ready``, ``result_valid``, ``rec_ready``,
-``link_in_ready``, ``link_out_valid``, ``idle`` and ``bist_fail``).
+``make check-scan`` runs the scan shift simulation on the stitched netlists of both levels with cell models made
+from the kit's Liberty. It flushes all zeros, all ones, alternating and random patterns through each of the four
+chains from ``scan_in`` to ``scan_out`` and checks every bit and the length of every chain. The all-zero pattern
+also shows that shifted data never resets a chain. ``make check-xprop`` runs the RTL in Icarus for a reset and one
+region, and fails if a control output (``fail_ready``, ``result_valid``, ``scan_out``, and ``result_data`` while
+valid) or a partition's handshake, ``idle`` or ``bist_fail`` is unknown after reset. Each of the project's checks
+has a bad input in ``tests/cases/`` that it must reject (``make checks-bad-inputs``).
 
 Continuous integration
 ----------------------
 
-Every landing runs the following, within about 20 minutes:
+Every landing runs ``make test``, within about 25 minutes:
 
-* ``signoff run --only lock,design,bench`` on the top, with mutants once the bench passes and coverage from RTL
-  freeze,
-* the flow of ``ra_site`` through global placement, which fails on an unconstrained endpoint, a constraint that
-  matches nothing, an illegal macro or an unconnected supply,
-* ``signoff run --early`` on every level, on its placed database or else its synthesized netlist,
+* the reference model's tests,
+* ``signoff run --only lock,design,bench,coverage,mutants`` on both levels,
+* the flow of ``ra_site`` through placement, and the top on its abstract, which fail on a supply pin left
+  unconnected, an illegal placement or macro, or a ``check_setup`` finding (such as an unconstrained endpoint),
 * the floorplan and scan check, which holds the placed design and the flow's settings to the plan (utilization,
-  keep-outs, pin edges, macro orientation, chains and routing layers).
+  keep-outs, pin edges, macro orientation, scan flops and routing layers), and its bad input,
+* ``signoff run --early`` on both placed databases, which also fails on a constraint that matches nothing.
 
-The full sign-off of every level and the project's own scripts (scan shift, four-state, flat timing, tap arrivals
-and hold-buffer area) run outside CI with ``make signoff``. The records of the runs are in ``runs/``.
+The full sign-off of every level and the project's own scripts (scan shift, four-state, flat timing, tap arrivals,
+hold-buffer area, IR drop of both levels, current density and the floorplan targets) run outside CI with
+``make signoff``. The records of the runs are in ``runs/``.
