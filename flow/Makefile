@@ -1,7 +1,9 @@
-# Physical flow through placement: make -C flow ra_site-place, or make place-ra_site where this file is included
+# Physical flow of each level: make -C flow ra_site-final, or make final-ra_site where this file is included
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LEVELS = ra_site inishmore_ra
-STAGES = synth floorplan scan pdn place report check abstract
+# Back-end stages of both levels; each level defines its own in flow/LEVEL.back.mk
+STAGES = synth floorplan scan pdn place stitch report check abstract cts grt route finish gds image timing views final \
+  repair
 LEVEL_STAGE = $(MAKE) -C $(FLOW_ROOT) -f flow/level.mk
 
 .PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(level)-$(stage) $(stage)-$(level)))

@@ -13,7 +13,7 @@ OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = openroad -python -no_splash -threads $(THREADS) -exit
 
 .EXPORT_ALL_VARIABLES:
-.PHONY: synth floorplan scan pdn place report check abstract
+.PHONY: synth floorplan scan pdn place stitch report check abstract
 
 synth:
 	@$(STAGE) synth "DESIGN SYNTH_KEEP_HIERARCHY SYNTH_KEEP_MODULES SYNTH_PARAMS SYNTH_BLACKBOXES SYNTH_ABC_SCRIPT \
@@ -38,6 +38,12 @@ place: pdn
 	  "$(LEVEL_DIR)/place.odb" $(LEVEL_DIR)/pdn.odb flow/place.tcl flow/rc.tcl $(SDC_FUNC) $(LIB_SLOW) \
 	  $(MACRO_LIBS_SLOW) -- $(OPENROAD) flow/place.tcl
 
+# Chains by placement, after the flops have found their places
+stitch: place
+	@$(STAGE) stitch "SCAN_ENABLE SCAN_EXCLUDE SCAN_CHAINS SCAN_IN SCAN_OUT SCAN_LOCKUP_CELL SCAN_LOCKUP_INVERTER SCAN_BAND TIEHI_CELL \
+	  TIELO_CELL PLACE_PAD" "$(LEVEL_DIR)/stitch.odb $(LEVEL_DIR)/scan_chains.txt" $(LEVEL_DIR)/place.odb \
+	  flow/scan_stitch.py flow/odb_util.py -- $(OPENROAD_PYTHON) flow/scan_stitch.py
+
 report: place
 	@$(STAGE) report "ROUTE_MIN_LAYER ROUTE_MAX_LAYER" "$(LEVEL_DIR)/place_timing.rpt $(LEVEL_DIR)/place.png" \
 	  $(LEVEL_DIR)/place.odb flow/report.tcl flow/image.py flow/rc.tcl $(SDC_FUNC) $(LIB_SLOW) $(MACRO_LIBS_SLOW) \
@@ -48,12 +54,20 @@ check: place
 	$(OPENROAD_PYTHON) flow/check_floorplan.py $(LEVEL) $(LEVEL_DIR)/place.odb flow/config/platform.mk \
 	  $(or $(CHECK_SETTINGS),flow/config/$(LEVEL).mk)
 
-# One session per corner, so that no view takes another corner's delays
+# One session per corner, so that no view takes another corner's delays. A level with a back end sets
+# ABSTRACT_DB = final and ABSTRACT_AFTER to its last stage, so that the views come from the routed layout.
 VIEWS = $(LEVEL_DIR)/views
-abstract: report
-	@$(STAGE) abstract "" "$(VIEWS)/$(DESIGN).lef $(foreach corner,slow typ fast,$(VIEWS)/$(DESIGN)_$(corner).lib)" \
-	  $(LEVEL_DIR)/place.odb flow/abstract.tcl $(SDC_FUNC) $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(MACRO_LIBS_SLOW) \
+ABSTRACT_DB ?= place
+ABSTRACT_AFTER ?= report
+ABSTRACT_INPUTS = $(LEVEL_DIR)/$(ABSTRACT_DB).odb $(if $(filter place,$(ABSTRACT_DB)),,$(foreach corner,slow typ fast,\
+  $(LEVEL_DIR)/$(ABSTRACT_DB)_$(corner).spef))
+abstract: $(ABSTRACT_AFTER)
+	@$(STAGE) abstract "ABSTRACT_DB" "$(VIEWS)/$(DESIGN).lef $(foreach corner,slow typ fast,$(VIEWS)/$(DESIGN)_$(corner).lib)" \
+	  $(ABSTRACT_INPUTS) flow/abstract.tcl $(SDC_FUNC) $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(MACRO_LIBS_SLOW) \
 	  $(MACRO_LIBS_TYP) $(MACRO_LIBS_FAST) -- sh -c 'mkdir -p $(VIEWS) && \
+	  sed "/set_driving_cell/d" $(SDC_FUNC) > $(LEVEL_DIR)/view.sdc && \
 	  CORNER=slow $(OPENROAD) flow/abstract.tcl && CORNER=typ $(OPENROAD) flow/abstract.tcl && \
 	  CORNER=fast $(OPENROAD) flow/abstract.tcl'
 
+# Clock tree, routing, GDS and views of each level
+-include flow/$(LEVEL).back.mk

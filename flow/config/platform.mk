@@ -15,6 +15,14 @@ TIELO_CELL = sg13g2_tielo L_LO
 BUF_CELL = sg13g2_buf_1 A X
 DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
+# Scan chains: four a level, each ending in a lock-up latch, stitched in bands of rows
+SCAN_CHAINS = 4
+SCAN_IN = scan_in
+SCAN_OUT = scan_out
+SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+SCAN_LOCKUP_INVERTER = sg13g2_inv_1 A Y
+SCAN_BAND = 20
+
 # Tracks: 0.48 um across and 0.42 um along on Metal1 to Metal5, the cells' own grid
 TRACKS_X_PITCH = 0.48
 TRACKS_Y_PITCH = 0.42

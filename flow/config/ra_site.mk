@@ -1,5 +1,8 @@
 DESIGN = ra_site
 
+# OpenROAD threads for this level's runs
+THREADS = 6
+
 # Views
 MACRO_LEFS = $(SRAMS:%=$(SRAM_DIR)/lef/%.lef)
 MACRO_LIBS_SLOW = $(SRAMS:%=$(SRAM_DIR)/lib/%_slow_1p08V_125C.lib)
@@ -56,3 +59,61 @@ PDN_STRAP_PITCH = 20.16
 PLACE_DENSITY = 0.55
 PLACE_PAD = 1
 PLACE_TIE_FANOUT = 8
+
+# Back end
+CLOCK_PORT = clk
+ROUTE_SIGNAL_MIN_LAYER = Metal2
+ROUTE_CLOCK_MIN_LAYER = Metal2
+
+# Ports: a buffer between each switching pin and its register
+PORT_BUFFER = sg13g2_buf_2
+
+# Clock tree. The kit's fanout limit of 8 binds the leaves, and the root needs buffers along its run.
+CTS_ROOT_BUFFER = sg13g2_buf_16
+CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
+CTS_CLUSTER_SIZE = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_BUFFER_DISTANCE = 100
+CTS_MAX_FANOUT = 8
+# SRAM clock pins lead their registers by about 0.30 ns, which cuts their input hold padding and helps the
+# read path. Placement estimates read their long clock wires about 0.1 ns slower than extraction, so we aim
+# at 0.20 ns.
+CTS_MACRO_LEAD = 0.20
+CTS_MACRO_REACH = 400
+# Lock-up latches' clock inverters, hung one inverter delay ahead of the registers
+CTS_LOCKUP_CLOCKS = scan_lockup_*_clock
+CTS_LOCKUP_LEAD = 0.08
+
+# Timing repair, at the slow and fast corners together
+# Setup margin over the routed estimate: the gating checks of the allocator's queue gates came out of
+# extraction up to 0.35 ns worse than estimated
+REPAIR_SETUP_MARGIN = 0.30
+# Hold margin over the routed estimate: extraction took 0.11 ns off the SRAM data inputs at the fast corner
+REPAIR_HOLD_MARGIN = 0.15
+REPAIR_HOLD_BUFFER_PERCENT = 15
+# Slew and capacitance kept this far (percent) inside the limits, for the difference to extraction
+REPAIR_SLEW_MARGIN = 25
+REPAIR_CAP_MARGIN = 15
+
+# Global routing: less capacity on the crowded lower layers, which shortens detailed routing
+GRT_ADJUST_METAL2 = 0.65
+GRT_ADJUST_METAL3 = 0.5
+GRT_ADJUST_UPPER = 0.15
+ANTENNA_DIODE = sg13g2_antennanp
+ANTENNA_ITERATIONS = 5
+ANTENNA_MARGIN = 10
+# Rounds of diodes and rerouting after detailed routing
+ANTENNA_ROUTE_ROUNDS = 3
+
+# Detailed routing and fill; decap cells at fill break Metal1 spacing
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+EXTRACT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# GDS from the kit's cell and macro layouts
+KLAYOUT_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+CELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS = $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+
+# Views for the top from the routed partition and its extracted parasitics
+ABSTRACT_DB = final
+ABSTRACT_AFTER = finish
