@@ -1,10 +1,16 @@
 DESIGN = inishmore_ra
+
+# OpenROAD threads for this level's runs
+THREADS = 4
 PARTITION = ra_site
 PARTITION_DIR = $(BUILD_ROOT)/$(PARTITION)
 
 # Views: the placed partition's abstract and timing model
 MACRO_LEFS = $(PARTITION_DIR)/views/$(PARTITION).lef
 MACRO_LIBS_SLOW = $(PARTITION_DIR)/views/$(PARTITION)_slow.lib
+MACRO_LIBS_TYP = $(PARTITION_DIR)/views/$(PARTITION)_typ.lib
+MACRO_LIBS_FAST = $(PARTITION_DIR)/views/$(PARTITION)_fast.lib
+MACRO_GDS = $(PARTITION_DIR)/final.gds
 
 # Synthesis
 SYNTH_KEEP_HIERARCHY = 1
@@ -40,6 +46,58 @@ PDN_STRIPE_WIDTH = 2.2
 PDN_STRIPE_PITCH = 75.6
 
 # Placement
-PLACE_DENSITY = 0.70
+# Spread along the arms: at 0.70 the west arm overflowed in global routing (4,019 on the placement alone),
+# at 0.50 and below it routed without overflow
+PLACE_DENSITY = 0.45
 PLACE_PAD = 1
 PLACE_TIE_FANOUT = 8
+# The cross is long and narrow, so legalisation after the tree and repair may move cells far along an arm (um)
+PLACE_MAX_DISPLACEMENT = 1000 200
+
+# Clock trunk and H-tree
+HTREE_CLOCK_PORT = clk
+HTREE_BUFFER = sg13g2_buf_16
+HTREE_TRUNK_STEP = 600
+HTREE_LEVELS = 3
+# The tree's nets keep to the top metals. Held to TopMetal1 and TopMetal2 alone, the trunk and the branches
+# that share the west arm overflowed its dozen TopMetal2 tracks in global routing (335), so Metal5 joins them.
+HTREE_MIN_LAYER = Metal5
+HTREE_MAX_LAYER = TopMetal2
+# Balancing delay at each local tap, longest cells first, to this tolerance at the slow corner (ns)
+HTREE_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1
+HTREE_BALANCE_TOLERANCE = 0.04
+
+# Local trees below the taps; the kit's fanout limit of 8 binds the leaves
+CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CTS_ROOT_BUFFER = sg13g2_buf_8
+CTS_CLUSTER_SIZE = 8
+CTS_CLUSTER_DIAMETER = 60
+CTS_BUFFER_DISTANCE = 100
+
+# Timing repair after the tree, both corners. The buffer cap counts instances; the specification's 10% of cell
+# area is checked in the stage's report
+REPAIR_SETUP_MARGIN = 0.05
+# Global-route parasitics took 0.2 ns of hold off the placement estimate (fast corner), so repair keeps that margin
+REPAIR_HOLD_MARGIN = 0.25
+REPAIR_HOLD_BUFFER_PERCENT = 15
+
+# Routing: antenna diodes at the partitions' pins
+ANTENNA_CELL = sg13g2_antennanp
+# The cross has few tracks for its crossings, so global routing keeps back no capacity
+GRT_ADJUSTMENTS = Metal1 0 Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0 TopMetal2 0
+GRT_CONGESTION_ITERATIONS = 10
+# No timing-critical nets lifted to the top layers, which the tree and the west arm's crossings need
+GRT_CRITICAL_NETS_PERCENT = 0
+
+# Fill and extraction
+FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Detailed routing passes at most; the router stops earlier once clean. Each pass over the congested arm takes
+# minutes while the arm still overflows in global routing; 6 passes left 140 markers, still falling
+ROUTE_END_ITERATION = 12
+RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RCX_SLOW_FACTOR = 1.11
+RCX_FAST_FACTOR = 0.89
+
+# Views of the routed top, from its extracted parasitics
+ABSTRACT_DB = final
+ABSTRACT_AFTER = timing

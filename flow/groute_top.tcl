@@ -1,0 +1,115 @@
+set ::stage_input repair
+source flow/session_top.tcl
+clock_tree_built
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [$db findMaster $::env(ANTENNA_CELL)]
+set diode_pin [lindex [$diode_master getMTerms] 0]
+foreach mterm [$diode_master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set diode_pin $mterm
+  }
+}
+
+# The partition's abstract carries no antenna values, so a net across its edge can break the rule in the GDS
+# while check_antennas passes. A diode goes beside each partition input, just outside the partition, and
+# beside each cell input that a partition drives.
+proc add_diode {net x y} {
+  set inst [odb::dbInst_create $::block $::diode_master antenna_[incr ::diode_count]]
+  [$inst findITerm [$::diode_pin getName]] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+set diode_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set step [expr {2 * $dbu}]
+      if {abs($y - [$box yMax]) < $step} {
+        set y [expr {$y + $step}]
+      } elseif {abs($y - [$box yMin]) < $step} {
+        set y [expr {$y - $step}]
+      } elseif {abs($x - [$box xMax]) < $step} {
+        set x [expr {$x + $step}]
+      } else {
+        set x [expr {$x - $step}]
+      }
+      add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "$diode_count antenna diodes at the partitions' pins"
+global_connect
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+check_placement -verbose
+
+# Only the trunk and the H-tree keep the CLOCK type, which holds them to the top metals; the local trees and
+# the taps route like signals
+set trunk_nets 0
+proc tree_cell {iterm} {
+  set name [[$iterm getInst] getName]
+  return [expr {[string match clk_trunk_* $name] || $name eq "clk_centre" || [string match clk_htree_* $name]}]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set tree 1
+  foreach iterm [$net getITerms] {
+    if {![tree_cell $iterm]} {
+      set tree 0
+    }
+  }
+  if {$tree} {
+    incr trunk_nets
+  } else {
+    $net setSigType SIGNAL
+  }
+}
+puts "$trunk_nets trunk and H-tree nets on $::env(HTREE_MIN_LAYER) to $::env(HTREE_MAX_LAYER)"
+
+# Global route
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# Overflow is left to the congestion report and the stage's summary, so that detailed routing shows its cost
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion -verbose \
+  -critical_nets_percentage $::env(GRT_CRITICAL_NETS_PERCENT) \
+  -congestion_report_file $::env(LEVEL_DIR)/grt_congestion.rpt
+estimate_parasitics -global_routing
+
+# Antennas of the top's own nets, by jumpers to the layer above. Diodes would need room beside their gates, and
+# the legalisation inside the repair fails where the arm is full at the partitions' pins (DPL-0036).
+repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 20 -allow_congestion -jumper_only
+check_placement -verbose
+
+set report [open $::env(LEVEL_DIR)/grt.rpt w]
+foreach corner {slow fast} {
+  puts $report [format "%s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns (global route parasitics)" \
+    $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+puts $report "antenna diodes at the partitions' pins $diode_count"
+close $report
+write_guides $::env(LEVEL_DIR)/grt.guide
+write_db $::env(LEVEL_DIR)/grt.odb

@@ -1,0 +1,66 @@
+# Back end of the top, from the stitched placement on the partition's views to GDS
+BACK_FROM ?= stitch
+BACK_LIBS = $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
+BACK_SESSION = flow/session_top.tcl flow/rc.tcl $(SDC_FUNC) $(BACK_LIBS)
+# The flow's constraints are the functional ones with scan_en left free, so that the top's scan paths and the
+# hops between partitions get hold repair too; sign-off fixes scan_en in each mode
+FLOW_SDC = $(LEVEL_DIR)/flow.sdc
+EXTRACT_CORNERS = slow typ fast
+TIMING_CORNERS = slow fast
+
+.PHONY: cts repair grt route finish gds timing views final
+
+# Trunk, H-tree, local trees on the tap nets and their balancing delay
+cts: $(BACK_FROM)
+	@$(STAGE) cts "BACK_FROM ROUTE_MIN_LAYER ROUTE_MAX_LAYER DONT_USE_CELLS PLACE_PAD PLACE_MAX_DISPLACEMENT $(filter HTREE_% CTS_%,$(.VARIABLES))" \
+	  "$(LEVEL_DIR)/cts.odb" $(LEVEL_DIR)/$(BACK_FROM).odb flow/htree.tcl $(BACK_SESSION) \
+	  -- sh -c 'sed "/set_case_analysis .*scan_en/d" $(SDC_FUNC) > $(FLOW_SDC) && $(OPENROAD) flow/htree.tcl'
+
+repair: cts
+	@$(STAGE) repair "ROUTE_MIN_LAYER ROUTE_MAX_LAYER DONT_USE_CELLS PLACE_PAD PLACE_MAX_DISPLACEMENT $(filter HTREE_%LAYER REPAIR_%,$(.VARIABLES))" \
+	  "$(LEVEL_DIR)/repair.odb $(LEVEL_DIR)/repair.rpt" $(LEVEL_DIR)/cts.odb flow/repair_top.tcl $(BACK_SESSION) \
+	  -- $(OPENROAD) flow/repair_top.tcl
+	@cat $(LEVEL_DIR)/repair.rpt
+
+# Antenna diodes at the partitions' pins, then global route, whose overflow is printed
+grt: repair
+	@$(STAGE) grt "ROUTE_MIN_LAYER ROUTE_MAX_LAYER DONT_USE_CELLS PLACE_PAD PLACE_MAX_DISPLACEMENT ANTENNA_CELL GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_CRITICAL_NETS_PERCENT \
+	  $(filter HTREE_%LAYER,$(.VARIABLES))" "$(LEVEL_DIR)/grt.odb $(LEVEL_DIR)/grt.rpt $(LEVEL_DIR)/grt.guide" \
+	  $(LEVEL_DIR)/repair.odb flow/groute_top.tcl $(BACK_SESSION) -- $(OPENROAD) flow/groute_top.tcl
+	@cat $(LEVEL_DIR)/grt.rpt
+	@sed -n '/Final congestion report/,/^Total/p' $(LEVEL_DIR)/grt.log
+
+route: grt
+	@$(STAGE) route "FILL_CELLS ROUTE_MIN_LAYER ROUTE_MAX_LAYER ROUTE_END_ITERATION" "$(LEVEL_DIR)/route.odb" $(LEVEL_DIR)/grt.odb \
+	  $(LEVEL_DIR)/grt.guide flow/droute_top.tcl -- $(OPENROAD) flow/droute_top.tcl
+
+finish: route
+	@$(STAGE) finish "FILL_CELLS" "$(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v" \
+	  $(LEVEL_DIR)/route.odb flow/final_top.tcl -- $(OPENROAD) flow/final_top.tcl
+
+# Needs the partition's own GDS
+gds: finish
+	@$(STAGE) gds "MACRO_GDS" "$(LEVEL_DIR)/final.gds $(LEVEL_DIR)/final.png" $(LEVEL_DIR)/final.def flow/gds_top.py \
+	  flow/image.py $(MACRO_GDS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- sh -c '$(PYTHON_EXE) flow/gds_top.py \
+	  $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.gds && $(PYTHON_EXE) flow/image.py $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.png'
+
+# Extraction for every corner; tap arrivals and slack at the slow and fast ones, one session for each
+timing: finish
+	@$(STAGE) timing "EXTRACT_CORNERS TIMING_CORNERS $(filter RCX_% HTREE_%,$(.VARIABLES))" \
+	  "$(LEVEL_DIR)/taps.rpt $(LEVEL_DIR)/final_timing.rpt $(foreach corner,$(EXTRACT_CORNERS),$(LEVEL_DIR)/final_$(corner).spef)" \
+	  $(LEVEL_DIR)/final.odb flow/extract_top.tcl flow/taps_top.tcl $(RCX_RULES) \
+	  $(SDC_FUNC) $(BACK_LIBS) -- sh -c 'rm -f $(LEVEL_DIR)/taps.rpt $(LEVEL_DIR)/final_timing.rpt && \
+	  $(OPENROAD) flow/extract_top.tcl && \
+	  for corner in $(TIMING_CORNERS); do CORNER=$$corner TAPS_DB=$(LEVEL_DIR)/final.odb \
+	  TAPS_SPEF=$(LEVEL_DIR)/final_$$corner.spef TAPS_REPORT=$(LEVEL_DIR)/taps.rpt \
+	  TAPS_TIMING=$(LEVEL_DIR)/final_timing.rpt $(OPENROAD) flow/taps_top.tcl || exit 1; done'
+	@cat $(LEVEL_DIR)/taps.rpt $(LEVEL_DIR)/final_timing.rpt
+
+# Hand-off views beside the abstract and timing models: netlist, parasitics and constraints
+views: abstract
+	@mkdir -p $(VIEWS)
+	@cp $(LEVEL_DIR)/final.v $(VIEWS)/$(DESIGN).v
+	@for corner in $(EXTRACT_CORNERS); do cp $(LEVEL_DIR)/final_$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef; done
+	@cp constraints/$(DESIGN).*.sdc $(VIEWS)/
+
+final: gds timing views
