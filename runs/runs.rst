@@ -45,5 +45,34 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - not run
      - not run
      - 78,825, 3,519 cells in the cross
+   * - ra_site sign-off 1
+     - 59ad11d
+     - GDS, whole sign-off
+     - +0.000 (latches)
+     - 0
+     - -0.016 (fast)
+     - not recorded
+     - 0
+     - 527,891, 31,767 cells, utilization 55.2%
+   * - ra_site sign-off 3, recorded
+     - 2dc991e
+     - GDS, SIGNOFF PASS
+     - +0.155 (flops), 0 (latches)
+     - 0
+     - +0.042 (fast)
+     - 0
+     - 0
+     - 546,857, 32,934 cells, utilization 52.9%
+   * - inishmore_ra route
+     - 2272895
+     - GDS, sign-off stopped
+     - -1.740
+     - -113.4
+     - -0.023 (fast)
+     - 549
+     - 0 router violations, 4 shorts
+     - 110,805, 16.4% of it hold buffers
 
-Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``.
+Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
+``ra_site_signoff_3.rst``, ``inishmore_ra_route.rst``. The recorded figures of the signed-off partition are in
+``signoff.csv``.
