@@ -6,33 +6,43 @@ takes fail records from the tester's capture front end, finds the spare rows and
 is placed four times, one per test site, around a central cross that holds the top logic `inishmore_ra`. Each
 partition holds five SRAM macros, 20 in all, and a March SS memory BIST tests every one of them.
 
-![Top level placed](runs/inishmore_ra_place.png)
+![Partition routed](runs/ra_site_final.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface (`doc/interface.rst`), integration notes,
 the verification plan and the design review table. Run records are in `runs/`.
 
 ## Status
 
-Figures are from commit 59ad11d (RTL) and the runs named in `runs/runs.rst`. The design is **not signed off**:
-the partition and the top are placed, and the clock trees, routing, GDS and the whole sign-off run are open.
+The partition `ra_site` is signed off: `signoff run signoff/ra_site.toml` gave SIGNOFF PASS on its routed layout
+(28 checks, run "ra_site sign-off 3", flow of commit 2dc991e, figures in `runs/signoff.csv`). The top
+`inishmore_ra` is routed to GDS but **not signed off**: its setup, hold, clock-tree, hold-buffer, electrical and
+routing misses are listed in `signoff/pending` and in `runs/inishmore_ra_route.rst`, and its whole sign-off run has
+not yet finished. So the design as a whole is not signed off.
+
+RTL freeze is at commit 59ad11d, the last change to `rtl/`. A later RTL change needs a reason from a report, a
+review or a failing test. Coverage (90% of lines and branches) and mutants run in CI at both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner, placed | 8.70 ns | WNS +0.422 ns partition, +1.213 ns top, TNS 0 | ra_site place, inishmore_ra place |
+| Clock, partition, every mode, slow and fast, extracted | no negative slack | setup +0.155 ns (flops), hold +0.042 ns | ra_site sign-off 3 |
+| Clock, top | no negative slack | setup -1.740 ns, hold -0.023 ns | inishmore_ra route (open) |
 | Capture rate | at least 1.0 record per cycle per site | 1.000 | bench workload |
 | Allocation of a full 512-entry list | at most 18,000 cycles | 11,487 | bench workload |
-| Partition cells | estimate 17,000 (ceiling 34,000) | 23,877 synthesized, 29,347 placed | first synthesis, ra_site place |
-| Top cells | estimate 12,000 (ceiling 24,000) | 3,287 synthesized | first synthesis |
-| Partition utilization, aspect | 52%, 1.5:1 | 52.8%, 1.500 | ra_site place |
-| Channels between partitions | at most 50 um | 49.92 x 49.14 um cross | inishmore_ra place |
-| Clock insertion, tap spread, skew | 5.1 ns, 150 ps, 0.7 ns | not measured, no clock tree yet | open |
-| Hold buffers | under 10% of cell area | not measured | open |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | not measured | open |
-| Setup and hold in every mode, both corners, extracted | no negative slack | not measured | open |
-| DRC and LVS | clean | not run | open |
-| Bench on RTL | 12 runs pass | pass, both levels | `make ci` |
-| Mutants | 85% of 30, 70% of 20 in control | top pass; partition 25 of 30 | `make ci` |
-| Coverage | 90% of lines and branches | pass, both levels (not yet in CI) | sign-off coverage run |
+| Partition cells | estimate 17,000 (ceiling 34,000) | 24,120 synthesized, 32,934 final | ra_site sign-off 3 |
+| Top cells | estimate 12,000 (ceiling 24,000) | 3,230 synthesized | inishmore_ra route |
+| Partition utilization, aspect | 52%, 1.5:1 | 52.9%, 1.500 (core 1,769.28 x 1,179.36 um) | ra_site sign-off 3 |
+| Top die, channels between partitions | 50 um at most | 3,672.96 x 2,506.14 um, cross 49.92 x 49.14 um | inishmore_ra route |
+| Clock insertion | at most 5.1 ns | 7.80 ns (indicative) | inishmore_ra route (open) |
+| Tap arrivals | within 150 ps | 1.30 ns spread (indicative) | inishmore_ra route (open) |
+| Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 2.55 ns flat (indicative); partition 0.354 ns | inishmore_ra route, ra_site sign-off 3 |
+| Hold buffers | under 10% of cell area | partition 3.6%, top 16.4% | ra_site sign-off 3, inishmore_ra route |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.078%; top not judged | ra_site sign-off 3 |
+| DRC, LVS | clean | partition clean; top not judged | ra_site sign-off 3 |
+| Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; pass; 27 of 30 and 20 of 20 partition, 30 of 30 and 19 of 20 top | `make test` |
+
+Figures marked indicative come from the top's own timing stage, whose extraction used the wrong rule files. The
+flat timing script (`make check-flat-timing`) has not yet run on the routed top. The SRAM figures rest on the
+kit's Liberty views.
 
 ## Building and testing
 
@@ -44,7 +54,8 @@ The test command, which CI runs:
 
     make test
 
-It runs the reference model's tests, the bench and mutants at both levels through `signoff run --only`, the
-partition through placement and the top on its abstract, the floorplan and scan check (and its bad input), and
-`signoff run --early` on both placed databases. Single flow stages are `make ra_site-place`,
-`make inishmore_ra-report` and so on.
+It runs the reference model's tests, the bench, coverage and mutants at both levels through `signoff run --only`,
+the partition through placement and the top on its abstract, the floorplan and scan check (and its bad input), and
+`signoff run --early` on both placed databases. Single flow stages are `make ra_site-place`, `make ra_site-final`,
+`make inishmore_ra-final` and so on. `make signoff` builds both levels to GDS and runs the whole sign-off of each
+and the project's own checks (`make checks`, with their bad inputs in `make checks-bad-inputs`), which take hours.
