@@ -54,3 +54,28 @@ structure can match once it has more, shorter stages and the centre no longer dr
 A hold margin of 0.05 ns left -0.159 and -0.144 ns at global route, and 0.25 ns left +0.068 and -0.024 ns but took
 16.4% of the top's cell area in hold buffers against 10%. A margin near 0.12 ns with a hold repair after global
 route is the next step. Every miss is listed in ``signoff/pending``.
+
+Flat timing of both levels
+--------------------------
+
+``make -f checks/checks.mk check-flat-timing`` then timed the routed top with the signed-off partition's netlist
+and SPEF in each of its four places, every mode at both corners, with every driver annotated. The top's SPEF is the
+flow's own extraction from before the change of rule files above.
+
+.. code-block:: text
+
+   FAIL func slow setup: WNS -18.820 ns, TNS -5751.738 ns
+        func slow setup worst: u_reset_sync.stages[1]_reg/Q -> u_elastic0/entry[23]_reg/RESET_B
+        func slow setup u_site0: -12.506 ns, u_site0/u_rec_in/rec_ready_reg/Q -> u_elastic0/rec_data[23]_reg/D
+   FAIL func fast setup: WNS -0.715 ns      FAIL func slow hold: WNS -0.649 ns   FAIL func fast hold: WNS -0.446 ns
+   FAIL slow: insertion 7.802 ns at u_ingress/push_data[60]_reg/CLK, at most 5.1
+   FAIL slow: skew over all sinks 2.419 ns, at most 0.7      FAIL slow: tap spread 0.326 ns, at most 0.150
+   PASS slow: skew inside u_site0 0.464 ns over 4301 sinks, at most 0.50
+   FAIL inishmore_ra: 1138 hold cells, 18570 of 113257 um2 (16.40%), under 10%
+   PASS ra_site: 1211 hold cells, 19766 of 546899 um2 (3.61%), under 10%
+
+The slow-corner setup figures are far worse than the top's own sign-off run read (-1.740 ns). The worst paths are
+the top's reset net and the partitions' ``rec_ready`` into the elastic buffers, both long nets in the cross, and the
+gap between the corners (-12.5 ns slow against +1.7 ns fast on the same ``rec_ready`` path) points at the top's
+extracted capacitance rather than at the logic. That has not been traced yet; it is the first item of the next pass,
+after the top is extracted with the sign-off rules.
