@@ -25,23 +25,24 @@ review or a failing test. Coverage (90% of lines and branches) and mutants run i
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, partition, every mode, slow and fast, extracted | no negative slack | setup +0.155 ns (flops), hold +0.042 ns | ra_site sign-off 3 |
-| Clock, top | no negative slack | setup -1.740 ns, hold -0.023 ns | inishmore_ra route (open) |
+| Clock, top | no negative slack | setup -1.740 ns, hold -0.023 ns (top sign-off); flat -18.820 ns slow, -0.715 ns fast, hold -0.649 ns | inishmore_ra route, flat check (open) |
 | Capture rate | at least 1.0 record per cycle per site | 1.000 | bench workload |
 | Allocation of a full 512-entry list | at most 18,000 cycles | 11,487 | bench workload |
 | Partition cells | estimate 17,000 (ceiling 34,000) | 24,120 synthesized, 32,934 final | ra_site sign-off 3 |
 | Top cells | estimate 12,000 (ceiling 24,000) | 3,230 synthesized | inishmore_ra route |
 | Partition utilization, aspect | 52%, 1.5:1 | 52.9%, 1.500 (core 1,769.28 x 1,179.36 um) | ra_site sign-off 3 |
 | Top die, channels between partitions | 50 um at most | 3,672.96 x 2,506.14 um, cross 49.92 x 49.14 um | inishmore_ra route |
-| Clock insertion | at most 5.1 ns | 7.80 ns (indicative) | inishmore_ra route (open) |
-| Tap arrivals | within 150 ps | 1.30 ns spread (indicative) | inishmore_ra route (open) |
-| Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 2.55 ns flat (indicative); partition 0.354 ns | inishmore_ra route, ra_site sign-off 3 |
+| Clock insertion | at most 5.1 ns | 7.802 ns slow, 3.573 ns fast | flat check (open) |
+| Tap arrivals | within 150 ps | partition taps 0.326 ns slow, 0.247 ns fast | flat check (open) |
+| Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 2.419 ns slow, 1.165 ns fast; inside a partition 0.464 ns | flat check (open) |
 | Hold buffers | under 10% of cell area | partition 3.6%, top 16.4% | ra_site sign-off 3, inishmore_ra route |
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.078%; top not judged | ra_site sign-off 3 |
 | DRC, LVS | clean | partition clean; top not judged | ra_site sign-off 3 |
 | Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; pass; 27 of 30 and 20 of 20 partition, 30 of 30 and 19 of 20 top | `make test` |
 
-Figures marked indicative come from the top's own timing stage, whose extraction used the wrong rule files. The
-flat timing script (`make check-flat-timing`) has not yet run on the routed top. The SRAM figures rest on the
+The flat check is `make check-flat-timing`, run on both routed levels. The top's parasitics in it come from the
+flow's own extraction, whose rule files were wrong, and its slow-corner setup figure is far off the top's own
+sign-off reading, so the cause is still being traced (`runs/inishmore_ra_route.rst`). The SRAM figures rest on the
 kit's Liberty views.
 
 ## Building and testing
