@@ -461,6 +461,13 @@ is counted as cells and macros over the core, as the sign-off command reports it
 (1,653,750 um2, 51.9%). The cells then fill only 27% of the 1,095,766 um2 outside the macros, which leaves room for
 the routing that the macros block. We recompute the outline from the first synthesis.
 
+The synthesized partition came out at 24,120 cells and 389,000 um2, with 62,000 um2 more once scan flops replace the
+plain ones. The routed layouts of the first pass added 17% to that (buffers, clock tree, hold and slew repair), so
+the floorplan now sizes the core from the synthesized area times 1.17. Run "ra_site sign-off 3" measured 546,857 um2
+of cells in the final layout and a core of 1,769.28 x 1,179.36 um (2,086,618 um2), which is 52.9% utilization at
+1.500:1. The die, with margins of 0.96 um at the sides and 3.78 um at top and bottom for the pins and rails, is
+1,771.20 x 1,186.92 um.
+
 The top's own logic is estimated at 12,000 cells and 150,000 um2 (*estimate*). It is placed only in the cross, whose
 rows cover 50 x 3,200 + 50 x 2,150 minus the 50 x 50 centre, or 265,000 um2. The cross is then 57% full.
 
@@ -528,7 +535,9 @@ Metal1 to Metal4, so signals enter the band from the opening and from its east e
 The north pins are on Metal2 and Metal4 with ``clk`` in their middle, and the east pins on Metal3 and Metal5. The
 scan ports go with the links because the chains hop from site to site in the same order.
 
-The top die is 2 x 1,575 + 50 + 2 x 40 = 3,280 um wide and 2 x 1,050 + 50 + 2 x 40 = 2,230 um tall. The partitions
+The top die was planned as 2 x 1,575 + 50 + 2 x 40 = 3,280 um wide and 2 x 1,050 + 50 + 2 x 40 = 2,230 um tall.
+With the measured partition and the cross and margins put on the row and site grid (49.92 x 49.14 um cross,
+40.32 and 41.58 um margins), it is 3,672.96 x 2,506.14 um (run "inishmore_ra route"). The partitions
 form a 2x2 array about a 50 um cross, mirrored so that every copy's inner edges face the cross. A 40 um margin
 around the array holds the power ring.
 
