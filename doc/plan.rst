@@ -465,7 +465,7 @@ The synthesized partition came out at 24,120 cells and 389,000 um2, with 62,000 
 plain ones. The routed layouts of the first pass added 17% to that (buffers, clock tree, hold and slew repair), so
 the floorplan now sizes the core from the synthesized area times 1.17. Run "ra_site sign-off 3" measured 546,857 um2
 of cells in the final layout and a core of 1,769.28 x 1,179.36 um (2,086,618 um2), which is 52.9% utilization at
-1.500:1. The die, with margins of 0.96 um at the sides and 3.78 um at top and bottom for the pins and rails, is
+1.500:1. The die, with margins of 0.96 um at the sides and 3.78 um at top and bottom, is
 1,771.20 x 1,186.92 um.
 
 The top's own logic is estimated at 12,000 cells and 150,000 um2 (*estimate*). It is placed only in the cross, whose
