@@ -21,11 +21,16 @@ bench-checks:
 	$(SIGNOFF) run signoff/ra_site.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ra_site.bench
 	$(SIGNOFF) run signoff/inishmore_ra.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/inishmore_ra.bench
 
-# The partition through placement, the top on its abstract, and the floorplan and scan targets
-floorplan-checks: ra_site-check inishmore_ra-check check-cases
+# The partition through placement, the top on the placed partition's abstract (the routed one needs the whole
+# back end), and the floorplan and scan targets
+CI_VIEWS = ABSTRACT_DB=place ABSTRACT_AFTER=report
+
+floorplan-checks:
+	$(MAKE) $(CI_VIEWS) ra_site-check inishmore_ra-check check-cases
 
 # Constraints and taps of each placed level
-early-checks: ra_site-place inishmore_ra-place
+early-checks:
+	$(MAKE) $(CI_VIEWS) ra_site-place inishmore_ra-place
 	$(SIGNOFF) run signoff/ra_site.toml --early build/ra_site/place.odb -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/inishmore_ra.toml --early build/inishmore_ra/place.odb -j $(SIGNOFF_JOBS)
 
