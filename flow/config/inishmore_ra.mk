@@ -95,8 +95,8 @@ FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # minutes while the arm still overflows in global routing; 6 passes left 140 markers, still falling
 ROUTE_END_ITERATION = 12
 RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-RCX_SLOW_FACTOR = 1.11
-RCX_FAST_FACTOR = 0.89
+RCX_SLOW_FACTOR = 1.12
+RCX_FAST_FACTOR = 0.88
 
 # Views of the routed top, from its extracted parasitics
 ABSTRACT_DB = final
