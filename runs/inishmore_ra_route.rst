@@ -44,12 +44,10 @@ The first sign-off results on this layout:
    rtl         u_site3/scan_in[0..3] differ from the RTL (the top segments' lock-up latches)
    size, design, structure, corners: pass
 
-The clock tree misses its targets. From the timing stage's taps report at the slow corner (its extraction used
-the wrong rule files, so these are indicative): tap arrivals 3.58 to 4.88 ns, a spread of 1.30 ns against 0.150 ns,
-insertion 7.80 ns against 5.1 ns and 2.55 ns of skew over all sinks. The trunk and H-tree buffers drive 0.6 to
-2.5 pF, and the centre buffer drives six branches with a 0.9 ns slew. The tree had been sized for about a seventh
-of the extracted capacitance. Just after the tree, with TopMetal wire values, the taps were within 54 ps, so the
-structure can match once it has more, shorter stages and the centre no longer drives six branches.
+The timing stage's taps report read the clock tree as far off its targets (tap arrivals spread over 1.30 ns,
+7.80 ns of insertion, 2.55 ns of skew at the slow corner), but that report came from an older extraction whose
+coupling capacitance was about four times too high (see below). Re-extracted with the sign-off rules, the tree
+meets every clock target in the flat check.
 
 A hold margin of 0.05 ns left -0.159 and -0.144 ns at global route, and 0.25 ns left +0.068 and -0.024 ns but took
 16.4% of the top's cell area in hold buffers against 10%. A margin near 0.12 ns with a hold repair after global
@@ -58,24 +56,32 @@ route is the next step. Every miss is listed in ``signoff/pending``.
 Flat timing of both levels
 --------------------------
 
-``make -f checks/checks.mk check-flat-timing`` then timed the routed top with the signed-off partition's netlist
-and SPEF in each of its four places, every mode at both corners, with every driver annotated. The top's SPEF is the
-flow's own extraction from before the change of rule files above.
+``make -f checks/checks.mk check-flat-timing`` times the routed top with the signed-off partition's netlist and
+SPEF in each of its four places, every mode at both corners, with every driver annotated.
+
+Its first reading used the top's SPEF from the timing stage of the run above, which had been extracted with three
+rule files of another flow (``ihp-sg13g2.max/nom/min.magic.rules``). It gave setup -18.820 ns at the slow corner,
+7.802 ns of insertion and 2.419 ns of skew. Tracing the worst path (``u_ingress/push_cfg_reg`` to
+``u_elastic0/rec_data[23]``) showed the same routes and resistances as sign-off's extraction, but every coupling
+capacitor about 3.9 times larger (``push_cfg`` 0.838 pF against 0.268 pF, a slew of 5.26 ns against 1.69 ns), and
+the same inflation on the clock nets. The flow's extraction had already been changed to the kit's pattern rules
+scaled by 1.12 and 0.88, as the partition and sign-off use, but the stage had not rerun. The top was re-extracted
+with that script and the check run again:
 
 .. code-block:: text
 
-   FAIL func slow setup: WNS -18.820 ns, TNS -5751.738 ns
-        func slow setup worst: u_reset_sync.stages[1]_reg/Q -> u_elastic0/entry[23]_reg/RESET_B
-        func slow setup u_site0: -12.506 ns, u_site0/u_rec_in/rec_ready_reg/Q -> u_elastic0/rec_data[23]_reg/D
-   FAIL func fast setup: WNS -0.715 ns      FAIL func slow hold: WNS -0.649 ns   FAIL func fast hold: WNS -0.446 ns
-   FAIL slow: insertion 7.802 ns at u_ingress/push_data[60]_reg/CLK, at most 5.1
-   FAIL slow: skew over all sinks 2.419 ns, at most 0.7      FAIL slow: tap spread 0.326 ns, at most 0.150
-   PASS slow: skew inside u_site0 0.464 ns over 4301 sinks, at most 0.50
+   FAIL func slow setup: WNS -1.856 ns, TNS -145.404 ns
+        func slow setup worst: u_ingress/push_cfg_reg/Q -> u_elastic0/rec_data[23]_reg/D
+   PASS func slow hold: WNS 0.093 ns           FAIL func fast hold: WNS -0.050 ns (scan_in[3] -> u_elastic1/rec_data[22]_reg/SCD)
+   PASS slow: insertion 4.388 ns at u_site2/u_must_repair/column_lines[111]_reg/CLK, at most 5.1
+   PASS slow: skew over all sinks 0.643 ns, at most 0.7      PASS slow: tap spread 0.123 ns, at most 0.150
+   PASS slow: skew inside u_site0 0.465 ns over 4301 sinks, at most 0.50
+   PASS fast: insertion 1.945 ns; skew over all sinks 0.355 ns; tap spread 0.090 ns
    FAIL inishmore_ra: 1138 hold cells, 18570 of 113257 um2 (16.40%), under 10%
    PASS ra_site: 1211 hold cells, 19766 of 546899 um2 (3.61%), under 10%
 
-The slow-corner setup figures are far worse than the top's own sign-off run read (-1.740 ns). The worst paths are
-the top's reset net and the partitions' ``rec_ready`` into the elastic buffers, both long nets in the cross, and the
-gap between the corners (-12.5 ns slow against +1.7 ns fast on the same ``rec_ready`` path) points at the top's
-extracted capacitance rather than at the logic. That has not been traced yet; it is the first item of the next pass,
-after the top is extracted with the sign-off rules.
+The remaining setup miss agrees with the top's own sign-off reading (-1.740 ns). It is placement: ``net377`` runs
+870 um from a nand2_1 in the west arm to ``rec_data[23]_reg``, and ``push_cfg`` 922 um to six loads, because
+``u_elastic0`` is spread over about 750 um of the arm. The flat check only tests that its SPEF files exist, so it did
+not notice that they were older than the extraction script; making it depend on the flow's stage stamps is the
+next change to it.
