@@ -124,7 +124,7 @@ run that covers it. Rows 13 to 17 come from the second review, and some of them 
      - serious
      - The partition gets its own skew limit of 0.50 ns with the macro lead included, and the lead is reduced to
        about 0.30 ns.
-     - flat check: 0.464 ns inside each partition at the slow corner; the flat 0.7 ns is still missed at the top
+     - flat check: 0.465 ns inside each partition and 0.643 ns over all sinks at the slow corner
    * - 18
      - With each cell reported once, the newest decision's flip always fails. The line it picked has a count at
        least that of the line that set off the backtrack, and that count already passes the other dimension's
