@@ -85,3 +85,16 @@ The remaining setup miss agrees with the top's own sign-off reading (-1.740 ns).
 ``u_elastic0`` is spread over about 750 um of the arm. The flat check only tests that its SPEF files exist, so it did
 not notice that they were older than the extraction script; making it depend on the flow's stage stamps is the
 next change to it.
+
+Scan shift
+----------
+
+``make -f checks/checks.mk check-scan`` on the routed netlists of both levels was stopped unfinished after 25
+minutes. Shifted data drives the SRAMs' enables and their ``BIST_EN``, since nothing holds the macros quiet while
+``scan_en`` is high, and the SRAM models reported every access next to a change of ``BIST_EN`` and every BIST access
+on both ports at one edge (about 500,000 messages), which slowed the simulation. Two things follow: the scan check
+needs the models' access checks off while it shifts, and the design should hold the macros' enables low in shift
+(an AND with ``scan_en`` before each macro's enable registers), which the macros' datasheet rule on ``BIST_EN`` asks
+for. The top's chain list (226, 225, 225 and 225 flops in the top segments) also comes from a stitch newer than the
+routed netlist, so the top must be rebuilt before the check can judge it. The partition's four chains passed this
+simulation alone on its routed netlist.
