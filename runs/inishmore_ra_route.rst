@@ -96,5 +96,5 @@ on both ports at one edge (about 500,000 messages), which slowed the simulation.
 needs the models' access checks off while it shifts, and the design should hold the macros' enables low in shift
 (an AND with ``scan_en`` before each macro's enable registers), which the macros' datasheet rule on ``BIST_EN`` asks
 for. The top's chain list (226, 225, 225 and 225 flops in the top segments) also comes from a stitch newer than the
-routed netlist, so the top must be rebuilt before the check can judge it. The partition's four chains passed this
-simulation alone on its routed netlist.
+routed netlist, so the top must be rebuilt before the check can judge it. The partition's four chains (1,021 flops each)
+passed this simulation alone on the routed netlist of the first sign-off run.
