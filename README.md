@@ -38,6 +38,7 @@ review or a failing test. Coverage (90% of lines and branches) and mutants run i
 | Hold buffers | under 10% of cell area | partition 3.6%, top 16.4% | ra_site sign-off 3, inishmore_ra route |
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.078%; top not judged | ra_site sign-off 3 |
 | DRC, LVS | clean | partition clean; top not judged | ra_site sign-off 3 |
+| Scan shift through every chain | every bit out | partition chains pass (first routed netlist); flat run stopped unfinished | scan check (open) |
 | Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; pass; 27 of 30 and 20 of 20 partition, 30 of 30 and 19 of 20 top | `make test` |
 
 The flat check is `make check-flat-timing`, run on both routed levels with the top extracted by the flow's
