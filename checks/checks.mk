@@ -104,10 +104,17 @@ $(FLAT_DIR)/%.txt: $(FLAT_CORNERS:%=$(FLAT_DIR)/flat_%.spef) checks/flat_timing.
 	  $(FLAT_LIMITS) $(FLAT_HOLD) sta -no_splash -exit checks/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
 
 .PHONY: check-flat-timing check-flat-timing-bad flat-timing-reports
+# The flow's stages that made the inputs, asked only whether they are current: a netlist or SPEF older than its
+# layout or its extraction script fails the check
+FLAT_FLOW_STAGES = $(if $(filter final,$(FLAT_SITE)),ra_site-finish) $(if $(filter final,$(FLAT_TOP)),inishmore_ra-timing)
 check-flat-timing:
 	@mkdir -p $(CHECKS_OUT)
 	@missing=""; for file in $(FLAT_INPUTS); do [ -f $$file ] || missing="$$missing $$file"; done; \
 	  if [ -n "$$missing" ]; then echo "FAIL input missing:$$missing" | tee $(CHECKS_OUT)/flat_timing_$(FLAT_STAGE).txt; exit 1; fi
+	@if [ -n "$(strip $(FLAT_FLOW_STAGES))" ] && ! $(MAKE) -s -C flow $(FLAT_FLOW_STAGES) STAGE_CHECK_ONLY=1 \
+	  > $(CHECKS_OUT)/flat_timing_stages.log 2>&1; then \
+	  { echo "FAIL inputs not current:"; grep 'stale' $(CHECKS_OUT)/flat_timing_stages.log; } \
+	  | tee $(CHECKS_OUT)/flat_timing_$(FLAT_STAGE).txt; exit 1; fi
 	@$(MAKE) -s $(foreach file,$(MAKEFILE_LIST),-f $(file)) flat-timing-reports
 
 flat-timing-reports: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
@@ -128,7 +135,9 @@ check-flat-timing-bad:
 	  && echo "$(FLAT_BAD): rejected as expected: $$(grep -m1 '^FAIL' $(CHECKS_OUT)/bad/flat_timing_place_place.txt | cut -c1-160)" \
 	  || { echo "$(FLAT_BAD): failed for another reason, see $(CHECKS_OUT)/bad/flat_timing.log"; exit 1; }
 
-# Scan shift through every chain of the flat netlists, with cell models written from the kit's Liberty
+# Scan shift through every chain of the flat netlists, with cell models written from the kit's Liberty. Shifted
+# data reaches the SRAMs' enables and BIST_EN, so the models' access rules stay unarmed (+no_access_rules): the
+# bench judges only the bits that leave each chain, not the memories' contents
 SCAN_NETLISTS = $(or $(BUILD_ROOT),build)/ra_site/final.v $(or $(BUILD_ROOT),build)/inishmore_ra/final.v
 SCAN_CHAIN_LISTS = $(or $(BUILD_ROOT),build)/inishmore_ra/scan_chains.txt:1 $(or $(BUILD_ROOT),build)/ra_site/scan_chains.txt:4
 SCAN_MODELS = $(CHECKS_OUT)/scan/cells.v
@@ -149,7 +158,7 @@ define scan_shift
 	iverilog -g2012 -s scan_tb -o $(CHECKS_OUT)/$(1)/scan.vvp $(SCAN_MODELS) $(wildcard tb/models/RM_IHPSG13_*.v) \
 	  $(2) checks/scan_tb.sv > $(CHECKS_OUT)/$(1)/compile.log 2>&1 || { cat $(CHECKS_OUT)/$(1)/compile.log; exit 1; }; \
 	{ echo "Scan shift of $(2)"; cat $(CHECKS_OUT)/$(1)/lengths.log; } > $(CHECKS_OUT)/$(1)/header.txt; \
-	vvp -n $(CHECKS_OUT)/$(1)/scan.vvp $$lengths +report=$(CHECKS_OUT)/$(1)/result.txt > $(CHECKS_OUT)/$(1)/run.log 2>&1; \
+	vvp -n $(CHECKS_OUT)/$(1)/scan.vvp $$lengths +no_access_rules +report=$(CHECKS_OUT)/$(1)/result.txt > $(CHECKS_OUT)/$(1)/run.log 2>&1; \
 	status=$$?; cat $(CHECKS_OUT)/$(1)/header.txt $(CHECKS_OUT)/$(1)/result.txt > $(CHECKS_OUT)/$(1).txt; \
 	cat $(CHECKS_OUT)/$(1).txt; exit $$status
 endef

@@ -3,7 +3,9 @@ Inishmore-RA design review
 
 The plan was reviewed before design work, by working concrete cases through it, and again once the interface was
 written. Each row is a fault that a case showed, with the change now in the plan and the interface and the test or
-run that covers it. Rows 13 to 17 come from the second review, and some of them replace a fix of the first.
+run that covers it. Rows 13 to 17 come from the second review, and some of them replace a fix of the first. Rows 18
+and 19 were found by reasoning about the design afterwards, row 19 while reading the scan timing of the first routed
+top.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +135,13 @@ run that covers it. Rows 13 to 17 come from the second review, and some of them 
      - None. The allocation rule stays as specified. A region that the bounded search misses is reported as
        unrepairable, never repaired wrongly, and the interface states the rule exactly.
      - model case backtrack_depth1 (it needs a repeated cell to repair at depth 1)
+   * - 19
+     - The chain-end latch is open while the clock is high, in the same half cycle as the last flop, so it delays
+       the chain's data by its own propagation only. Where the next segment's clock arrives later than the latch's,
+       it gives no more hold margin than a plain hop; a lock-up latch open while the clock is low would add half a
+       cycle.
+     - minor
+     - None in this pass. Shift-mode hold is met by hold repair at both levels (sign-off's slack check in mode
+       shift), so the chains shift correctly. Changing the latch's phase changes the partition's scan_out budget
+       and needs the partition signed off again.
+     - sign-off slack in mode shift at both levels; make check-scan

@@ -98,6 +98,21 @@ global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_con
   -congestion_report_file $::env(LEVEL_DIR)/grt_congestion.rpt
 estimate_parasitics -global_routing
 
+# Repair on the global routes: setup reads worse here than on the placement estimate, and the local trees' wires
+# move hold by up to 0.2 ns (a margin of 0.05 ns before global routing left -0.159 ns after it). The changed nets
+# are then routed again incrementally.
+# The router keeps allowing congestion for the repairs' own reroutes only when each call asks for it.
+set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
+repair_design -max_wire_length $::env(REPAIR_MAX_WIRE) -slew_margin 10 -cap_margin 10
+set chains [repair_setup $::env(REPAIR_GRT_SETUP_MARGIN)]
+set hold_stop [repair_hold $::env(REPAIR_GRT_SETUP_MARGIN) $::env(REPAIR_GRT_HOLD_MARGIN)]
+global_route -start_incremental -allow_congestion
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(LEVEL_DIR)/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+
 # Antennas of the top's own nets, by jumpers to the layer above. Diodes would need room beside their gates, and
 # the legalisation inside the repair fails where the arm is full at the partitions' pins (DPL-0036).
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 20 -allow_congestion -jumper_only
@@ -105,9 +120,11 @@ check_placement -verbose
 
 set report [open $::env(LEVEL_DIR)/grt.rpt w]
 foreach corner {slow fast} {
-  puts $report [format "%s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns (global route parasitics)" \
-    $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  puts $report "[slack_line $corner] (global route parasitics)"
+}
+puts $report "chained rebuffer cells removed $chains"
+if {$hold_stop ne ""} {
+  puts $report "hold repair stopped: $hold_stop"
 }
 puts $report "antenna diodes at the partitions' pins $diode_count"
 close $report

@@ -17,14 +17,14 @@ cts: $(BACK_FROM)
 	  -- sh -c 'sed "/set_case_analysis .*scan_en/d" $(SDC_FUNC) > $(FLOW_SDC) && $(OPENROAD) flow/htree.tcl'
 
 repair: cts
-	@$(STAGE) repair "ROUTE_MIN_LAYER ROUTE_MAX_LAYER DONT_USE_CELLS PLACE_PAD PLACE_MAX_DISPLACEMENT $(filter HTREE_%LAYER REPAIR_%,$(.VARIABLES))" \
+	@$(STAGE) repair "ROUTE_MIN_LAYER ROUTE_MAX_LAYER DONT_USE_CELLS PLACE_PAD PLACE_MAX_DISPLACEMENT PORT_BUFFER HTREE_CLOCK_PORT $(filter HTREE_%LAYER REPAIR_%,$(.VARIABLES))" \
 	  "$(LEVEL_DIR)/repair.odb $(LEVEL_DIR)/repair.rpt" $(LEVEL_DIR)/cts.odb flow/repair_top.tcl $(BACK_SESSION) \
 	  -- $(OPENROAD) flow/repair_top.tcl
 	@cat $(LEVEL_DIR)/repair.rpt
 
 # Antenna diodes at the partitions' pins, then global route, whose overflow is printed
 grt: repair
-	@$(STAGE) grt "ROUTE_MIN_LAYER ROUTE_MAX_LAYER DONT_USE_CELLS PLACE_PAD PLACE_MAX_DISPLACEMENT ANTENNA_CELL GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_CRITICAL_NETS_PERCENT \
+	@$(STAGE) grt "ROUTE_MIN_LAYER ROUTE_MAX_LAYER DONT_USE_CELLS PLACE_PAD PLACE_MAX_DISPLACEMENT ANTENNA_CELL GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_CRITICAL_NETS_PERCENT $(filter REPAIR_%,$(.VARIABLES)) \
 	  $(filter HTREE_%LAYER,$(.VARIABLES))" "$(LEVEL_DIR)/grt.odb $(LEVEL_DIR)/grt.rpt $(LEVEL_DIR)/grt.guide" \
 	  $(LEVEL_DIR)/repair.odb flow/groute_top.tcl $(BACK_SESSION) -- $(OPENROAD) flow/groute_top.tcl
 	@cat $(LEVEL_DIR)/grt.rpt

@@ -24,6 +24,52 @@ define_pdn_grid -name partitions -macro -cells $::env(PARTITION)
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# The Metal1 rails on the arm's long edges lie on the partitions' edges, and half of each (0.22 um) ran into the
+# partition's obstruction: 4 shorts in the first routed top (record "inishmore_ra route"). Each rail is clipped
+# to the partition's edge, which leaves it 0.22 um wide there. The partitions' own rows start 3.78 um inside their
+# outline, so the cells' supply pins that reach past the row edge meet no metal of the partition.
+set block [ord::get_db_block]
+set clipped 0
+set boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend boxes [$inst getBBox]
+  }
+}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "Metal1"} {
+        continue
+      }
+      set x1 [$sbox xMin]
+      set y1 [$sbox yMin]
+      set x2 [$sbox xMax]
+      set y2 [$sbox yMax]
+      foreach box $boxes {
+        if {$x1 >= [$box xMax] || $x2 <= [$box xMin] || $y1 >= [$box yMax] || $y2 <= [$box yMin]} {
+          continue
+        }
+        if {$y1 < [$box yMin]} {
+          set y2 [$box yMin]
+        } elseif {$y2 > [$box yMax]} {
+          set y1 [$box yMax]
+        } else {
+          error "Metal1 rail [$sbox getBox] of $net_name lies inside a partition"
+        }
+      }
+      if {$y1 != [$sbox yMin] || $y2 != [$sbox yMax]} {
+        set layer [$sbox getTechLayer]
+        set shape [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $shape
+        incr clipped
+      }
+    }
+  }
+}
+puts "$clipped Metal1 rails clipped at the partitions' edges"
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $::env(LEVEL_DIR)/pdn.odb

@@ -21,3 +21,65 @@ proc clock_tree_built {} {
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
 }
+
+# repair_timing can string dozens of rebuffer cells in a row on a side path and then fail on it: a chain of 32
+# buf_1 on result_ready's path cost 1 ns. Chains of two or more are removed and setup repaired again without new
+# buffers. remove_buffers with no names would strip every buffer, the clock tree too, so it runs only on a list.
+proc rebuffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} {
+      continue
+    }
+    set chained 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && [string match *rebuffer* [[$other getInst] getName]]} {
+          set chained 1
+        }
+      }
+    }
+    if {$chained} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+proc repair_setup {margin} {
+  repair_timing -setup -setup_margin $margin -repair_tns 100
+  set names [rebuffer_chains]
+  puts "[llength $names] chained rebuffer cells removed"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering
+  }
+  return [llength $names]
+}
+
+# Hold repair leaves alone the paths whose setup slack is under the setup margin, so that a delay cell on a shared
+# segment cannot take a setup path's slack
+proc repair_hold {setup_margin hold_margin} {
+  if {[catch {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+    -max_buffer_percent $::env(REPAIR_HOLD_BUFFER_PERCENT)} message]} {
+    return $message
+  }
+  return ""
+}
+
+# Slack on the flops and ports; the scan lock-up latches borrow, so their slack is always zero and hides the rest
+proc slack_line {corner} {
+  set ends [concat [all_registers -edge_triggered -data_pins] [all_outputs]]
+  set setup [sta::worst_slack -corner $corner -max]
+  set paths [find_timing_paths -corner $corner -path_delay max -to $ends -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] > 0} {
+    set setup [get_property [lindex $paths 0] slack]
+  }
+  return [format "%s setup WNS %.3f ns (flops and outputs) TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $corner \
+    $setup [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}

@@ -48,6 +48,11 @@ if [ $current = 1 ]; then
   echo "$stage: up to date"
   exit 0
 fi
+# STAGE_CHECK_ONLY=1 asks only whether the stage is current, for a check that reads its outputs
+if [ -n "${STAGE_CHECK_ONLY:-}" ]; then
+  echo "$(basename "$level_dir") $stage: stale, its inputs or settings changed since its outputs were made" >&2
+  exit 1
+fi
 
 rm -f "$stamp"
 echo "$stage: running, log in $log"

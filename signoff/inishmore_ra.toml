@@ -58,10 +58,10 @@ gds = "build/ra_site/final.gds"
 lib = { slow = "build/ra_site/views/ra_site_slow.lib", typical = "build/ra_site/views/ra_site_typ.lib", fast = "build/ra_site/views/ra_site_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_site3/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the flow after placement; the RTL ties scan_out low"
+reason = "scan chains are stitched in the flow after placement; the RTL ties scan_out low. The top's own scan segments now come between the scan_in ports and site 3, which reads its scan_in only while scan_en is high (the partition's own rtl check proves it with scan_en held low)"
 
 [[allow]]
 what = "latch"

@@ -74,11 +74,21 @@ CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_BUFFER_DISTANCE = 100
 
-# Timing repair after the tree, both corners. The buffer cap counts instances; the specification's 10% of cell
-# area is checked in the stage's report
-REPAIR_SETUP_MARGIN = 0.05
-# Global-route parasitics took 0.2 ns of hold off the placement estimate (fast corner), so repair keeps that margin
-REPAIR_HOLD_MARGIN = 0.25
+# Port buffers, one at each port that switches
+PORT_BUFFER = sg13g2_buf_4
+
+# Timing repair after the tree, both corners, and again on the global routes. The buffer cap counts instances;
+# the specification's 10% of cell area is checked in the stages' reports and in the flat check.
+# The flow's own slew limit (ns) and longest unbuffered wire (um), well inside the kit's 2.5 ns
+REPAIR_MAX_SLEW = 0.6
+REPAIR_MAX_WIRE = 1000
+# Setup reads about 0.6 ns worse at global route than on the placement estimate
+REPAIR_SETUP_MARGIN = 0.3
+REPAIR_GRT_SETUP_MARGIN = 0.1
+# A hold margin of 0.25 ns before global routing met hold but cost 16.4% of the cell area; a small margin before
+# it and the repair on the global routes cover the 0.2 ns that the routes take off
+REPAIR_HOLD_MARGIN = 0.05
+REPAIR_GRT_HOLD_MARGIN = 0.12
 REPAIR_HOLD_BUFFER_PERCENT = 15
 
 # Routing: antenna diodes at the partitions' pins

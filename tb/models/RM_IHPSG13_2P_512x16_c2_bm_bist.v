@@ -147,6 +147,9 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
   bit b_change_last;
   int quiet_edges;
   bit armed;
+  // +no_access_rules keeps the access rules unarmed, for a scan shift bench in which shifted data drives the pins
+  bit rules_off = 1'b0;
+  initial rules_off = $test$plusargs("no_access_rules");
 
   always @(posedge A_CLK) begin : access
     logic             a_change;
@@ -196,7 +199,7 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     end else if (quiet_edges < 3) begin
       quiet_edges = quiet_edges + 1;
     end
-    if (quiet_edges == 3) begin
+    if (quiet_edges == 3 && !rules_off) begin
       armed = 1'b1;
     end
 
