@@ -8,7 +8,7 @@ FLOW_SDC = $(LEVEL_DIR)/flow.sdc
 EXTRACT_CORNERS = slow typ fast
 TIMING_CORNERS = slow fast
 
-.PHONY: cts repair grt route finish gds timing views final
+.PHONY: cts repair grt route antenna finish gds timing views final
 
 # Trunk, H-tree, local trees on the tap nets and their balancing delay
 cts: $(BACK_FROM)
@@ -34,9 +34,16 @@ route: grt
 	@$(STAGE) route "FILL_CELLS ROUTE_MIN_LAYER ROUTE_MAX_LAYER ROUTE_END_ITERATION" "$(LEVEL_DIR)/route.odb" $(LEVEL_DIR)/grt.odb \
 	  $(LEVEL_DIR)/grt.guide flow/droute_top.tcl -- $(OPENROAD) flow/droute_top.tcl
 
-finish: route
+# Diodes where the global route's jumpers left antenna violations, and detailed routing of the changed nets
+antenna: route
+	@$(STAGE) antenna "FILL_CELLS ROUTE_MIN_LAYER ROUTE_MAX_LAYER ROUTE_END_ITERATION PLACE_MAX_DISPLACEMENT $(filter ANTENNA_%,$(.VARIABLES))" \
+	  "$(LEVEL_DIR)/antenna.odb $(LEVEL_DIR)/antenna.rpt" $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/grt.guide flow/antenna_top.tcl \
+	  -- $(OPENROAD) flow/antenna_top.tcl
+	@cat $(LEVEL_DIR)/antenna.rpt
+
+finish: antenna
 	@$(STAGE) finish "FILL_CELLS" "$(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v" \
-	  $(LEVEL_DIR)/route.odb flow/final_top.tcl -- $(OPENROAD) flow/final_top.tcl
+	  $(LEVEL_DIR)/antenna.odb flow/final_top.tcl -- $(OPENROAD) flow/final_top.tcl
 
 # Needs the partition's own GDS
 gds: finish

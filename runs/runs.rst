@@ -63,6 +63,15 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 0
      - 0
      - 546,857, 32,934 cells, utilization 52.9%
+   * - ra_site sign-off 4
+     - 6e176f9
+     - SIGNOFF PASS again, layout of sign-off 3
+     - 0 (latches)
+     - 0
+     - +0.042 (fast)
+     - 0
+     - 0
+     - 546,857, 32,934 cells, utilization 52.9%
    * - inishmore_ra route
      - 2272895
      - GDS, sign-off stopped
@@ -74,5 +83,5 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 110,805, 16.4% of it hold buffers
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
-``ra_site_signoff_3.rst``, ``inishmore_ra_route.rst``. The recorded figures of the signed-off partition are in
+``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``inishmore_ra_route.rst``. The recorded figures of the signed-off partition are in
 ``signoff.csv``.

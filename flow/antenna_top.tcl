@@ -1,0 +1,24 @@
+# Antenna repair on the routed top: diodes where the jumpers at global routing left violations, then detailed
+# routing of the changed nets. Rounds stop once check_antennas finds none, or after ANTENNA_ROUNDS.
+set_thread_count $::env(THREADS)
+read_db $::env(LEVEL_DIR)/route.odb
+read_guides $::env(LEVEL_DIR)/grt.guide
+set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
+
+set report [open $::env(LEVEL_DIR)/antenna.rpt w]
+set violations [check_antennas -report_file $::env(LEVEL_DIR)/antenna_0.rpt]
+puts $report "after detailed routing: $violations nets with antenna violations"
+for {set round 1} {$violations > 0 && $round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+  remove_fillers
+  repair_antennas $::env(ANTENNA_CELL) -iterations 3 -ratio_margin $::env(ANTENNA_MARGIN)
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+  check_placement -verbose
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route -output_drc $::env(LEVEL_DIR)/antenna_drc_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  set violations [check_antennas -report_file $::env(LEVEL_DIR)/antenna_$round.rpt]
+  puts $report "after round $round: $violations nets with antenna violations"
+}
+close $report
+write_db $::env(LEVEL_DIR)/antenna.odb
