@@ -572,6 +572,14 @@ pins take about 28 um of it. ``clk`` is on the west edge at the southwest corner
 the scan and test ports (45 pins) leave at the south end of the vertical arm. The top routes on Metal1 to TopMetal2,
 and long buses may use TopMetal2 over the partitions.
 
+The cross has no row next to a partition's outline. Above and below a partition the row that touches its long edge
+is cut, since that row's outer Metal1 rail would lie on the partition's edge, where the grid can put no via stack
+(it was fed only from the centre and dropped 107 mV at the arm's west end), and half of it would run into the
+partition's obstruction. Beside a partition the vertical arm's rows stop 2.88 um short, since the partition's cells
+stand only 0.96 um inside its outline and the kit's NWell and nBuLay spacing needs more than that between the two
+levels' wells (run "inishmore_ra route 2"). Every port that switches has a buffer, placed beside the port's loads
+or its driver rather than at the pin, so that the fail stream's 131 buffers do not wall off the arm's west end.
+
 Clocking
 --------
 

@@ -49,8 +49,15 @@ for inst, orient, (x, y) in zip(sites, orients, corners):
     inst.setPlacementStatus("FIRM")
     print(f"{inst.getName()} {orient} at {margin_x + x:.2f} {margin_y + y:.2f}")
 
-# Top logic in the cross only: no rows under the partitions
-design.evalTclString("cut_rows -halo_width_x 0 -halo_width_y 0")
+# Top logic in the cross only: no rows under the partitions. FLOOR_ROW_HALO_Y (um) also takes the rows that touch a
+# partition's long edge: their outer Metal1 rails lie on the partition's edge, where the grid can put no via stack,
+# so they were fed only from the cross's centre and dropped 107 mV at the arm's far end (record
+# "inishmore_ra route 2"), and half their width ran into the partition's obstruction
+# FLOOR_ROW_HALO_X (um) keeps the rows of the vertical arm back from the partitions' sides, whose cells' wells stand
+# only 0.96 um inside the partition's outline: rows that touched the outline put the wells closer than the kit's
+# NWell and nBuLay spacing (NW.b1, NBL.c and NBL.d, 936 each along the arm, record "inishmore_ra route 2")
+design.evalTclString(f"cut_rows -halo_width_x {env_float('FLOOR_ROW_HALO_X')} "
+                     f"-halo_width_y {env_float('FLOOR_ROW_HALO_Y')}")
 
 # Clock at the southwest corner, fail stream at the west end of the horizontal arm, the rest at the
 # south end of the vertical arm

@@ -25,10 +25,9 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
 
-# The Metal1 rails on the arm's long edges lie on the partitions' edges, and half of each (0.22 um) ran into the
-# partition's obstruction: 4 shorts in the first routed top (record "inishmore_ra route"). Each rail is clipped
-# to the partition's edge, which leaves it 0.22 um wide there. The partitions' own rows start 3.78 um inside their
-# outline, so the cells' supply pins that reach past the row edge meet no metal of the partition.
+# A Metal1 rail on a partition's edge would run half its width into the partition's obstruction (4 shorts in the
+# first routed top, record "inishmore_ra route"). The floorplan cuts the rows next to the partitions' long edges,
+# so no rail should lie there; any that does is clipped to the partition's edge and counted.
 set block [ord::get_db_block]
 set clipped 0
 set boxes {}

@@ -81,7 +81,16 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 549
      - 0 router violations, 4 shorts
      - 110,805, 16.4% of it hold buffers
+   * - inishmore_ra route 2
+     - b5107b6
+     - GDS, whole sign-off (FAIL)
+     - -1.213
+     - -64.0
+     - -0.016 (fast)
+     - 193
+     - 0 router violations; deck 1,873 (NBL.c, NBL.d, TM1.b)
+     - 112,600, 7.6% of it hold cells
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
-``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``inishmore_ra_route.rst``. The recorded figures of the signed-off partition are in
-``signoff.csv``.
+``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``inishmore_ra_route.rst``, ``inishmore_ra_route_2.rst``. The
+recorded figures of the signed-off partition are in ``signoff.csv``.

@@ -63,6 +63,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the flow after placement; the RTL ties scan_out low. The top's own scan segments now come between the scan_in ports and site 3, which reads its scan_in only while scan_en is high (the partition's own rtl check proves it with scan_en held low)"
 
+# The reset pin clears the two-flop reset synchronizer at once; its release reaches the rest of the top and the
+# partitions only through the synchronizer's second stage
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stages[*]_reg"]
+reason = "rst_n is asynchronous: it clears both synchronizer stages, which release it two clock edges later"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

@@ -27,6 +27,11 @@ FLOOR_CROSS = 50
 FLOOR_MARGIN = 40
 FLOOR_SITES = u_site0 u_site1 u_site2 u_site3
 FLOOR_SITE_ORIENTS = R0 MX MY R180
+# Rows are cut this far (um) above and below each partition, which takes the row next to its long edge
+FLOOR_ROW_HALO_Y = 1.0
+# and this far (um) beside each partition, six sites, so that the wells of the vertical arm's cells stand 3.84 um
+# from the partition's
+FLOOR_ROW_HALO_X = 2.88
 PINS_WEST = clk fail_*
 PINS_WEST_LAYERS = Metal3 Metal5
 PINS_SOUTH = rst_n result_* scan_* test_mode

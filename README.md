@@ -14,37 +14,41 @@ the verification plan and the design review table. Run records are in `runs/`.
 ## Status
 
 The partition `ra_site` is signed off: `signoff run signoff/ra_site.toml` gave SIGNOFF PASS on its routed layout
-(28 checks, run "ra_site sign-off 3", flow of commit 2dc991e, figures in `runs/signoff.csv`). The top
-`inishmore_ra` is routed to GDS but **not signed off**: its setup, hold, hold-buffer, electrical and routing
-misses are listed in `signoff/pending` and in `runs/inishmore_ra_route.rst`, and its whole sign-off run has
-not yet finished. So the design as a whole is not signed off.
+(run "ra_site sign-off 3", flow of commit 2dc991e, figures in `runs/signoff.csv`), and again at commit 6e176f9 on
+the same layout (run "ra_site sign-off 4", 29 checks). The top `inishmore_ra` is **not signed off**. Its latest
+complete layout, run "inishmore_ra route 2" (flow of commit b5107b6), went through a whole sign-off run with 19
+checks passing and these misses, each in `signoff/pending` with its cause: setup -1.213 ns and hold -0.016 ns,
+port-register skew and clock slew, static IR drop, DRC (well spacing along the vertical arm), gatesim from one
+random start, and no recorded figures yet. The flow has since changed the floorplan to cure the IR drop and the
+DRC (rows kept off the partitions' edges); that layout was being routed when these figures were written. So the
+design as a whole is not signed off.
 
 RTL freeze is at commit 59ad11d, the last change to `rtl/`. A later RTL change needs a reason from a report, a
 review or a failing test. Coverage (90% of lines and branches) and mutants run in CI at both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, partition, every mode, slow and fast, extracted | no negative slack | setup +0.155 ns (flops), hold +0.042 ns | ra_site sign-off 3 |
-| Clock, top and flat | no negative slack | setup -1.740 ns, hold -0.023 ns (top sign-off); flat setup -1.856 ns slow, hold -0.050 ns fast | inishmore_ra route, flat check (open) |
+| Clock, partition, every mode, slow and fast, extracted | no negative slack | setup +0.155 ns (flops), hold +0.042 ns | ra_site sign-off 3 and 4 |
+| Clock, top | no negative slack | setup -1.213 ns slow, hold -0.016 ns fast (open) | inishmore_ra route 2 |
 | Capture rate | at least 1.0 record per cycle per site | 1.000 | bench workload |
 | Allocation of a full 512-entry list | at most 18,000 cycles | 11,487 | bench workload |
 | Partition cells | estimate 17,000 (ceiling 34,000) | 24,120 synthesized, 32,934 final | ra_site sign-off 3 |
-| Top cells | estimate 12,000 (ceiling 24,000) | 3,230 synthesized | inishmore_ra route |
+| Top cells | estimate 12,000 (ceiling 24,000) | 3,226 synthesized | inishmore_ra route 2 |
 | Partition utilization, aspect | 52%, 1.5:1 | 52.9%, 1.500 (core 1,769.28 x 1,179.36 um) | ra_site sign-off 3 |
 | Top die, channels between partitions | 50 um at most | 3,672.96 x 2,506.14 um, cross 49.92 x 49.14 um | inishmore_ra route |
-| Clock insertion | at most 5.1 ns | 4.388 ns slow, 1.945 ns fast | flat check |
-| Tap arrivals | within 150 ps | 0.123 ns slow, 0.090 ns fast | flat check |
-| Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 0.643 ns slow, 0.355 ns fast; inside a partition 0.465 ns | flat check |
-| Hold buffers | under 10% of cell area | partition 3.6%, top 16.4% | ra_site sign-off 3, inishmore_ra route |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.078%; top not judged | ra_site sign-off 3 |
-| DRC, LVS | clean | partition clean; top not judged | ra_site sign-off 3 |
-| Scan shift through every chain | every bit out | partition chains pass (first routed netlist); flat run stopped unfinished | scan check (open) |
+| Clock insertion | at most 5.1 ns | 4.513 ns slow, 1.894 ns fast (open: timing stage only) | inishmore_ra route 2 |
+| Tap arrivals | within 150 ps | 0.401 ns slow, 0.223 ns fast (open) | inishmore_ra route 2 |
+| Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 1.114 ns slow, 0.473 ns fast (open); inside a partition 0.465 ns | inishmore_ra route 2; flat check of route 1 |
+| Hold buffers | under 10% of cell area | partition 3.6%; top 7.6% by the flat check's definition, counted on the layout | ra_site sign-off 3, inishmore_ra route 2 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.078%; top 8.921% VDD, 4.989% VSS (open) | ra_site sign-off 3, inishmore_ra route 2 |
+| DRC, LVS | clean | partition clean; top LVS clean, DRC 1,873 (open) | ra_site sign-off 3, inishmore_ra route 2 |
+| Scan shift through every chain | every bit out | partition chains pass (first routed netlist); flat run not yet on one build of the top (open) | scan check |
 | Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; pass; 27 of 30 and 20 of 20 partition, 30 of 30 and 19 of 20 top | `make test` |
 
-The flat check is `make check-flat-timing`, run on both routed levels with the top extracted by the flow's
-current rules. A first reading on the top's older extraction, whose coupling capacitance was about four times too
-high, gave -18.8 ns and 7.8 ns of insertion; `runs/inishmore_ra_route.rst` has both. The SRAM figures rest on the
-kit's Liberty views.
+The clock figures of the top come from its flow's timing stage (extracted with the sign-off rules, the partitions
+by their timing views). The flat check (`make check-flat-timing`) refuses a layout whose flow stages have changed
+since, so it has not run on route 2; its last run, on the first routed top, is in `runs/inishmore_ra_route.rst`.
+The SRAM figures rest on the kit's Liberty views.
 
 ## Building and testing
 
