@@ -107,3 +107,60 @@ takes the IR drop, the well spacing and the stale pending rows with it; the cloc
 
 The layout picture of this run is ``inishmore_ra_route_2.png`` (the partitions as grey boxes, the cross filled with
 cells and fill).
+
+Route 3, stopped
+----------------
+
+Run "inishmore_ra route 3" cut the rows next to the partitions on both axes (1.0 um above and below, 2.88 um
+beside). Global routing overflowed by 628, and detailed routing fell only slowly: 28,460, 11,110, 9,352, 4,333,
+3,547 and 3,420 violations after passes 0 to 5, against 627 and 317 after passes 3 and 4 of route 2. The cut rows
+pack the horizontal arm's cells into 11 rows, and the overflow sat within 400 um of the west edge again, where the
+fail stream's pins take more than half of the arm's Metal3 and Metal5 tracks. The run was stopped. A placement
+blockage over the arm's first 400 um made global placement diverge (GPL-0324, HPWL up 30.5%) and detailed
+placement fail on four bank registers (DPL-0036), so it was dropped as well. The next run keeps the horizontal arm's
+13 rows and cuts only beside the partitions, for the well spacing; the outer rows' IR drop stays open. That run,
+"inishmore_ra route 4", overflowed global routing by 515 and had 21,187, 7,708, 6,718, 2,417, 1,314, 1,015 and 938
+violations after detailed routing passes 0 to 6.
+
+
+Own checks of the power grid on route 2
+---------------------------------------
+
+``make -f checks/checks.mk check-ir check-em`` read the sign-off run's drop and current files of both levels (the
+partition's from "ra_site sign-off 4", the top's from the run above) and the final databases. Both fail on the top
+and pass on the partition, and both point at the same rails: the outer rows' Metal1 rails, clipped to 0.22 um and
+fed from the centre only.
+
+.. code-block:: text
+
+        ra_site VDD: 0.077917 % (at most 2), 0.935 mV at u_signature/hold12667 (1767.56, 1051.15) (pass)
+        ra_site VSS: 0.061167 % (at most 2), 0.734 mV at u_fail_list/hold12536 (1022.12, 948.572) (pass)
+        inishmore_ra VDD: 8.921 % (at most 1), 107 mV at hold2320 (42.436, 1277.32) (fail)
+        inishmore_ra VSS: 4.9891 % (at most 1), 59.9 mV at hold2332 (42.438, 1228.71) (fail)
+   FAIL VDD: 0.078 + 8.921 = 8.999% of the supply, at most 3.0
+   FAIL VSS: 0.061 + 4.989 = 5.050% of the supply, at most 3.0
+   2 failed
+
+.. code-block:: text
+
+        VDD: 5006 segments on no strap or via of the net, not judged: 3580 Metal1, 1426 TopMetal1
+   FAIL VDD Metal1: 2.57 mA/um at Metal1 (1827.47, 1277.64) to (1828.64, 1277.64), 0.22 um wide, at most 1.0
+   PASS VDD Via1: 0.114 mA per cut at Via1 at (1834.86, 1277.42), 5 cuts, at most 0.4
+   PASS VDD Via2: 0.114 mA per cut at Via2 at (1834.86, 1277.49), 5 cuts, at most 0.4
+   PASS VDD Via3: 0.114 mA per cut at Via3 at (1834.86, 1277.49), 5 cuts, at most 0.4
+   PASS VDD Via4: 0.114 mA per cut at Via4 at (1834.86, 1277.49), 5 cuts, at most 0.4
+   PASS VDD TopVia1: 0.286 mA per cut at TopVia1 at (1834.72, 1277.01), 2 cuts, at most 1.4
+   PASS VDD TopMetal1: 0.165 mA/um at TopMetal1 (1835.82, 1300.32) to (1835.82, 1307.88), 2.2 um wide, at most 15.0
+   PASS VDD TopVia2: 0.346 mA per cut at TopVia2 at (95.92, 1231.18), 1 cuts, at most 10.0
+   PASS VDD TopMetal2: 6.51e-11 mA/um at TopMetal2 (3653.72, 1232.28) to (3659.6, 1232.28), 2.2 um wide, at most 16.0
+        VSS: 5127 segments on no strap or via of the net, not judged: 3687 Metal1, 1440 TopMetal1
+   FAIL VSS Metal1: 1.33 mA/um at Metal1 (1822.57, 1228.5) to (1822.83, 1228.5), 0.22 um wide, at most 1.0
+   PASS VSS Via1: 0.0835 mA per cut at Via1 at (1822.39, 1235.84), 5 cuts, at most 0.4
+   PASS VSS Via2: 0.0835 mA per cut at Via2 at (1822.39, 1235.91), 5 cuts, at most 0.4
+   PASS VSS Via3: 0.0835 mA per cut at Via3 at (1822.39, 1235.91), 5 cuts, at most 0.4
+   PASS VSS Via4: 0.0835 mA per cut at Via4 at (1822.39, 1235.91), 5 cuts, at most 0.4
+   PASS VSS TopVia1: 0.209 mA per cut at TopVia1 at (1822.26, 1235.43), 2 cuts, at most 1.4
+   PASS VSS TopMetal1: 0.19 mA/um at TopMetal1 (1823.36, 1228.5) to (1823.36, 1236.06), 2.2 um wide, at most 15.0
+   PASS VSS TopVia2: 0.299 mA per cut at TopVia2 at (133.72, 1268.98), 1 cuts, at most 10.0
+
+The partition's current density passes everywhere (``em_ra_site.txt``, worst Metal1 0.101 mA/um against 1.0).

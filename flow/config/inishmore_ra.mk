@@ -27,8 +27,10 @@ FLOOR_CROSS = 50
 FLOOR_MARGIN = 40
 FLOOR_SITES = u_site0 u_site1 u_site2 u_site3
 FLOOR_SITE_ORIENTS = R0 MX MY R180
-# Rows are cut this far (um) above and below each partition, which takes the row next to its long edge
-FLOOR_ROW_HALO_Y = 1.0
+# Rows are cut this far (um) above and below each partition. Cutting the row next to each long edge (1.0) took 2
+# of the horizontal arm's 13 rows and raised global-route overflow from 193 to 628 and 1,160, and detailed routing
+# stalled at 3,420 violations (run "inishmore_ra route 3"), so those rows stay
+FLOOR_ROW_HALO_Y = 0
 # and this far (um) beside each partition, six sites, so that the wells of the vertical arm's cells stand 3.84 um
 # from the partition's
 FLOOR_ROW_HALO_X = 2.88
