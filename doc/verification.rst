@@ -162,7 +162,10 @@ Scan and four-state simulation
 ``make check-scan`` runs the scan shift simulation on the stitched netlists of both levels with cell models made
 from the kit's Liberty. It flushes all zeros, all ones, alternating and random patterns through each of the four
 chains from ``scan_in`` to ``scan_out`` and checks every bit and the length of every chain. The all-zero pattern
-also shows that shifted data never resets a chain. ``make check-xprop`` runs the RTL in Icarus for a reset and one
+also shows that shifted data never resets a chain. Shifted data also reaches the SRAMs' enables and ``BIST_EN``, so
+the check runs the SRAM models with their access rules unarmed (``+no_access_rules``); it judges the bits that leave
+the chains, not the memories' contents. ``make check-flat-timing`` first asks the flow whether the stages that made
+its netlists and parasitics are current, and fails if any is not. ``make check-xprop`` runs the RTL in Icarus for a reset and one
 region, and fails if a control output (``fail_ready``, ``result_valid``, ``scan_out``, and ``result_data`` while
 valid) or a partition's handshake, ``idle`` or ``bist_fail`` is unknown after reset. Each of the project's checks
 has a bad input in ``tests/cases/`` that it must reject (``make checks-bad-inputs``).

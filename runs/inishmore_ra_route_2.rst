@@ -119,9 +119,36 @@ fail stream's pins take more than half of the arm's Metal3 and Metal5 tracks. Th
 blockage over the arm's first 400 um made global placement diverge (GPL-0324, HPWL up 30.5%) and detailed
 placement fail on four bank registers (DPL-0036), so it was dropped as well. The next run keeps the horizontal arm's
 13 rows and cuts only beside the partitions, for the well spacing; the outer rows' IR drop stays open. That run,
-"inishmore_ra route 4", overflowed global routing by 515 and had 21,187, 7,708, 6,718, 2,417, 1,314, 1,015 and 938
-violations after detailed routing passes 0 to 6.
+"inishmore_ra route 4", overflowed global routing by 515 (again mostly within 400 um of the west edge) and had
+21,187, 7,708, 6,718, 2,417, 1,314, 1,015, 938 and 898 violations after detailed routing passes 0 to 7 (shorts on
+Metal2 to Metal5), against 86 after pass 8 of route 2. It was still routing when this record was written, and it
+ends with the session.
 
+Next steps that these runs point to, none of them tried yet:
+
+- the horizontal arm's rows offset by half a row from the partitions' edges (12 rows instead of 13), so that the
+  outer rails lie 1.89 um inside the arm, where pdngen can put via stacks;
+- the west end of the horizontal arm kept free of cells in a way that global placement accepts, since the fail
+  stream's pins take more than half of its tracks there;
+- the trunk and the H-tree given TopMetal2 ahead of the signals, so that the west branch does not fall to Metal5;
+- the ingress bank's gated tree balanced on its own against the rest of its branch;
+- the SRAM wrappers' assertions disabled in reset, with the partition rebuilt and signed off again.
+
+
+Flat check
+----------
+
+``make -f checks/checks.mk check-flat-timing`` now asks the flow (``STAGE_CHECK_ONLY=1``) whether the stages that
+made its inputs are current. Run while the top's global route was being redone, it refused at once:
+
+.. code-block:: text
+
+   FAIL inputs not current:
+   grt: stale, its inputs or settings changed since its outputs were made
+
+It has not run on route 2, whose flow stages changed before the layout could be checked. The clock figures of
+route 2 come from its timing stage (``taps.rpt``, extracted with the sign-off rules): tap spread 0.401 ns and skew
+over all sinks 1.114 ns at the slow corner, insertion 4.513 ns; 0.223 ns, 0.473 ns and 1.894 ns at the fast corner.
 
 Own checks of the power grid on route 2
 ---------------------------------------
