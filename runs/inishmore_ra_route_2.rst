@@ -126,8 +126,11 @@ ends with the session.
 
 Next steps that these runs point to, none of them tried yet:
 
-- the horizontal arm's rows offset by half a row from the partitions' edges (12 rows instead of 13), so that the
-  outer rails lie 1.89 um inside the arm, where pdngen can put via stacks;
+- the horizontal arm's rows offset by half a row from the partitions' edges (12 rows instead of 13). Tried as far
+  as the grid: every VDD rail of the arm then got its 115 via stacks, but the two outer rails, now VSS at 1.89 um
+  from the partitions, got none, since the TopMetal1 stripes stop short of the partitions' TopMetal1. Short Metal2
+  straps from each outer rail to the next VSS rail, or a one-row offset on the side of the other net, would feed
+  them;
 - the west end of the horizontal arm kept free of cells in a way that global placement accepts, since the fail
   stream's pins take more than half of its tracks there;
 - the trunk and the H-tree given TopMetal2 ahead of the signals, so that the west branch does not fall to Metal5;
