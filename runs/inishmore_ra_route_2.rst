@@ -121,8 +121,8 @@ placement fail on four bank registers (DPL-0036), so it was dropped as well. The
 13 rows and cuts only beside the partitions, for the well spacing; the outer rows' IR drop stays open. That run,
 "inishmore_ra route 4", overflowed global routing by 515 (again mostly within 400 um of the west edge) and had
 21,187, 7,708, 6,718, 2,417, 1,314, 1,015, 938 and 898 violations after detailed routing passes 0 to 7 (shorts on
-Metal2 to Metal5), against 86 after pass 8 of route 2. It was still routing when this record was written, and it
-ends with the session.
+Metal2 to Metal5), then 722, 405 and 233 after passes 8 to 10, against 86 after pass 8 of route 2. It was still
+routing when this record was written, and it ends with the session.
 
 Next steps that these runs point to, none of them tried yet:
 
@@ -194,3 +194,20 @@ fed from the centre only.
    PASS VSS TopVia2: 0.299 mA per cut at TopVia2 at (133.72, 1268.98), 1 cuts, at most 10.0
 
 The partition's current density passes everywhere (``em_ra_site.txt``, worst Metal1 0.101 mA/um against 1.0).
+
+Scan shift on route 4's netlist
+-------------------------------
+
+``make -f checks/checks.mk check-scan`` ran on the partition's signed-off final netlist, four times, and on the top's
+netlist written from route 4's global-route database, whose chain list comes from the same build (the top's final
+netlist of that run does not exist yet). With the SRAM models' access rules off it finished in 38 minutes of
+Icarus: every bit of the four 4,493 to 4,498-flop chains came out as shifted in.
+
+.. code-block:: text
+
+   Scan shift of build/ra_site/final.v and the top's netlist after global routing (route 4)
+   PASS chain 0: 4498 flops, measured 4498, 18032 bits out checked
+   PASS chain 1: 4493 flops, measured 4493, 18037 bits out checked
+   PASS chain 2: 4493 flops, measured 4493, 18037 bits out checked
+   PASS chain 3: 4493 flops, measured 4493, 18037 bits out checked
+   0 failed

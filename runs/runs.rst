@@ -90,6 +90,24 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 193
      - 0 router violations; deck 1,873 (NBL.c, NBL.d, TM1.b)
      - 112,600, 7.6% of it hold cells
+   * - inishmore_ra route 3
+     - 0b6bdf6
+     - detailed route, stopped at pass 5
+     - +0.492 (global routes)
+     - 0
+     - +0.040 (global routes, fast)
+     - 628
+     - 3,420 router violations
+     - rows next to the partitions cut on both axes
+   * - inishmore_ra route 4
+     - 09ac685
+     - detailed route, unfinished at the session's end
+     - +0.121 (global routes)
+     - 0
+     - -0.023 (global routes, fast)
+     - 515
+     - 722 router violations after pass 8
+     - rows cut beside the partitions only
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``inishmore_ra_route.rst``, ``inishmore_ra_route_2.rst``. The

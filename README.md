@@ -24,7 +24,7 @@ drop added is 9.0% against 3%, and the outer rows' rails carry 2.6 mA/um against
 vertical arm's rows 2.88 um from the partitions' sides, for the well spacing; cutting the rows next to the
 partitions' long edges as well (run "inishmore_ra route 3") would cure the rails but stalled detailed routing, so
 those rows stay and the IR drop and current density remain open. The layout of that flow (run "inishmore_ra route
-4") was still in detailed routing when these figures were written. So the design as a whole is not signed off.
+4") was still in detailed routing when these figures were written (233 violations after pass 10). So the design as a whole is not signed off.
 
 RTL freeze is at commit 59ad11d, the last change to `rtl/`. A later RTL change needs a reason from a report, a
 review or a failing test. Coverage (90% of lines and branches) and mutants run in CI at both levels.
@@ -41,12 +41,12 @@ review or a failing test. Coverage (90% of lines and branches) and mutants run i
 | Top die, channels between partitions | 50 um at most | 3,672.96 x 2,506.14 um, cross 49.92 x 49.14 um | inishmore_ra route |
 | Clock insertion | at most 5.1 ns | 4.513 ns slow, 1.894 ns fast (open: timing stage only) | inishmore_ra route 2 |
 | Tap arrivals | within 150 ps | 0.401 ns slow, 0.223 ns fast (open) | inishmore_ra route 2 |
-| Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 1.114 ns slow, 0.473 ns fast (open); inside a partition 0.465 ns | inishmore_ra route 2; flat check of route 1 |
+| Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 1.114 ns slow, 0.473 ns fast (open); inside a partition 0.465 ns | inishmore_ra route 2; flat check of inishmore_ra route |
 | Hold buffers | under 10% of cell area | partition 3.6%; top 7.6% by the flat check's definition, counted on the layout | ra_site sign-off 3, inishmore_ra route 2 |
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.078%; top 8.921% VDD, 4.989% VSS; both levels 8.999% (open) | ra_site sign-off 3, inishmore_ra route 2, check-ir |
 | DC current density of the grid | technology LEF's limits | partition pass; top Metal1 rails 2.57 mA/um against 1.0 (open) | check-em on inishmore_ra route 2 |
 | DRC, LVS | clean | partition clean; top LVS clean, DRC 1,873 (open) | ra_site sign-off 3, inishmore_ra route 2 |
-| Scan shift through every chain | every bit out | partition chains pass (first routed netlist); flat run not yet on one build of the top (open) | scan check |
+| Scan shift through every chain | every bit out | all four flat chains (4,493 to 4,498 flops) pass on the partition's final netlist and the top's netlist after global routing; not yet on a final top (open) | check-scan on inishmore_ra route 4 |
 | Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; pass; 27 of 30 and 20 of 20 partition, 30 of 30 and 19 of 20 top | `make test` |
 
 The clock figures of the top come from its flow's timing stage (extracted with the sign-off rules, the partitions
