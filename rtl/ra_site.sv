@@ -590,6 +590,7 @@ module ra_site #(
   // macros
   ra_sram_2p512x16 u_sram_count_row (
     .clk        (clk),
+    .rst_n      (reset_n),
     .a_read     (count_row_a_read),
     .a_write    (count_row_a_write),
     .a_addr     (count_row_a_addr),
@@ -613,6 +614,7 @@ module ra_site #(
 
   ra_sram_2p512x16 u_sram_count_col (
     .clk        (clk),
+    .rst_n      (reset_n),
     .a_read     (count_col_a_read),
     .a_write    (count_col_a_write),
     .a_addr     (count_col_a_addr),
@@ -636,6 +638,7 @@ module ra_site #(
 
   ra_sram_2p512x32 u_sram_level_row (
     .clk        (clk),
+    .rst_n      (reset_n),
     .a_read     (level_row_a_read),
     .a_write    (level_row_a_write),
     .a_addr     (level_row_a_addr),
@@ -659,6 +662,7 @@ module ra_site #(
 
   ra_sram_2p512x32 u_sram_level_col (
     .clk        (clk),
+    .rst_n      (reset_n),
     .a_read     (level_col_a_read),
     .a_write    (level_col_a_write),
     .a_addr     (level_col_a_addr),
@@ -682,6 +686,7 @@ module ra_site #(
 
   ra_sram_1p512x32 u_sram_fail_list (
     .clk       (clk),
+    .rst_n     (reset_n),
     .read      (list_read),
     .write     (list_write),
     .addr      (list_addr),

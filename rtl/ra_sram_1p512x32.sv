@@ -1,6 +1,7 @@
 // Single-port 512x32 macro with registered read data
 module ra_sram_1p512x32 (
   input  logic        clk,
+  input  logic        rst_n,   // the partition's reset, for the checks below only
   input  logic        read,
   input  logic        write,
   input  logic [8:0]  addr,
@@ -45,6 +46,7 @@ module ra_sram_1p512x32 (
     rdata <= dout;
   end
 
-  read_write_exclusive : assert property (@(posedge clk) !(read && write));
+  // Checked out of reset only: before the first reset the enables hold their power-up state
+  read_write_exclusive : assert property (@(posedge clk) disable iff (!rst_n) !(read && write));
 
 endmodule

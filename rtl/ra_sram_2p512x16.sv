@@ -1,6 +1,7 @@
 // Two-port 512x16 macro with registered read data on both ports
 module ra_sram_2p512x16 (
   input  logic        clk,
+  input  logic        rst_n,   // the partition's reset, for the checks below only
   input  logic        a_read,
   input  logic        a_write,
   input  logic [8:0]  a_addr,
@@ -74,7 +75,8 @@ module ra_sram_2p512x16 (
     b_rdata <= b_dout;
   end
 
-  a_read_write_exclusive : assert property (@(posedge clk) !(a_read && a_write));
-  b_read_write_exclusive : assert property (@(posedge clk) !(b_read && b_write));
+  // Checked out of reset only: before the first reset the enables hold their power-up state
+  a_read_write_exclusive : assert property (@(posedge clk) disable iff (!rst_n) !(a_read && a_write));
+  b_read_write_exclusive : assert property (@(posedge clk) disable iff (!rst_n) !(b_read && b_write));
 
 endmodule
