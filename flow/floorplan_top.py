@@ -2,6 +2,8 @@ import math
 import os
 import sys
 
+import odb
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from odb_util import env_float, env_list, matches, open_design, place_pins, signal_ports
 
@@ -24,8 +26,11 @@ width = sites[0].getMaster().getWidth() / dbu
 height = sites[0].getMaster().getHeight() / dbu
 
 # The cross and the margin on the cells' grid, never wider than asked (cross) or narrower (margin)
+# The horizontal arm's rows stand FLOOR_ARM_ROW_OFFSET (um) clear of the partitions above and below, so that its
+# outer Metal1 rails lie inside the arm: whole rows, plus that offset on each side
+arm_row_offset = env_float("FLOOR_ARM_ROW_OFFSET")
 cross_x = math.floor(env_float("FLOOR_CROSS") / site_width) * site_width
-cross_y = math.floor(env_float("FLOOR_CROSS") / row_height) * row_height
+cross_y = math.floor((env_float("FLOOR_CROSS") - 2 * arm_row_offset) / row_height) * row_height + 2 * arm_row_offset
 margin_x = math.ceil(env_float("FLOOR_MARGIN") / site_width) * site_width
 margin_y = math.ceil(env_float("FLOOR_MARGIN") / row_height) * row_height
 core_width = 2 * width + cross_x
@@ -49,6 +54,32 @@ for inst, orient, (x, y) in zip(sites, orients, corners):
     inst.setPlacementStatus("FIRM")
     print(f"{inst.getName()} {orient} at {margin_x + x:.2f} {margin_y + y:.2f}")
 
+# Rows from the horizontal arm upwards start FLOOR_ARM_ROW_OFFSET above the arm's lower edge and keep that grid up
+# the north arm.
+arm_y = margin_y + height
+arm_bottom = int(round(arm_y * dbu))
+core_top = int(round((margin_y + core_height) * dbu))
+row_step = site.getHeight()
+kept = [row for row in block.getRows() if row.getOrigin()[1] < arm_bottom]
+top_row = max(kept, key=lambda row: row.getOrigin()[1])
+if top_row.getOrigin()[1] + row_step != arm_bottom:
+    sys.exit("floorplan: the south arm's rows do not end at the horizontal arm")
+row_x = top_row.getOrigin()[0]
+row_sites = top_row.getSiteCount()
+# The south arm's last row goes too: its rail would lie 0.42 um from the arm's first rail, and the grid then drops
+# the arm's first rail
+for row in block.getRows():
+    if row.getOrigin()[1] >= arm_bottom - row_step:
+        odb.dbRow_destroy(row)
+y = arm_bottom + int(round(arm_row_offset * dbu))
+index = 0
+while y + row_step <= core_top:
+    odb.dbRow_create(block, f"ROW_ARM_{index}", site, row_x, y, "R0" if index % 2 == 0 else "MX", "HORIZONTAL",
+                     row_sites, site.getWidth())
+    y += row_step
+    index += 1
+print(f"{index} rows from the horizontal arm north, {arm_row_offset:.2f} um above its lower edge")
+
 # Top logic in the cross only: no rows under the partitions. FLOOR_ROW_HALO_Y (um) also takes the rows that touch a
 # partition's long edge: their outer Metal1 rails lie on the partition's edge, where the grid can put no via stack,
 # so they were fed only from the cross's centre and dropped 107 mV at the arm's far end (record
@@ -64,7 +95,6 @@ design.evalTclString(f"cut_rows -halo_width_x {env_float('FLOOR_ROW_HALO_X')} "
 ports = signal_ports(block)
 west = [name for name in ports if matches(name, env_list("PINS_WEST")) and name != "clk"]
 south = [name for name in ports if matches(name, env_list("PINS_SOUTH"))]
-arm_y = margin_y + height
 arm_x = margin_x + width
 place_pins(block, ["clk"], "west", 0, margin_y, env_list("PINS_WEST_LAYERS")[:1])
 place_pins(block, west, "west", arm_y, arm_y + cross_y, env_list("PINS_WEST_LAYERS"))

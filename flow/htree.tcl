@@ -127,20 +127,94 @@ foreach arm {west east south north} {
 }
 set taps [dict keys [dict filter $nodes script {name node} {expr {[dict get $node level] == $levels}}]]
 
-# Each top sink goes to its nearest tap, and a tap or branch with nothing below it is not built
-set tap_sinks [dict create]
-foreach iterm $local_sinks {
-  lassign [centre_of [[$iterm getInst] getBBox]] x y
+proc nearest_tap {x y} {
   set best ""
   set best_distance 1e12
-  foreach tap $taps {
-    set distance [expr {abs($x - [dict get $nodes $tap x]) + abs($y - [dict get $nodes $tap y])}]
+  foreach tap $::taps {
+    set distance [expr {abs($x - [dict get $::nodes $tap x]) + abs($y - [dict get $::nodes $tap y])}]
     if {$distance < $best_distance} {
       set best $tap
       set best_distance $distance
     }
   }
-  dict lappend tap_sinks $best $iterm
+  return $best
+}
+
+# A clock gate whose registers lie nearer to several taps is cloned: each copy takes the registers of one tap,
+# stands at their centre and hangs on that tap, so that no gated tree spans more than one tap's reach. Placement
+# spread the ingress bank's 130 registers over 1.6 mm of the west arm behind one gate, whose tree then arrived
+# 1.2 ns after the rest of the top (record "inishmore_ra route 2"). The copies share the gate's enable and test
+# enable; the original keeps its largest group.
+set clones 0
+foreach iterm $local_sinks {
+  set gate [$iterm getInst]
+  if {[lsearch -exact $::env(HTREE_GATE_CELLS) [[$gate getMaster] getName]] < 0} {
+    continue
+  }
+  set output [$gate findITerm $::env(HTREE_GATE_OUTPUT)]
+  set gated [$output getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set groups [dict create]
+  foreach sink [$gated getITerms] {
+    if {[$sink isOutputSignal]} {
+      continue
+    }
+    lassign [centre_of [[$sink getInst] getBBox]] x y
+    dict lappend groups [nearest_tap $x $y] $sink
+  }
+  if {[dict size $groups] < 2} {
+    continue
+  }
+  set keep ""
+  dict for {tap sinks} $groups {
+    if {$keep eq "" || [llength $sinks] > [llength [dict get $groups $keep]]} {
+      set keep $tap
+    }
+  }
+  set counts {}
+  dict for {tap sinks} $groups {
+    lappend counts "$tap [llength $sinks]"
+    if {$tap eq $keep} {
+      continue
+    }
+    set name "[$gate getName]_$tap"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin [$gate getITerms] {
+      set mterm [$pin getMTerm]
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && [$pin getNet] ne "NULL"} {
+        [$clone findITerm [$mterm getName]] connect [$pin getNet]
+      }
+    }
+    set net [odb::dbNet_create $block ${name}_gclk]
+    [$clone findITerm $::env(HTREE_GATE_OUTPUT)] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign [centre_of [[$sink getInst] getBBox]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $sink disconnect
+      $sink connect $net
+    }
+    place_at $clone [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    foreach pin [$clone getITerms] {
+      if {[$pin getNet] eq $clock_net} {
+        lappend local_sinks $pin
+      }
+    }
+    incr clones
+  }
+  puts "clock gate [$gate getName] split by tap: [join $counts {, }]"
+}
+puts "$clones clock gate copies"
+
+# Each top sink goes to its nearest tap, and a tap or branch with nothing below it is not built
+set tap_sinks [dict create]
+foreach iterm $local_sinks {
+  lassign [centre_of [[$iterm getInst] getBBox]] x y
+  dict lappend tap_sinks [nearest_tap $x $y] $iterm
 }
 foreach tap [dict keys $tap_sinks] {
   for {set name $tap} {$name ne "centre"} {set name [dict get $nodes $name parent]} {

@@ -16,6 +16,9 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $::env(PDN_STRIPE_WIDTH) -pitch
   -offset [expr {$::env(PDN_STRIPE_PITCH) / 4}] -extend_to_core_ring
 add_pdn_stripe -grid top -layer TopMetal2 -width $::env(PDN_STRIPE_WIDTH) -pitch $::env(PDN_STRIPE_PITCH) \
   -offset [expr {$::env(PDN_STRIPE_PITCH) / 4}] -extend_to_core_ring
+add_pdn_stripe -grid top -layer Metal2 -width $::env(PDN_M2_WIDTH) -pitch $::env(PDN_M2_PITCH) \
+  -offset [expr {$::env(PDN_M2_PITCH) / 4}]
+add_pdn_connect -grid top -layers {Metal1 Metal2}
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
@@ -26,8 +29,8 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 pdngen
 
 # A Metal1 rail on a partition's edge would run half its width into the partition's obstruction (4 shorts in the
-# first routed top, record "inishmore_ra route"). The floorplan cuts the rows next to the partitions' long edges,
-# so no rail should lie there; any that does is clipped to the partition's edge and counted.
+# first routed top, record "inishmore_ra route"). The floorplan keeps the horizontal arm's rows 0.42 um clear of
+# the partitions, so no rail should lie there; any that does is clipped to the partition's edge and counted.
 set block [ord::get_db_block]
 set clipped 0
 set boxes {}
@@ -69,6 +72,93 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "$clipped Metal1 rails clipped at the partitions' edges"
+
+# The grid pulls each Metal2 strap 0.45 um back from the partitions and drops the via where too little of a rail
+# is left under it, so the horizontal arm's two outer rails, 0.2 um from the partitions, would hang on the cells
+# alone. Each strap that ends within two rows of a rail of its net, with no via there, is drawn on to a single
+# Via1 on the rail's inner half, which keeps the strap 0.42 um clear of the partition.
+set tech [[ord::get_db] getTech]
+set via1 [$tech findVia Via1_XX]
+set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+# Half heights of the via's Metal1 and Metal2 pads (0.105 and 0.1 um): the Metal1 pad ends at the rail's inner edge
+set dbu [$block getDbUnitsPerMicron]
+set m1_half [expr {int(round(0.105 * $dbu))}]
+set m2_half [expr {int(round(0.1 * $dbu))}]
+set added 0
+foreach net_name {VDD VSS} {
+  set rails {}
+  set straps {}
+  set vias {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        lappend vias [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        continue
+      }
+      switch [[$sbox getTechLayer] getName] {
+        Metal1 {lappend rails $sbox}
+        Metal2 {lappend straps [list $swire $sbox]}
+      }
+    }
+  }
+  foreach strap $straps {
+    lassign $strap swire sbox
+    set x1 [$sbox xMin]
+    set x2 [$sbox xMax]
+    set y1 [$sbox yMin]
+    set y2 [$sbox yMax]
+    set x [expr {($x1 + $x2) / 2}]
+    set new_y1 $y1
+    set new_y2 $y2
+    set new_vias {}
+    foreach rail $rails {
+      if {[$rail xMin] > $x1 || [$rail xMax] < $x2} {
+        continue
+      }
+      set r1 [$rail yMin]
+      set r2 [$rail yMax]
+      if {$r1 >= $y1 && $r2 <= $y2} {
+        continue
+      }
+      if {$r2 > $y2 && $r1 < $y2 + $reach} {
+        # Rail at or beyond the strap's upper end: via on the rail's lower half
+        set y [expr {$r1 + $m1_half}]
+        set new_y2 [expr {max($new_y2, $y + $m2_half)}]
+      } elseif {$r1 < $y1 && $r2 > $y1 - $reach} {
+        set y [expr {$r2 - $m1_half}]
+        set new_y1 [expr {min($new_y1, $y - $m2_half)}]
+      } else {
+        continue
+      }
+      set covered 0
+      foreach via $vias {
+        lassign $via v1 w1 v2 w2
+        if {$v1 < $x2 && $v2 > $x1 && $w1 < $r2 && $w2 > $r1} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        lappend new_vias $y
+      }
+    }
+    if {[llength $new_vias] == 0} {
+      continue
+    }
+    foreach box $boxes {
+      if {$x1 < [$box xMax] && $x2 > [$box xMin] && $new_y1 < [$box yMax] && $new_y2 > [$box yMin]} {
+        error "Metal2 strap of $net_name at x [expr {double($x) / $dbu}] would run into a partition"
+      }
+    }
+    set shape [$sbox getWireShapeType]
+    odb::dbSBox_destroy $sbox
+    odb::dbSBox_create $swire [$tech findLayer Metal2] $x1 $new_y1 $x2 $new_y2 $shape
+    foreach y $new_vias {
+      odb::dbSBox_create $swire $via1 $x $y $shape
+      incr added
+    }
+  }
+}
+puts "$added Metal2 straps drawn on to rails that the grid left without a via"
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $::env(LEVEL_DIR)/pdn.odb

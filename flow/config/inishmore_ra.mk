@@ -1,7 +1,7 @@
 DESIGN = inishmore_ra
 
 # OpenROAD threads for this level's runs
-THREADS = 4
+THREADS = 8
 PARTITION = ra_site
 PARTITION_DIR = $(BUILD_ROOT)/$(PARTITION)
 
@@ -31,8 +31,11 @@ FLOOR_SITE_ORIENTS = R0 MX MY R180
 # of the horizontal arm's 13 rows and raised global-route overflow from 193 to 628 and 1,160, and detailed routing
 # stalled at 3,420 violations (run "inishmore_ra route 3"), so those rows stay
 FLOOR_ROW_HALO_Y = 0
-# and this far (um) beside each partition, six sites, so that the wells of the vertical arm's cells stand 3.84 um
-# from the partition's
+# The horizontal arm's 13 rows stand this far (um, one Metal3 track) clear of the partitions above and below, so
+# that its outer Metal1 rails lie inside the arm instead of on the partitions' edges (49.98 um between them)
+FLOOR_ARM_ROW_OFFSET = 0.42
+# Rows are cut this far (um) beside each partition, six sites, so that the wells of the vertical arm's cells stand
+# 3.84 um from the partition's
 FLOOR_ROW_HALO_X = 2.88
 PINS_WEST = clk fail_*
 PINS_WEST_LAYERS = Metal3 Metal5
@@ -51,6 +54,10 @@ PDN_RING_WIDTH = 10
 PDN_RING_SPACING = 5
 PDN_STRIPE_WIDTH = 2.2
 PDN_STRIPE_PITCH = 75.6
+# Metal2 straps across the Metal1 rails. The TopMetal1 straps stop 2.7 um short of the partitions, so the outer rails
+# of the horizontal arm get no via stack of their own and are fed through these from the next rails of their net
+PDN_M2_WIDTH = 0.44
+PDN_M2_PITCH = 40.32
 
 # Placement
 # Spread along the arms: at 0.70 the west arm overflowed in global routing (4,019 on the placement alone),
@@ -66,6 +73,9 @@ HTREE_CLOCK_PORT = clk
 HTREE_BUFFER = sg13g2_buf_16
 HTREE_TRUNK_STEP = 600
 HTREE_LEVELS = 3
+# Clock gate cells, and their gated output, which the tree splits by tap
+HTREE_GATE_CELLS = sg13g2_slgcp_1 sg13g2_lgcp_1
+HTREE_GATE_OUTPUT = GCLK
 # The tree's nets keep to the top metals. Held to TopMetal1 and TopMetal2 alone, the trunk and the branches
 # that share the west arm overflowed its dozen TopMetal2 tracks in global routing (335), so Metal5 joins them.
 HTREE_MIN_LAYER = Metal5
