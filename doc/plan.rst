@@ -536,8 +536,8 @@ The north pins are on Metal2 and Metal4 with ``clk`` in their middle, and the ea
 scan ports go with the links because the chains hop from site to site in the same order.
 
 The top die was planned as 2 x 1,575 + 50 + 2 x 40 = 3,280 um wide and 2 x 1,050 + 50 + 2 x 40 = 2,230 um tall.
-With the measured partition and the cross and margins put on the row and site grid (49.92 x 49.14 um cross,
-40.32 and 41.58 um margins), it is 3,672.96 x 2,506.14 um (run "inishmore_ra route"). The partitions
+With the measured partition and the cross and margins put on the row and site grid (49.92 x 49.98 um cross,
+40.32 and 41.58 um margins), it is 3,672.96 x 2,506.98 um (floorplan of run "inishmore_ra route 5"). The partitions
 form a 2x2 array about a 50 um cross, mirrored so that every copy's inner edges face the cross. A 40 um margin
 around the array holds the power ring.
 
@@ -572,13 +572,19 @@ pins take about 28 um of it. ``clk`` is on the west edge at the southwest corner
 the scan and test ports (45 pins) leave at the south end of the vertical arm. The top routes on Metal1 to TopMetal2,
 and long buses may use TopMetal2 over the partitions.
 
-The cross has no row next to a partition's outline. Above and below a partition the row that touches its long edge
-is cut, since that row's outer Metal1 rail would lie on the partition's edge, where the grid can put no via stack
-(it was fed only from the centre and dropped 107 mV at the arm's west end), and half of it would run into the
-partition's obstruction. Beside a partition the vertical arm's rows stop 2.88 um short, since the partition's cells
-stand only 0.96 um inside its outline and the kit's NWell and nBuLay spacing needs more than that between the two
-levels' wells (run "inishmore_ra route 2"). Every port that switches has a buffer, placed beside the port's loads
-or its driver rather than at the pin, so that the fail stream's 131 buffers do not wall off the arm's west end.
+No row of the cross touches a partition. The horizontal arm holds 13 whole rows and stands 49.98 um tall: its rows
+start 0.42 um (one Metal3 track) above the lower partitions' edge and end 0.42 um below the upper ones', so that its
+outer Metal1 rails lie inside the arm. On the partitions' edges those rails got no via stack and were fed only from
+the centre, which dropped 107 mV at the arm's west end (run "inishmore_ra route 2"); cutting those two rows instead
+left the arm 11 rows and stalled detailed routing (run "inishmore_ra route 3"). The north arm's rows continue the
+horizontal arm's grid, and the south arm's last row below the arm is left out, so that no two rails of the two
+grids come within a rail's width. The TopMetal1 straps stop 2.7 um short of the partitions, so Metal2 straps every
+40.32 um tie each rail to the next rails of its net, and the grid script draws each strap on to a single Via1 on
+the outer rails, where the grid itself left no via. Beside a partition the vertical arm's rows stop 2.88 um short,
+since the partition's cells stand only 0.96 um inside its outline and the kit's NWell and nBuLay spacing needs
+more than that between the two levels' wells (run "inishmore_ra route 2"). Every port that switches has a buffer,
+placed beside the port's loads or its driver rather than at the pin, so that the fail stream's 131 buffers do not
+wall off the arm's west end.
 
 Clocking
 --------
@@ -589,7 +595,10 @@ with equal stages on every branch drives the taps, which are the four partition 
 the roots of the top's local trees along the arms. The branches to the partition pins are short, so the clock script
 gives them delay to bring every tap within 150 ps of the others, and it reports each tap's arrival at both corners.
 The local trees are built with ``clock_tree_synthesis -clk_nets`` on the tap nets only. They carry a balancing delay
-so that the top's registers fall inside the partitions' register window.
+so that the top's registers fall inside the partitions' register window. A clock gate whose registers lie nearer to
+several taps is cloned first, one copy per tap among the registers that it takes over, so that no gated tree spans
+more than one tap's reach: the ingress bank's single gate drove 130 registers spread over 1.6 mm, whose clock then
+arrived 1.2 ns after the rest of the top (run "inishmore_ra route 2").
 
 .. list-table:: Insertion budget at the slow corner
    :header-rows: 1

@@ -101,14 +101,24 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - rows next to the partitions cut on both axes
    * - inishmore_ra route 4
      - 09ac685
-     - detailed route, unfinished at the session's end
+     - detailed route (12 passes); antenna stage cut off by the session's end
      - +0.121 (global routes)
      - 0
      - -0.023 (global routes, fast)
      - 515
-     - 722 router violations after pass 8
+     - 148 router violations after pass 12, 86 of them within 400 um of the west edge
      - rows cut beside the partitions only
+   * - ra_site sign-off 5
+     - 6ea0ad4
+     - SIGNOFF PASS, rebuilt from synthesis
+     - 0 (latches)
+     - 0
+     - +0.027 (fast)
+     - 0
+     - 0
+     - 547,150, 32,948 cells, 23.97 mW
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
-``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``inishmore_ra_route.rst``, ``inishmore_ra_route_2.rst``. The
+``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
+``inishmore_ra_route_2.rst``. The
 recorded figures of the signed-off partition are in ``signoff.csv``.

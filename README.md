@@ -13,9 +13,10 @@ the verification plan and the design review table. Run records are in `runs/`.
 
 ## Status
 
-The partition `ra_site` is signed off: `signoff run signoff/ra_site.toml` gave SIGNOFF PASS on its routed layout
-(run "ra_site sign-off 3", flow of commit 2dc991e, figures in `runs/signoff.csv`), and again at commit 6e176f9 on
-the same layout (run "ra_site sign-off 4", 29 checks). The top `inishmore_ra` is **not signed off**. Its latest
+The partition `ra_site` is signed off: `signoff run signoff/ra_site.toml` gave SIGNOFF PASS on its layout rebuilt
+at commit 6ea0ad4 (run "ra_site sign-off 5", 28 checks, figures in `runs/signoff.csv`), after the SRAM wrappers'
+read/write checks were given the partition's reset; the layout before it passed as runs "ra_site sign-off 3" and
+"4". The top `inishmore_ra` is **not signed off**. Its latest
 complete layout, run "inishmore_ra route 2" (flow of commit b5107b6), went through a whole sign-off run with 19
 checks passing and these misses, each in `signoff/pending` with its cause: setup -1.213 ns and hold -0.016 ns,
 port-register skew and clock slew, static IR drop, DRC (well spacing along the vertical arm), gatesim from one
@@ -31,11 +32,11 @@ review or a failing test. Coverage (90% of lines and branches) and mutants run i
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, partition, every mode, slow and fast, extracted | no negative slack | setup +0.155 ns (flops), hold +0.042 ns | ra_site sign-off 3 and 4 |
+| Clock, partition, every mode, slow and fast, extracted | no negative slack | setup 0 (latches), hold +0.027 ns | ra_site sign-off 5 |
 | Clock, top | no negative slack | setup -1.213 ns slow, hold -0.016 ns fast (open) | inishmore_ra route 2 |
 | Capture rate | at least 1.0 record per cycle per site | 1.000 | bench workload |
 | Allocation of a full 512-entry list | at most 18,000 cycles | 11,487 | bench workload |
-| Partition cells | estimate 17,000 (ceiling 34,000) | 24,120 synthesized, 32,934 final | ra_site sign-off 3 |
+| Partition cells | estimate 17,000 (ceiling 34,000) | 24,122 synthesized, 32,948 final | ra_site sign-off 5 |
 | Top cells | estimate 12,000 (ceiling 24,000) | 3,226 synthesized | inishmore_ra route 2 |
 | Partition utilization, aspect | 52%, 1.5:1 | 52.9%, 1.500 (core 1,769.28 x 1,179.36 um) | ra_site sign-off 3 |
 | Top die, channels between partitions | 50 um at most | 3,672.96 x 2,506.14 um, cross 49.92 x 49.14 um | inishmore_ra route |
