@@ -27,8 +27,10 @@ partitions' long edges as well (run "inishmore_ra route 3") would cure the rails
 those rows stay and the IR drop and current density remain open. The layout of that flow (run "inishmore_ra route
 4") was still in detailed routing when these figures were written (233 violations after pass 10). So the design as a whole is not signed off.
 
-RTL freeze is at commit 59ad11d, the last change to `rtl/`. A later RTL change needs a reason from a report, a
-review or a failing test. Coverage (90% of lines and branches) and mutants run in CI at both levels.
+RTL freeze is at commit 6ea0ad4, the last change to `rtl/`: the SRAM wrappers' read/write exclusion checks were
+given the partition's reset, because the top's gatesim failed on them from its third random start (run
+"inishmore_ra route 2"); the logic is unchanged since commit 59ad11d. A later RTL change needs a reason from a
+report, a review or a failing test. Coverage (90% of lines and branches) and mutants run in CI at both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
