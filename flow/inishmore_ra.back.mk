@@ -8,7 +8,7 @@ FLOW_SDC = $(LEVEL_DIR)/flow.sdc
 EXTRACT_CORNERS = slow typ fast
 TIMING_CORNERS = slow fast
 
-.PHONY: cts repair grt route antenna finish gds timing views final
+.PHONY: cts repair grt route antenna eco finish gds timing views final
 
 # Trunk, H-tree, local trees on the tap nets and their balancing delay
 cts: $(BACK_FROM)
@@ -41,9 +41,18 @@ antenna: route
 	  -- $(OPENROAD) flow/antenna_top.tcl
 	@cat $(LEVEL_DIR)/antenna.rpt
 
-finish: antenna
+# Timing ECO on the extracted layout: resizing for setup, delay cells for hold, routing of what changed
+eco: antenna
+	@$(STAGE) eco "FILL_CELLS ROUTE_MIN_LAYER ROUTE_MAX_LAYER ROUTE_END_ITERATION PLACE_MAX_DISPLACEMENT DONT_USE_CELLS \
+	  $(filter ECO_% RCX_% GRT_% HTREE_% REPAIR_HOLD_%,$(.VARIABLES))" "$(LEVEL_DIR)/eco.odb $(LEVEL_DIR)/eco.rpt" \
+	  $(LEVEL_DIR)/antenna.odb $(LEVEL_DIR)/grt.guide flow/eco_top.tcl flow/clock_trim_top.tcl $(RCX_RULES) $(BACK_SESSION) \
+	  -- sh -c 'ECO_STEP=extract $(OPENROAD) flow/eco_top.tcl && ECO_STEP=repair $(OPENROAD) flow/eco_top.tcl && \
+	  ECO_STEP=route $(OPENROAD) flow/eco_top.tcl'
+	@cat $(LEVEL_DIR)/eco.rpt
+
+finish: eco
 	@$(STAGE) finish "FILL_CELLS" "$(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v" \
-	  $(LEVEL_DIR)/antenna.odb flow/final_top.tcl -- $(OPENROAD) flow/final_top.tcl
+	  $(LEVEL_DIR)/eco.odb flow/final_top.tcl -- $(OPENROAD) flow/final_top.tcl
 
 # Needs the partition's own GDS
 gds: finish

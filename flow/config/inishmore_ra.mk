@@ -124,6 +124,18 @@ FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Detailed routing passes at most; the router stops earlier once clean. Each pass over the congested arm takes
 # minutes while the arm still overflows in global routing; 6 passes left 140 markers, still falling
 ROUTE_END_ITERATION = 12
+# Post-route ECO: the clock trim's cells for H-tree buffers, fastest first (delay cells last, for the short nets to
+# the partitions' pins), the tap spread it leaves (ns, under the specification's 150 ps) and its steps at most; then
+# the margins that the timing repair aims at on the extracted layout (ns)
+ECO_TAP_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
+ECO_TAP_TOLERANCE = 0.07
+ECO_TRIM_STEPS = 120
+ECO_SETUP_MARGIN = 0.05
+ECO_HOLD_MARGIN = 0.03
+# The global router's cell (um, GCELLGRID in its log), for the guides of the ECO's new nets
+ECO_GCELL = 7.2
+# Detailed routing passes at most in the ECO, which also clears what the main routing left near the arm's centre
+ECO_ROUTE_END_ITERATION = 40
 RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 RCX_SLOW_FACTOR = 1.12
 RCX_FAST_FACTOR = 0.88

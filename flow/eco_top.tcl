@@ -1,0 +1,159 @@
+# Post-route ECO of the top, on its extracted parasitics at both corners, in three sessions (ECO_STEP):
+# - extract: the routed top's parasitics, scaled to the slow and fast corners;
+# - repair: the clock trimmed by cell swaps (clock_trim_top.tcl), setup by resizing only, hold by delay cells
+#   beside the registers; the cells are legalised;
+# - route: fill again, and the detailed router, which keeps the other routed wires, routes the nets of the new,
+#   resized and moved cells again, on the global route's guides and, for the new nets, guides around their pins.
+# Slack before and after goes to eco.rpt.
+set ::stage_input [expr {$::env(ECO_STEP) eq "route" ? "eco_repair" : "antenna"}]
+source flow/session_top.tcl
+clock_tree_built
+set block [ord::get_db_block]
+
+# Parasitics of the routed top, scaled to each corner as sign-off scales them. The extractor reorders the wires
+# that it reads, and its order joins some off-grid pins at an angle, which the detailed router refuses (DRT-1010):
+# no session writes its database after extracting.
+proc write_extracted {} {
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set slow $::env(RCX_SLOW_FACTOR)
+  adjust_rc -res_factor 1.0 -cc_factor $slow -gndc_factor $slow
+  write_spef $::env(LEVEL_DIR)/eco_slow.spef
+  set fast [expr {$::env(RCX_FAST_FACTOR) / $slow}]
+  adjust_rc -res_factor 1.0 -cc_factor $fast -gndc_factor $fast
+  write_spef $::env(LEVEL_DIR)/eco_fast.spef
+}
+proc read_extracted {} {
+  read_spef -corner slow $::env(LEVEL_DIR)/eco_slow.spef
+  read_spef -corner fast $::env(LEVEL_DIR)/eco_fast.spef
+}
+
+proc cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+if {$::env(ECO_STEP) eq "extract"} {
+  write_extracted
+} elseif {$::env(ECO_STEP) eq "repair"} {
+  set report [open $::env(LEVEL_DIR)/eco.rpt w]
+  read_extracted
+  foreach corner {slow fast} {
+    puts $report "before the ECO: [slack_line $corner] (extracted)"
+  }
+  # The global router must follow the resized cells, since its callbacks are live once the database has guides
+  # (sizing without it crashed in GlobalRouter::addDirtyNet). Its incremental run is never ended here: the guides
+  # that it then wrote led the detailed router to segments at an angle at off-grid pins (DRT-1010). The route step
+  # reads the global route's guide file instead, which no sizing changes.
+  global_route -start_incremental -allow_congestion
+  remove_fillers
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  # Clock first, since its arrivals move every slack
+  source flow/clock_trim_top.tcl
+  clock_trim $report
+  set old_nets [dict create]
+  foreach net [$block getNets] {
+    dict set old_nets [$net getName] 1
+  }
+  # Setup by sizing only: a new buffer would need a new path through the full arm. Hold by delay cells beside the
+  # registers, whose short new nets get guides of their own below.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" -repair_tns 100
+  set hold_stop [repair_hold $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
+  if {$hold_stop ne ""} {
+    puts $report "hold repair stopped: $hold_stop"
+  }
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+  check_placement -verbose
+  # The nets of every resized or moved cell lose their wires and are routed again from their guides: the router
+  # would otherwise meet each old wire's end where the pin no longer is, and fail on it (DRT-1010)
+  set changed 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]] &&
+        [dict get $placed [$inst getName]] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts $report "cells added, resized or moved $changed, their nets to route again [dict size $nets]"
+  # Guides: the global route's file, and for each new net the global cells around its pins on Metal1 to Metal3
+  set gcell [expr {int(round($::env(ECO_GCELL) * [$block getDbUnitsPerMicron]))}]
+  set in [open $::env(LEVEL_DIR)/grt.guide]
+  set out [open $::env(LEVEL_DIR)/eco.guide w]
+  puts -nonewline $out [read $in]
+  close $in
+  set new_nets 0
+  dict for {name net} $nets {
+    if {[dict exists $old_nets $name]} {
+      continue
+    }
+    set x1 1e12
+    set y1 1e12
+    set x2 -1e12
+    set y2 -1e12
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+    }
+    set x1 [expr {int($x1 / $gcell) * $gcell}]
+    set y1 [expr {int($y1 / $gcell) * $gcell}]
+    set x2 [expr {(int($x2 / $gcell) + 1) * $gcell}]
+    set y2 [expr {(int($y2 / $gcell) + 1) * $gcell}]
+    puts $out [string map {\[ \\\[ \] \\\]} $name]
+    puts $out "("
+    foreach layer {Metal1 Metal2 Metal3} {
+      puts $out "$x1 $y1 $x2 $y2 $layer"
+    }
+    puts $out ")"
+    incr new_nets
+  }
+  close $out
+  puts $report "new nets with guides of their own $new_nets"
+  foreach corner {slow fast} {
+    puts $report "after the sizing: [slack_line $corner] (extracted, the resized cells' nets estimated)"
+  }
+  close $report
+  write_db $::env(LEVEL_DIR)/eco_repair.odb
+} else {
+  read_guides $::env(LEVEL_DIR)/eco.guide
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
+  detailed_route -output_drc $::env(LEVEL_DIR)/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+  check_antennas -report_file $::env(LEVEL_DIR)/eco_antenna.rpt
+  write_db $::env(LEVEL_DIR)/eco.odb
+  set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
+    -clock $::env(HTREE_MIN_LAYER)-$::env(HTREE_MAX_LAYER)
+  write_extracted
+  read_extracted
+  set report [open $::env(LEVEL_DIR)/eco.rpt a]
+  foreach corner {slow fast} {
+    puts $report "after the ECO: [slack_line $corner] (extracted)"
+  }
+  close $report
+}
