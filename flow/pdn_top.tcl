@@ -159,6 +159,84 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "$added Metal2 straps drawn on to rails that the grid left without a via"
+
+# No Metal2 strap runs beside a partition's Metal2 pin: a strap at a pin's x left the pin no way into the arm, and
+# the router's last markers sat there, on the lower partitions' pins next to the VSS straps (run "inishmore_ra
+# route 5"). Such a strap goes, with its vias; the rails on either side are fed by the next straps.
+set clearance [expr {int(round($::env(PDN_M2_PIN_CLEARANCE) * $dbu))}]
+set pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set on_metal2 0
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "Metal2"} {
+          set on_metal2 1
+        }
+      }
+    }
+    if {$on_metal2} {
+      set box [$iterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  set straps {}
+  set vias {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        lappend vias $sbox
+      } elseif {[[$sbox getTechLayer] getName] eq "Metal2"} {
+        lappend straps $sbox
+      }
+    }
+  }
+  foreach strap $straps {
+    set x1 [expr {[$strap xMin] - $clearance}]
+    set x2 [expr {[$strap xMax] + $clearance}]
+    set y1 [expr {[$strap yMin] - $clearance}]
+    set y2 [expr {[$strap yMax] + $clearance}]
+    set near 0
+    foreach pin $pins {
+      lassign $pin p1 q1 p2 q2
+      if {$p1 < $x2 && $p2 > $x1 && $q1 < $y2 && $q2 > $y1} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach via $vias {
+      if {[$via xMin] >= [$strap xMin] - $clearance && [$via xMax] <= [$strap xMax] + $clearance &&
+          [$via yMin] >= [$strap yMin] - $clearance && [$via yMax] <= [$strap yMax] + $clearance} {
+        # Only Metal1-to-Metal2 vias (the grid's via1_2_*, the single Via1_*) lie under a strap
+        set name ""
+        if {[$via getTechVia] ne "NULL"} {
+          set name [[$via getTechVia] getName]
+        } elseif {[$via getBlockVia] ne "NULL"} {
+          set name [[$via getBlockVia] getName]
+        }
+        if {[string match -nocase via1_* $name]} {
+          odb::dbSBox_destroy $via
+        }
+      }
+    }
+    odb::dbSBox_destroy $strap
+    incr removed
+  }
+}
+puts "$removed Metal2 straps taken out beside the partitions' Metal2 pins"
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $::env(LEVEL_DIR)/pdn.odb

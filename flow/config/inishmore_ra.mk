@@ -58,6 +58,8 @@ PDN_STRIPE_PITCH = 75.6
 # of the horizontal arm get no via stack of their own and are fed through these from the next rails of their net
 PDN_M2_WIDTH = 0.44
 PDN_M2_PITCH = 40.32
+# No strap comes within this distance (um) of a partition's Metal2 pin
+PDN_M2_PIN_CLEARANCE = 1.0
 
 # Placement
 # Spread along the arms: at 0.70 the west arm overflowed in global routing (4,019 on the placement alone),
