@@ -134,8 +134,9 @@ ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN = 0.03
 # The global router's cell (um, GCELLGRID in its log), for the guides of the ECO's new nets
 ECO_GCELL = 7.2
-# Detailed routing passes at most in the ECO, which also clears what the main routing left near the arm's centre
-ECO_ROUTE_END_ITERATION = 40
+# Detailed routing passes at most in the ECO. Its passes also work on what the main routing left near the arm's
+# centre, where each pass took 5 to 10 minutes on one hard region in route 5, so it stops after as many as that
+ECO_ROUTE_END_ITERATION = 12
 RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 RCX_SLOW_FACTOR = 1.12
 RCX_FAST_FACTOR = 0.88
