@@ -15,8 +15,11 @@ foreach mterm [$diode_master getMTerms] {
 }
 
 # The partition's abstract carries no antenna values, so a net across its edge can break the rule in the GDS
-# while check_antennas passes. A diode goes beside each partition input, just outside the partition, and
-# beside each cell input that a partition drives.
+# while check_antennas passes. A diode goes beside each cell input that a partition drives, since the top's lower
+# wires reach that gate before the partition's driver joins them. A partition input needs none from the top: the
+# partition has a diode of its own at each input, joined to the pin inside it, and the top's wires on it start at
+# a top driver. The 363 diodes that stood beside the partitions' inputs crowded their pins, where the router's
+# last markers sat (run "inishmore_ra route 5").
 proc add_diode {net x y} {
   set inst [odb::dbInst_create $::block $::diode_master antenna_[incr ::diode_count]]
   [$inst findITerm [$::diode_pin getName]] connect $net
@@ -28,26 +31,12 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set box [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      set step [expr {2 * $dbu}]
-      if {abs($y - [$box yMax]) < $step} {
-        set y [expr {$y + $step}]
-      } elseif {abs($y - [$box yMin]) < $step} {
-        set y [expr {$y - $step}]
-      } elseif {abs($x - [$box xMax]) < $step} {
-        set x [expr {$x + $step}]
-      } else {
-        set x [expr {$x - $step}]
-      }
-      add_diode $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
           lassign [[$load getInst] getLocation] x y
