@@ -90,6 +90,11 @@ print(f"{index} rows from the horizontal arm north, {arm_row_offset:.2f} um abov
 design.evalTclString(f"cut_rows -halo_width_x {env_float('FLOOR_ROW_HALO_X')} "
                      f"-halo_width_y {env_float('FLOOR_ROW_HALO_Y')}")
 
+# The core stays the array's outline: taken from the rows, it would end 0.84 um below the upper partitions, whose
+# rows run on the arm's grid
+block.setCoreArea(odb.Rect(int(round(margin_x * dbu)), int(round(margin_y * dbu)),
+                           int(round((margin_x + core_width) * dbu)), int(round((margin_y + core_height) * dbu))))
+
 # Clock at the southwest corner, fail stream at the west end of the horizontal arm, the rest at the
 # south end of the vertical arm
 ports = signal_ports(block)
