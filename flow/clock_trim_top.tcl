@@ -1,8 +1,9 @@
-# Clock trim of the routed top, on its extracted parasitics at the slow corner, by cell swaps alone (no new net):
+# Clock trim of the routed top, on its extracted parasitics at the slow corner, mostly by cell swaps:
 # 1. taps: an H-tree buffer whose taps all arrive early takes a smaller size, one step at a time, highest buffers
 #    first, while none of its taps passes the latest tap;
 # 2. local trees: each branch's balancing delay cells (clk_balance_*) step between the delay cells and buffers of
-#    HTREE_DELAY_CELLS until the branch's mean register arrival is nearest to the partitions' register window.
+#    HTREE_DELAY_CELLS until the branch's mean register arrival is nearest to the partitions' register window;
+# 3. a gated clock net with a few registers that all arrive early gets one delay cell (a new cell and net).
 # Sourced by eco_top.tcl, which has the design, the parasitics and the global router's incremental run open.
 
 proc trim_arrival {pin} {
@@ -253,4 +254,98 @@ proc clock_trim {report} {
     }
   }
   puts $report "clock trim: $swaps balancing cell swaps"
+
+  # Early registers: a clock gate's copy that took only a register or two sits at a leaf of its tap's tree and
+  # clocks them before the rest of the branch (3.48 ns against a window from 3.83 ns in run "inishmore_ra route
+  # 5"). Each gated clock net whose registers all arrive more than ECO_EARLY_MARGIN before the target gets the
+  # delay cell beside the gate that brings them nearest to it: a new net, routed by the ECO.
+  set db [ord::get_db]
+  set inserted 0
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical -filter "is_register_clock==1" *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[[$db findMaster [get_property $cell ref_name]] isBlock]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict lappend nets [get_full_name $net] $pin
+      set db_nets([get_full_name $net]) [sta::sta_to_db_net $net]
+    }
+  }
+  dict for {net_name pins} $nets {
+    set late 0
+    foreach pin $pins {
+      set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+    }
+    if {$late >= $target - $::env(ECO_EARLY_MARGIN)} {
+      continue
+    }
+    set net $db_nets($net_name)
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [llength [$net getITerms]] > $::env(ECO_EARLY_MAX_FANOUT) + 1} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lappend loads $iterm
+      }
+    }
+    set best ""
+    set best_error [expr {$target - $late}]
+    foreach master $cells {
+      set inst [odb::dbInst_create [ord::get_db_block] [$db findMaster $master] clk_early_[incr ::early_count]]
+      set out [odb::dbNet_create [ord::get_db_block] clk_early_${::early_count}_clk]
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $out
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      lassign [[$driver getInst] getLocation] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set trial 0
+      foreach pin $pins {
+        set trial [expr {max($trial, [get_property [get_pins [get_full_name $pin]] arrival_max_rise])}]
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      if {abs($target - $trial) < $best_error} {
+        set best $master
+        set best_error [expr {abs($target - $trial)}]
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set inst [odb::dbInst_create [ord::get_db_block] [$db findMaster $best] clk_early_[incr ::early_count]]
+    set out [odb::dbNet_create [ord::get_db_block] clk_early_${::early_count}_clk]
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $out
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    lassign [[$driver getInst] getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr inserted
+    puts $report [format "  %s: %d registers at most %.3f ns, %s added" $net_name [llength $pins] $late $best]
+  }
+  puts $report "clock trim: $inserted delay cells for early registers"
 }
+set ::early_count 0

@@ -56,15 +56,15 @@ if {$::env(ECO_STEP) eq "extract"} {
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-  # Clock first, since its arrivals move every slack
-  source flow/clock_trim_top.tcl
-  clock_trim $report
   set old_nets [dict create]
   foreach net [$block getNets] {
     dict set old_nets [$net getName] 1
   }
+  # Clock first, since its arrivals move every slack
+  source flow/clock_trim_top.tcl
+  clock_trim $report
   # Setup by sizing only: a new buffer would need a new path through the full arm. Hold by delay cells beside the
-  # registers, whose short new nets get guides of their own below.
+  # registers; their short new nets, and the clock trim's, get guides of their own below.
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" -repair_tns 100
   set hold_stop [repair_hold $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
   if {$hold_stop ne ""} {

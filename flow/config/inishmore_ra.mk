@@ -132,6 +132,10 @@ ROUTE_END_ITERATION = 12
 ECO_TAP_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
 ECO_TAP_TOLERANCE = 0.07
 ECO_TRIM_STEPS = 120
+# A gated clock net of at most this many registers that all arrive this much (ns) before the register target gets a
+# delay cell
+ECO_EARLY_MAX_FANOUT = 8
+ECO_EARLY_MARGIN = 0.3
 ECO_SETUP_MARGIN = 0.05
 ECO_HOLD_MARGIN = 0.03
 # The global router's cell (um, GCELLGRID in its log), for the guides of the ECO's new nets
