@@ -1,8 +1,8 @@
 # Antenna repair on the routed top: diodes where the jumpers at global routing left violations, then detailed
 # routing of the changed nets. Rounds stop once check_antennas finds none, or after ANTENNA_ROUNDS.
 set_thread_count $::env(THREADS)
-read_db $::env(LEVEL_DIR)/route.odb
-read_guides $::env(LEVEL_DIR)/grt.guide
+read_db $::env(LEVEL_DIR)/eco.odb
+read_guides $::env(LEVEL_DIR)/eco.guide
 set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
 
 set report [open $::env(LEVEL_DIR)/antenna.rpt w]

@@ -1,11 +1,11 @@
 # Post-route ECO of the top, on its extracted parasitics at both corners, in three sessions (ECO_STEP):
 # - extract: the routed top's parasitics, scaled to the slow and fast corners;
-# - repair: the clock trimmed by cell swaps (clock_trim_top.tcl), setup by resizing only, hold by delay cells
+# - repair: the clock trimmed (clock_trim_top.tcl), setup by resizing only, hold by delay cells
 #   beside the registers; the cells are legalised;
 # - route: fill again, and the detailed router, which keeps the other routed wires, routes the nets of the new,
 #   resized and moved cells again, on the global route's guides and, for the new nets, guides around their pins.
 # Slack before and after goes to eco.rpt.
-set ::stage_input [expr {$::env(ECO_STEP) eq "route" ? "eco_repair" : "antenna"}]
+set ::stage_input [expr {$::env(ECO_STEP) eq "route" ? "eco_repair" : "route"}]
 source flow/session_top.tcl
 clock_tree_built
 set block [ord::get_db_block]

@@ -1,5 +1,5 @@
 set_thread_count $::env(THREADS)
-read_db $::env(LEVEL_DIR)/eco.odb
+read_db $::env(LEVEL_DIR)/antenna.odb
 global_connect
 write_db $::env(LEVEL_DIR)/final.odb
 write_def $::env(LEVEL_DIR)/final.def

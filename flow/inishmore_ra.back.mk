@@ -34,25 +34,26 @@ route: grt
 	@$(STAGE) route "FILL_CELLS ROUTE_MIN_LAYER ROUTE_MAX_LAYER ROUTE_END_ITERATION" "$(LEVEL_DIR)/route.odb" $(LEVEL_DIR)/grt.odb \
 	  $(LEVEL_DIR)/grt.guide flow/droute_top.tcl -- $(OPENROAD) flow/droute_top.tcl
 
-# Diodes where the global route's jumpers left antenna violations, and detailed routing of the changed nets
-antenna: route
-	@$(STAGE) antenna "FILL_CELLS ROUTE_MIN_LAYER ROUTE_MAX_LAYER ROUTE_END_ITERATION PLACE_MAX_DISPLACEMENT $(filter ANTENNA_%,$(.VARIABLES))" \
-	  "$(LEVEL_DIR)/antenna.odb $(LEVEL_DIR)/antenna.rpt" $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/grt.guide flow/antenna_top.tcl \
-	  -- $(OPENROAD) flow/antenna_top.tcl
-	@cat $(LEVEL_DIR)/antenna.rpt
-
-# Timing ECO on the extracted layout: resizing for setup, delay cells for hold, routing of what changed
-eco: antenna
+# Timing ECO on the extracted layout: clock trim, resizing for setup, delay cells for hold, routing of what changed
+eco: route
 	@$(STAGE) eco "FILL_CELLS ROUTE_MIN_LAYER ROUTE_MAX_LAYER ROUTE_END_ITERATION PLACE_MAX_DISPLACEMENT DONT_USE_CELLS \
-	  $(filter ECO_% RCX_% GRT_% HTREE_% REPAIR_HOLD_%,$(.VARIABLES))" "$(LEVEL_DIR)/eco.odb $(LEVEL_DIR)/eco.rpt" \
-	  $(LEVEL_DIR)/antenna.odb $(LEVEL_DIR)/grt.guide flow/eco_top.tcl flow/clock_trim_top.tcl $(RCX_RULES) $(BACK_SESSION) \
+	  $(filter ECO_% RCX_% GRT_% HTREE_% REPAIR_HOLD_%,$(.VARIABLES))" "$(LEVEL_DIR)/eco.odb $(LEVEL_DIR)/eco.rpt $(LEVEL_DIR)/eco.guide" \
+	  $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/grt.guide flow/eco_top.tcl flow/clock_trim_top.tcl $(RCX_RULES) $(BACK_SESSION) \
 	  -- sh -c 'ECO_STEP=extract $(OPENROAD) flow/eco_top.tcl && ECO_STEP=repair $(OPENROAD) flow/eco_top.tcl && \
 	  ECO_STEP=route $(OPENROAD) flow/eco_top.tcl'
 	@cat $(LEVEL_DIR)/eco.rpt
 
-finish: eco
+# Diodes where the global route's jumpers and the ECO left antenna violations (the ECO's reroutes and smaller clock
+# buffers broke the rule on 6 nets in run "inishmore_ra route 5"), and detailed routing of the changed nets
+antenna: eco
+	@$(STAGE) antenna "FILL_CELLS ROUTE_MIN_LAYER ROUTE_MAX_LAYER ROUTE_END_ITERATION PLACE_MAX_DISPLACEMENT $(filter ANTENNA_%,$(.VARIABLES))" \
+	  "$(LEVEL_DIR)/antenna.odb $(LEVEL_DIR)/antenna.rpt" $(LEVEL_DIR)/eco.odb $(LEVEL_DIR)/eco.guide flow/antenna_top.tcl \
+	  -- $(OPENROAD) flow/antenna_top.tcl
+	@cat $(LEVEL_DIR)/antenna.rpt
+
+finish: antenna
 	@$(STAGE) finish "FILL_CELLS" "$(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v" \
-	  $(LEVEL_DIR)/eco.odb flow/final_top.tcl -- $(OPENROAD) flow/final_top.tcl
+	  $(LEVEL_DIR)/antenna.odb flow/final_top.tcl -- $(OPENROAD) flow/final_top.tcl
 
 # Needs the partition's own GDS
 gds: finish
