@@ -63,9 +63,10 @@ proc trim_depth {inst} {
   }
 }
 
-# No trimmed buffer may drive a slower edge than the tree's worst before the trim
+# No trimmed buffer may drive a slower edge than the tree's worst before the trim, or ECO_TAP_MAX_SLEW if that is
+# higher (route 6's tree started at 0.133 ns, which left the south taps 0.25 ns early)
 proc trim_worst_slew {} {
-  set worst 0
+  set worst $::env(ECO_TAP_MAX_SLEW)
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match clk_htree_* [$inst getName]]} {
       set worst [expr {max($worst, [get_property [get_pins [$inst getName]/X] slew_max])}]

@@ -131,6 +131,9 @@ ROUTE_END_ITERATION = 12
 # the margins that the timing repair aims at on the extracted layout (ns)
 ECO_TAP_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
 ECO_TAP_TOLERANCE = 0.07
+# The slowest edge (ns, slow corner) that a trimmed H-tree buffer may drive, if the tree's own worst is lower: the
+# specification's 150 ps of clock slew is at the typical corner, where the edges are about a quarter faster
+ECO_TAP_MAX_SLEW = 0.16
 ECO_TRIM_STEPS = 120
 # A gated clock net of at most this many registers that all arrive this much (ns) before the register target gets a
 # delay cell
