@@ -108,6 +108,15 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 515
      - 148 router violations after pass 12, 86 of them within 400 um of the west edge
      - rows cut beside the partitions only
+   * - inishmore_ra route 5
+     - b346074, e742570
+     - GDS after the post-route ECO, whole sign-off (FAIL)
+     - -0.035
+     - -0.058
+     - +0.064 (fast)
+     - 529
+     - 252 router markers left; deck M1.b 2, M2.b 8, M4.b 14, M5.b 2
+     - 115,620; 21 checks pass, IR VSS 3.85%
    * - ra_site sign-off 5
      - 6ea0ad4
      - SIGNOFF PASS, rebuilt from synthesis
@@ -120,5 +129,5 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
-``inishmore_ra_route_2.rst``. The
+``inishmore_ra_route_2.rst``, ``inishmore_ra_route_5.rst`` (routes 5 and 6). The
 recorded figures of the signed-off partition are in ``signoff.csv``.

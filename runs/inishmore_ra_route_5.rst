@@ -1,0 +1,101 @@
+inishmore_ra routes 5 and 6
+===========================
+
+Two routed layouts of the top on the partition of "ra_site sign-off 5". Figures come from the flow's stage
+reports and logs of each run; where a sign-off run judged the layout, its figures are marked so.
+
+Route 4, ended
+--------------
+
+Route 4 (flow of commit 09ac685) finished detailed routing with 148 router markers after pass 12, 86 of them within
+400 um of the arm's west end. Its antenna stage was cut off by the end of that session, so it has no layout.
+
+Route 5: flow of commits b346074 and e742570
+--------------------------------------------
+
+Changes against route 4, each from a cause read in route 2 or 4:
+
+- the horizontal arm's 13 rows stand 0.42 um clear of the partitions (the arm is 49.98 um tall), so that its outer
+  Metal1 rails lie inside the arm, and Metal2 straps every 40.32 um tie the rails of each net together; the grid
+  script draws the straps on to a single Via1 on the two outer rails, which the grid left without a via (176 vias);
+- a clock gate whose registers lie nearer to several taps is cloned per tap (31 copies; the ingress bank's gate
+  became three, for 91, 22 and 17 registers);
+- a post-route ECO stage on the extracted layout (clock trim by cell swaps, setup by sizing, hold by delay cells,
+  the changed nets routed again), and 8 threads instead of 4.
+
+.. code-block:: text
+
+   global route   overflow 529; slow setup +0.239 ns, fast hold +0.026 ns (global route parasitics)
+   detailed route 18,950 6,933 6,160 2,521 1,917 1,641 1,425 1,244 1,061 769 473 409 markers after passes 0-11,
+                  302 after pass 12 (1 h 51 min)
+   antenna        80 nets -> 0 after one round of diodes; 255 router markers left
+
+The router's markers sat at the foot of the arm, y = 1,228 to 1,244 um, over the pins of the lower partitions near
+the centre (x = 1,400 to 2,200 um): Metal4 and Metal2 shorts between partition pin nets (``site_fail``,
+``rec_data``) and the nets of the 448 antenna diodes that the flow put beside every partition pin. On the extracted
+routed layout the trunk and both horizontal H-tree branches ran on Metal5 (903 and 938 um), and the taps arrived
+over 0.407 ns at the slow corner (west 2.27 to 2.30 ns, partitions 1.89 to 1.96 ns); setup -0.568 ns on the flops
+(-1.302 ns on a clock gate's enable, after a chain of 14 small buffers along the arm) and hold -0.025 ns fast.
+
+The ECO (run from the worktree of commit e742570, after the antenna stage, as that flow ordered them): the clock
+trim took the tap spread from 0.407 to 0.142 ns by 52 buffer steps (the H-tree's early branches sized down, the
+partition branches' second buffer to a delay cell) and 11 balancing cell swaps; sizing and 1 delay cell gave
++0.056 ns setup and +0.034 ns hold before rerouting (the changed nets estimated). Its detailed routing ended at 252
+markers. The timing stage of the final layout, extracted: setup -0.030 ns on the flops at the slow corner (-0.129
+ns with the clock gates), hold +0.045 ns fast; tap spread 0.155 ns slow and 0.103 ns fast, insertion 4.456 ns,
+skew over all sinks 0.972 ns at the slow corner, where a few registers behind one-register gate copies arrived
+at 3.48 ns against a window from 3.83 ns.
+
+Whole sign-off run on route 5 (``signoff run signoff/inishmore_ra.toml``, 13 minutes):
+
+.. code-block:: text
+
+   PASS  size, design, structure, placement, grid, crossings, equiv, macros, electrical, corners, bench,
+         exceptions, constrained, sdc, rtl, power, gatesim, coverage, mutants, levels, goals   (21)
+   FAIL  antenna      6 nets, among them clk_centre_clk at clk_htree_west_partitions/A (ratio 228.5, at most 200):
+                      nets that the ECO routed again, and H-tree buffers that its clock trim made smaller
+   FAIL  parasitics   rec_data[71] open (one antenna diode not reached)
+   FAIL  clocks       every item passes (port-register skew 0.259 ns slow, clock slew 53 ps typical); fails only
+                      on its stale pending row
+   FAIL  routing      the open above and the router's markers: Metal1 2, Metal2 13, Metal4 15, Metal5 4 spacing,
+                      Metal1 20 shorts and more
+   FAIL  lvs          21 shorts and 1 open, the same markers
+   OPEN  slack        setup -0.0347 ns (2 of 2,128 endpoints), u_elastic3/full_reg to a clock gate's enable; hold
+                      +0.064 ns
+   OPEN  ir           VDD 0.319% passes; VSS 3.848% at the vertical arm's south end (1834.0, 358.8)
+   OPEN  drc          M1.b 2, M2.b 8, M4.b 14, M5.b 2, all at the router's markers; NBL.c, NBL.d and TM1.b are gone
+   figures            cell area 115,620 um2, power 104.35 mW, wire 819,150 um
+
+The own power checks on route 5: ``make check-ir`` VDD 0.060 + 0.319 = 0.379% (pass), VSS 0.055 + 3.848 = 3.903%
+(fail, at most 3); ``make check-em`` passes on both levels (the top's worst: VSS Metal2 1.03 mA/um against 2.0 on
+the strap that carries the vertical arm's VSS current into the centre, Metal1 0.274 mA/um against 1.0).
+
+Diagnosis of the VSS drop: no VSS TopMetal1 strap falls inside the vertical arm (the pitch puts VDD at 1,834.7 um
+and VSS at 1,796.9 and 1,872.5 um, over the partitions), so the vertical arm's VSS rails are fed only through the
+Metal2 straps from the centre, 1.2 mm away. A TopMetal1 strap of each net inside the vertical arm, or vias from
+the Metal2 straps up to the TopMetal2 straps that cross the arm, would feed them; neither is in this layout.
+
+The layout picture of route 5 is ``inishmore_ra_route_5.png``.
+
+Route 6
+-------
+
+Changes against route 5 (flow of commit cb4433e and later):
+
+- no antenna diode beside the partitions' inputs: each partition has a diode of its own at every input, joined to
+  the pin inside it, and the top's wires to it start at a top driver; the diodes beside top cells that a partition
+  drives stay (85 diodes instead of 448);
+- Metal2 straps kept 1 um clear of the partitions' Metal2 pins (7 straps out);
+- the core set to the array's outline (CI's floorplan check failed on the upper partitions, since the core had
+  been taken from the rows, which end 0.84 um short of it);
+- the ECO straight after detailed routing and the antenna stage after it; the clock trim may use edges up to 0.16
+  ns at the slow corner and gives a delay cell to small gated nets whose registers all arrive early.
+
+.. code-block:: text
+
+   global route   overflow 1,116 (TopMetal1 the most); the arm's congested cells 102 against 329 in route 5;
+                  slow setup +0.257 ns, fast hold +0.112 ns (global route parasitics)
+
+A first detailed routing of these changes was cut short: the routing of the layout before the core fix, whose
+make had been stopped, went on and wrote its database over the build, so that database and its markers were
+thrown away and detailed routing started again.

@@ -16,16 +16,17 @@ the verification plan and the design review table. Run records are in `runs/`.
 The partition `ra_site` is signed off: `signoff run signoff/ra_site.toml` gave SIGNOFF PASS on its layout rebuilt
 at commit 6ea0ad4 (run "ra_site sign-off 5", 28 checks, figures in `runs/signoff.csv`), after the SRAM wrappers'
 read/write checks were given the partition's reset; the layout before it passed as runs "ra_site sign-off 3" and
-"4". The top `inishmore_ra` is **not signed off**. Its latest
-complete layout, run "inishmore_ra route 2" (flow of commit b5107b6), went through a whole sign-off run with 19
-checks passing and these misses, each in `signoff/pending` with its cause: setup -1.213 ns and hold -0.016 ns,
-port-register skew and clock slew, static IR drop, DRC (well spacing along the vertical arm), gatesim from one
-random start, and no recorded figures yet. The project's own power checks fail on the same layout: the two levels'
-drop added is 9.0% against 3%, and the outer rows' rails carry 2.6 mA/um against 1.0. The flow has since kept the
-vertical arm's rows 2.88 um from the partitions' sides, for the well spacing; cutting the rows next to the
-partitions' long edges as well (run "inishmore_ra route 3") would cure the rails but stalled detailed routing, so
-those rows stay and the IR drop and current density remain open. The layout of that flow (run "inishmore_ra route
-4") was still in detailed routing when these figures were written (233 violations after pass 10). So the design as a whole is not signed off.
+"4". The top `inishmore_ra` is **not signed off**. Its latest complete layout, run "inishmore_ra route 5" (flow of
+commits b346074 and e742570, with the post-route ECO), went through a whole sign-off run with 21 checks passing,
+among them clocks (port-register skew 0.259 ns, clock slew 53 ps; its only failure is the stale pending row),
+gatesim, electrical, power (104.35 mW), crossings, equiv, rtl, mutants and levels. Its misses, each in
+`signoff/pending` with its cause: setup -0.035 ns on 2 endpoints; VSS IR drop 3.85% at the vertical arm's south
+end (VDD 0.32% passes); 252 detailed-router markers near the lower partitions' pins at the arm's centre, which the
+routing, LVS (21 shorts, 1 open), parasitics and DRC checks (26 spacing markers) all report; 6 antenna nets that
+the ECO rerouted; no recorded figures. The NBL and TopMetal1 DRC errors of route 2 are gone, and the grid's current
+density now passes (`make check-em`). The next layout, run "inishmore_ra route 6" (flow of commit cb4433e and
+later: no top diode beside the partitions' inputs, which cut the arm's congested global-route cells from 329 to
+102, the antenna stage after the ECO), is in detailed routing. So the design as a whole is not signed off.
 
 RTL freeze is at commit 6ea0ad4, the last change to `rtl/`: the SRAM wrappers' read/write exclusion checks were
 given the partition's reset, because the top's gatesim failed on them from its third random start (run
@@ -35,20 +36,20 @@ report, a review or a failing test. Coverage (90% of lines and branches) and mut
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, partition, every mode, slow and fast, extracted | no negative slack | setup 0 (latches), hold +0.027 ns | ra_site sign-off 5 |
-| Clock, top | no negative slack | setup -1.213 ns slow, hold -0.016 ns fast (open) | inishmore_ra route 2 |
+| Clock, top | no negative slack | setup -0.035 ns slow (2 endpoints), hold +0.064 ns fast (open) | inishmore_ra route 5 |
 | Capture rate | at least 1.0 record per cycle per site | 1.000 | bench workload |
 | Allocation of a full 512-entry list | at most 18,000 cycles | 11,487 | bench workload |
 | Partition cells | estimate 17,000 (ceiling 34,000) | 24,122 synthesized, 32,948 final | ra_site sign-off 5 |
 | Top cells | estimate 12,000 (ceiling 24,000) | 3,226 synthesized | inishmore_ra route 2 |
 | Partition utilization, aspect | 52%, 1.5:1 | 52.9%, 1.500 (core 1,769.28 x 1,179.36 um) | ra_site sign-off 3 |
-| Top die, channels between partitions | 50 um at most | 3,672.96 x 2,506.14 um, cross 49.92 x 49.14 um | inishmore_ra route |
-| Clock insertion | at most 5.1 ns | 4.513 ns slow, 1.894 ns fast (open: timing stage only) | inishmore_ra route 2 |
-| Tap arrivals | within 150 ps | 0.401 ns slow, 0.223 ns fast (open) | inishmore_ra route 2 |
-| Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 1.114 ns slow, 0.473 ns fast (open); inside a partition 0.465 ns | inishmore_ra route 2; flat check of inishmore_ra route |
-| Hold buffers | under 10% of cell area | partition 3.6%; top 7.6% by the flat check's definition, counted on the layout | ra_site sign-off 3, inishmore_ra route 2 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.078%; top 8.921% VDD, 4.989% VSS; both levels 8.999% (open) | ra_site sign-off 3, inishmore_ra route 2, check-ir |
-| DC current density of the grid | technology LEF's limits | partition pass; top Metal1 rails 2.57 mA/um against 1.0 (open) | check-em on inishmore_ra route 2 |
-| DRC, LVS | clean | partition clean; top LVS clean, DRC 1,873 (open) | ra_site sign-off 3, inishmore_ra route 2 |
+| Top die, channels between partitions | 50 um at most | 3,672.96 x 2,506.98 um, cross 49.92 x 49.98 um | inishmore_ra route 5 |
+| Clock insertion | at most 5.1 ns | 4.456 ns slow, 1.868 ns fast (timing stage) | inishmore_ra route 5 |
+| Tap arrivals | within 150 ps | 0.155 ns slow, 0.103 ns fast (open; timing stage) | inishmore_ra route 5 |
+| Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 0.972 ns slow, 0.468 ns fast (open; timing stage); inside a partition 0.465 ns | inishmore_ra route 5; flat check of inishmore_ra route |
+| Hold buffers | under 10% of cell area | partition 3.6%; top 2.9% after repair (7.6% on route 2 by the flat check's definition) | ra_site sign-off 5, inishmore_ra route 5 repair stage |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.060% VDD, 0.055% VSS; top 0.319% VDD, 3.848% VSS; both levels 0.379% VDD, 3.903% VSS (open) | ra_site sign-off 5, inishmore_ra route 5, check-ir |
+| DC current density of the grid | technology LEF's limits | both levels pass (top worst VSS Metal2 1.03 mA/um against 2.0) | check-em on inishmore_ra route 5 |
+| DRC, LVS | clean | partition clean; top DRC 26 spacing markers, LVS 21 shorts and 1 open, all at the router's markers (open) | ra_site sign-off 5, inishmore_ra route 5 |
 | Scan shift through every chain | every bit out | all four flat chains (4,493 to 4,498 flops) pass on the partition's final netlist and the top's netlist after global routing; not yet on a final top (open) | check-scan on inishmore_ra route 4 |
 | Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; pass; 27 of 30 and 20 of 20 partition, 30 of 30 and 19 of 20 top | `make test` |
 
