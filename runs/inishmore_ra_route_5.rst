@@ -75,6 +75,26 @@ and VSS at 1,796.9 and 1,872.5 um, over the partitions), so the vertical arm's V
 Metal2 straps from the centre, 1.2 mm away. A TopMetal1 strap of each net inside the vertical arm, or vias from
 the Metal2 straps up to the TopMetal2 straps that cross the arm, would feed them; neither is in this layout.
 
+The flat check on route 5 (``make -f checks/checks.mk check-flat-timing`` from the worktree of its flow, both
+levels' final netlists and extracted parasitics, three modes at the slow and fast corners), in excerpt:
+
+.. code-block:: text
+
+   FAIL func slow setup: WNS -0.171 ns, TNS -1.607 ns (reset synchronizer to u_ingress/push_data[21]_reg/RESET_B)
+   PASS func slow hold: WNS 0.098 ns
+   FAIL func fast hold: WNS -0.018 ns, TNS -0.070 ns
+   PASS slow: insertion 4.581 ns at u_site3/u_alloc/g_queue[11].queue_entry[15]_reg/CLK, at most 5.1
+   FAIL slow: skew over all sinks 1.098 ns (u_elastic3/entry[64]_reg/CLK to u_site3/...), at most 0.7
+   FAIL slow: skew inside u_site0 .. u_site3 0.545 ns over 4301 sinks, at most 0.50
+   PASS slow: tap spread 0.064 ns, at most 0.150
+   PASS inishmore_ra: 459 hold cells, 7508 of 116514 um2 (6.44%), under 10%
+   PASS ra_site: 1223 hold cells, 19926 of 547193 um2 (3.64%), under 10%
+   FAIL every mode and corner: 1 driver partly annotated (the open net rec_data[71])
+
+The partition's own register skew, 0.545 ns, passes the partition's sign-off (clocks) but not the plan's 0.50 ns
+share of the flat budget; the layout of sign-off 3 and 4 had 0.465 ns. The earliest top register, 3.48 ns behind
+a one-register gate copy, sets the flat skew; the ECO of the current flow gives such registers a delay cell.
+
 The layout picture of route 5 is ``inishmore_ra_route_5.png``.
 
 Route 6

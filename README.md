@@ -46,7 +46,7 @@ report, a review or a failing test. Coverage (90% of lines and branches) and mut
 | Clock insertion | at most 5.1 ns | 4.456 ns slow, 1.868 ns fast (timing stage) | inishmore_ra route 5 |
 | Tap arrivals | within 150 ps | 0.155 ns slow, 0.103 ns fast (open; timing stage) | inishmore_ra route 5 |
 | Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 0.972 ns slow, 0.468 ns fast (open; timing stage); inside a partition 0.465 ns | inishmore_ra route 5; flat check of inishmore_ra route |
-| Hold buffers | under 10% of cell area | partition 3.6%; top 2.9% after repair (7.6% on route 2 by the flat check's definition) | ra_site sign-off 5, inishmore_ra route 5 repair stage |
+| Hold buffers | under 10% of cell area | partition 3.64%, top 6.44% (flat check) | check-flat-timing on inishmore_ra route 5 |
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.060% VDD, 0.055% VSS; top 0.319% VDD, 3.848% VSS; both levels 0.379% VDD, 3.903% VSS (open) | ra_site sign-off 5, inishmore_ra route 5, check-ir |
 | DC current density of the grid | technology LEF's limits | both levels pass (top worst VSS Metal2 1.03 mA/um against 2.0) | check-em on inishmore_ra route 5 |
 | DRC, LVS | clean | partition clean; top DRC 26 spacing markers, LVS 21 shorts and 1 open, all at the router's markers (open) | ra_site sign-off 5, inishmore_ra route 5 |
