@@ -598,7 +598,12 @@ The local trees are built with ``clock_tree_synthesis -clk_nets`` on the tap net
 so that the top's registers fall inside the partitions' register window. A clock gate whose registers lie nearer to
 several taps is cloned first, one copy per tap among the registers that it takes over, so that no gated tree spans
 more than one tap's reach: the ingress bank's single gate drove 130 registers spread over 1.6 mm, whose clock then
-arrived 1.2 ns after the rest of the top (run "inishmore_ra route 2").
+arrived 1.2 ns after the rest of the top (run "inishmore_ra route 2"). The estimates that balance the tree before
+routing miss by up to 0.4 ns at the taps, so a post-route ECO trims the clock on the extracted layout before it
+repairs setup and hold: H-tree buffers whose taps all arrive early are sized down (a short branch to a partition
+pin may take a delay cell), the balancing cells of each branch step toward the partitions' register window, and a
+small gated clock net whose registers all arrive early gets one delay cell (run "inishmore_ra route 5": tap
+spread 0.407 to 0.155 ns).
 
 .. list-table:: Insertion budget at the slow corner
    :header-rows: 1
