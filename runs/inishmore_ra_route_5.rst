@@ -95,6 +95,26 @@ The partition's own register skew, 0.545 ns, passes the partition's sign-off (cl
 share of the flat budget; the layout of sign-off 3 and 4 had 0.465 ns. The earliest top register, 3.48 ns behind
 a one-register gate copy, sets the flat skew; the ECO of the current flow gives such registers a delay cell.
 
+The scan check on route 5's final netlists (``make -f checks/checks.mk check-scan``, the partition's final.v and
+the top's, 38 minutes in Icarus) shifts every bit of the four flat chains:
+
+.. code-block:: text
+
+   Scan shift of build/ra_site/final.v build/inishmore_ra/final.v
+   build/inishmore_ra/scan_chains.txt: chain 0 has 226 flops, counted 1 times
+   build/inishmore_ra/scan_chains.txt: chain 1 has 225 flops, counted 1 times
+   build/inishmore_ra/scan_chains.txt: chain 2 has 225 flops, counted 1 times
+   build/inishmore_ra/scan_chains.txt: chain 3 has 225 flops, counted 1 times
+   build/ra_site/scan_chains.txt: chain 0 has 1068 flops, counted 4 times
+   build/ra_site/scan_chains.txt: chain 1 has 1067 flops, counted 4 times
+   build/ra_site/scan_chains.txt: chain 2 has 1067 flops, counted 4 times
+   build/ra_site/scan_chains.txt: chain 3 has 1067 flops, counted 4 times
+   PASS chain 0: 4498 flops, measured 4498, 18032 bits out checked
+   PASS chain 1: 4493 flops, measured 4493, 18037 bits out checked
+   PASS chain 2: 4493 flops, measured 4493, 18037 bits out checked
+   PASS chain 3: 4493 flops, measured 4493, 18037 bits out checked
+   0 failed
+
 The layout picture of route 5 is ``inishmore_ra_route_5.png``.
 
 Route 6

@@ -50,7 +50,7 @@ report, a review or a failing test. Coverage (90% of lines and branches) and mut
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.060% VDD, 0.055% VSS; top 0.319% VDD, 3.848% VSS; both levels 0.379% VDD, 3.903% VSS (open) | ra_site sign-off 5, inishmore_ra route 5, check-ir |
 | DC current density of the grid | technology LEF's limits | both levels pass (top worst VSS Metal2 1.03 mA/um against 2.0) | check-em on inishmore_ra route 5 |
 | DRC, LVS | clean | partition clean; top DRC 26 spacing markers, LVS 21 shorts and 1 open, all at the router's markers (open) | ra_site sign-off 5, inishmore_ra route 5 |
-| Scan shift through every chain | every bit out | all four flat chains (4,493 to 4,498 flops) pass on the partition's final netlist and the top's netlist after global routing; not yet on a final top (open) | check-scan on inishmore_ra route 4 |
+| Scan shift through every chain | every bit out | all four flat chains (4,493 to 4,498 flops) pass on both levels' final netlists | check-scan on inishmore_ra route 5 |
 | Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; pass; 27 of 30 and 20 of 20 partition, 30 of 30 and 19 of 20 top | `make test` |
 
 The clock figures of the top come from its flow's timing stage (extracted with the sign-off rules, the partitions
