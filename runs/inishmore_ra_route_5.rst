@@ -115,6 +115,10 @@ the top's, 38 minutes in Icarus) shifts every bit of the four flat chains:
    PASS chain 3: 4493 flops, measured 4493, 18037 bits out checked
    0 failed
 
+``make -f checks/checks.mk check-floorplan-targets`` on route 5: the partition passes, the cross's channels (49.92
+and 49.98 um) and its cells pass, and the top's own floorplan check fails 4 items, u_site1 and u_site3 outside the
+core and in the middle corners, since that flow took the core from the rows (fixed for route 6).
+
 The layout picture of route 5 is ``inishmore_ra_route_5.png``.
 
 Route 6
