@@ -142,4 +142,24 @@ Changes against route 5 (flow of commit cb4433e and later):
 
 A first detailed routing of these changes was cut short: the routing of the layout before the core fix, whose
 make had been stopped, went on and wrote its database over the build, so that database and its markers were
-thrown away and detailed routing started again.
+thrown away and detailed routing started again (flow of commit cb4433e, 8 threads):
+
+.. code-block:: text
+
+   detailed route 17,424 5,119 4,745 958 588 524 458 281 281 281 61 markers after passes 0-10
+
+against 18,950 ... 1,061 769 in route 5 after the same passes. Pass 11 then worked on one tile on a single thread
+for more than 20 minutes, and the session ended before it finished, so route 6 has no routed database, no ECO and
+no sign-off run; it is not a result. Its flow is the current one.
+
+Next steps
+----------
+
+- Route 6 again from its global route, to the end, then the whole sign-off; the ECO and antenna stages follow
+  detailed routing in that order now.
+- A VSS TopMetal1 strap inside the vertical arm (the pitch now puts only VDD there), or vias from the Metal2
+  straps up to the TopMetal2 straps that cross the arm, for the VSS drop of 3.85%.
+- Clock gate copies only for groups of several registers: one-register copies set the flat skew (1.098 ns); the
+  ECO now gives them a delay cell, but fewer copies would need none.
+- The partition's register skew (0.545 ns against the plan's 0.50 ns share), and the reset synchronizer's recovery
+  to the ingress registers (-0.171 ns in the flat check).

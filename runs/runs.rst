@@ -117,6 +117,15 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 529
      - 252 router markers left; deck M1.b 2, M2.b 8, M4.b 14, M5.b 2
      - 115,620; 21 checks pass, IR VSS 3.85%
+   * - inishmore_ra route 6
+     - cb4433e
+     - detailed route, pass 11 unfinished at the session's end
+     - +0.257 (global routes)
+     - 0
+     - +0.112 (global routes, fast)
+     - 1,116 (arm's cells 102)
+     - 61 router markers after pass 10
+     - no diode beside partition inputs (85 diodes)
    * - ra_site sign-off 5
      - 6ea0ad4
      - SIGNOFF PASS, rebuilt from synthesis
