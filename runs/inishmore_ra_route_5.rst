@@ -146,17 +146,31 @@ thrown away and detailed routing started again (flow of commit cb4433e, 8 thread
 
 .. code-block:: text
 
-   detailed route 17,424 5,119 4,745 958 588 524 458 281 281 281 61 markers after passes 0-10
+   detailed route 17,424 5,119 4,745 958 588 524 458 281 281 281 61 21 1 markers after passes 0-12 (1 h 28 min)
 
-against 18,950 ... 1,061 769 in route 5 after the same passes. Pass 11 then worked on one tile on a single thread
-for more than 20 minutes, and the session ended before it finished, so route 6 has no routed database, no ECO and
-no sign-off run; it is not a result. Its flow is the current one.
+against 18,950 ... 1,061 769 473 409 302 in route 5. One marker was left, a Metal1 short between VSS and
+u_elastic1/net1233 at (1502.7, 1265.8).
+
+The ECO on route 6, from its log and report:
+
+.. code-block:: text
+
+   before the ECO  slow setup -0.214 ns (flops), hold -0.104 ns; fast hold -0.090 ns (extracted)
+   clock trim      tap spread 0.403 -> 0.133 ns (50 buffer steps), 5 balancing swaps, 4 delay cells for early
+                   registers
+   after sizing    slow setup +0.061 ns, fast hold +0.062 ns (the changed nets estimated); 43 cells added,
+                   resized or moved, 72 nets to route again, 4 new nets with guides of their own
+   ECO routing     749 140 123 markers after passes 0-2, then DRT-0206 (checkConnectivity) on u_ingress/net1372,
+                   driven by u_ingress/place1372, and the stage stopped
+
+So route 6 has no final layout and no sign-off run; it is not a result. The ECO's failure is a weakness of the
+flow, not yet traced: one of the nets that it routes again was left open. Its flow is the current one.
 
 Next steps
 ----------
 
-- Route 6 again from its global route, to the end, then the whole sign-off; the ECO and antenna stages follow
-  detailed routing in that order now.
+- The ECO's routing of route 6 left u_ingress/net1372 open (DRT-0206): trace it, then finish route 6 (its detailed
+  route stands at 1 marker) and sign it off.
 - A VSS TopMetal1 strap inside the vertical arm (the pitch now puts only VDD there), or vias from the Metal2
   straps up to the TopMetal2 straps that cross the arm, for the VSS drop of 3.85%.
 - Clock gate copies only for groups of several registers: one-register copies set the flat skew (1.098 ns); the

@@ -119,12 +119,12 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 115,620; 21 checks pass, IR VSS 3.85%
    * - inishmore_ra route 6
      - cb4433e
-     - detailed route, pass 11 unfinished at the session's end
-     - +0.257 (global routes)
-     - 0
-     - +0.112 (global routes, fast)
+     - detailed route; the ECO stopped on an open net (DRT-0206)
+     - -0.214 (extracted, before the ECO)
+     - -8.0
+     - -0.104 (extracted, before the ECO)
      - 1,116 (arm's cells 102)
-     - 61 router markers after pass 10
+     - 1 router marker after pass 12
      - no diode beside partition inputs (85 diodes)
    * - ra_site sign-off 5
      - 6ea0ad4
