@@ -163,14 +163,17 @@ The ECO on route 6, from its log and report:
    ECO routing     749 140 123 markers after passes 0-2, then DRT-0206 (checkConnectivity) on u_ingress/net1372,
                    driven by u_ingress/place1372, and the stage stopped
 
-So route 6 has no final layout and no sign-off run; it is not a result. The ECO's failure is a weakness of the
-flow, not yet traced: one of the nets that it routes again was left open. Its flow is the current one.
+The open net, u_ingress/net1372, had kept its old wire: the setup repair had swapped the inputs of the NOR gate that
+it drives, so its pin moved though no cell did, and the ECO routed again only the nets of added, resized or moved
+cells. The ECO now also routes again every net whose pins changed, on guides over its pins (commit 6fae30c). Run
+again on route 6, it passed the point where it had failed (864, 181, 161 and 97 markers after passes 0 to 3, and
+no connectivity error) and was in pass 4, at 77 markers on one tile on a single thread, when the session ended.
+So route 6 has no final layout and no sign-off run; it is not a result. Its flow is the current one.
 
 Next steps
 ----------
 
-- The ECO's routing of route 6 left u_ingress/net1372 open (DRT-0206): trace it, then finish route 6 (its detailed
-  route stands at 1 marker) and sign it off.
+- Finish route 6 from its detailed route (1 marker) through the ECO, the antenna stage and the whole sign-off.
 - A VSS TopMetal1 strap inside the vertical arm (the pitch now puts only VDD there), or vias from the Metal2
   straps up to the TopMetal2 straps that cross the arm, for the VSS drop of 3.85%.
 - Clock gate copies only for groups of several registers: one-register copies set the flat skew (1.098 ns); the

@@ -119,7 +119,7 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 115,620; 21 checks pass, IR VSS 3.85%
    * - inishmore_ra route 6
      - cb4433e
-     - detailed route; the ECO stopped on an open net (DRT-0206)
+     - detailed route; ECO unfinished (a first ECO stopped on an open net, DRT-0206)
      - -0.214 (extracted, before the ECO)
      - -8.0
      - -0.104 (extracted, before the ECO)

@@ -26,8 +26,9 @@ routing, LVS (21 shorts, 1 open), parasitics and DRC checks (26 spacing markers)
 the ECO rerouted; no recorded figures. The NBL and TopMetal1 DRC errors of route 2 are gone, and the grid's current
 density now passes (`make check-em`). The next layout, run "inishmore_ra route 6" (the current flow: no top diode beside the partitions' inputs, which
 cut the arm's congested global-route cells from 329 to 102, the antenna stage after the ECO), finished
-detailed routing with 1 router marker (route 5: 302), but its post-route ECO stopped on a net that its rerouting
-left open (DRT-0206), so it has no final layout and no sign-off run. The figures below come from route 5, whose flow differs from the current one as
+detailed routing with 1 router marker (route 5: 302), but its post-route ECO first stopped on a net whose gate
+inputs the setup repair had swapped (DRT-0206); with that fixed, the ECO was still routing when the session ended, so
+route 6 has no final layout and no sign-off run. The figures below come from route 5, whose flow differs from the current one as
 `runs/inishmore_ra_route_5.rst` says. So the design as a whole is not signed off.
 
 RTL freeze is at commit 6ea0ad4, the last change to `rtl/`: the SRAM wrappers' read/write exclusion checks were
