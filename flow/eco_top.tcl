@@ -58,7 +58,11 @@ if {$::env(ECO_STEP) eq "extract"} {
   }
   set old_nets [dict create]
   foreach net [$block getNets] {
-    dict set old_nets [$net getName] 1
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set old_nets [$net getName] [lsort $pins]
   }
   # Clock first, since its arrivals move every slack
   source flow/clock_trim_top.tcl
@@ -90,24 +94,71 @@ if {$::env(ECO_STEP) eq "extract"} {
       }
     }
   }
+  # So do the nets whose pins changed without a cell moving: a pin swap on a gate (DRT-0206 on such a net in run
+  # "inishmore_ra route 6")
+  set swapped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {![dict exists $old_nets [$net getName]] || [lsort $pins] ne [dict get $old_nets [$net getName]]} {
+      dict set nets [$net getName] $net
+      incr swapped
+    }
+  }
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts $report "cells added, resized or moved $changed, their nets to route again [dict size $nets]"
-  # Guides: the global route's file, and for each new net the global cells around its pins on Metal1 to Metal3
+  puts $report "cells added, resized or moved $changed, other nets with changed pins $swapped, nets to route again [dict size $nets]"
+  # Guides: the global route's file, and for each new net, and each net whose pins changed (a delay cell took one of
+  # its loads), the global cells around its pins: on Metal1 to Metal3 for a new net, Metal1 to Metal5 for a changed
+  # one, whose old guides may miss its new pin (DRT-0206 on such a net in run "inishmore_ra route 6")
   set gcell [expr {int(round($::env(ECO_GCELL) * [$block getDbUnitsPerMicron]))}]
-  set in [open $::env(LEVEL_DIR)/grt.guide]
-  set out [open $::env(LEVEL_DIR)/eco.guide w]
-  puts -nonewline $out [read $in]
-  close $in
-  set new_nets 0
+  set own [dict create]
   dict for {name net} $nets {
-    if {[dict exists $old_nets $name]} {
+    if {![dict exists $old_nets $name]} {
+      dict set own $name {Metal1 Metal2 Metal3}
       continue
     }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {[lsort $pins] ne [dict get $old_nets $name]} {
+      dict set own $name {Metal1 Metal2 Metal3 Metal4 Metal5}
+    }
+  }
+  set skip [dict create]
+  dict for {name layers} $own {
+    dict set skip [string map {\\ ""} $name] 1
+  }
+  set in [open $::env(LEVEL_DIR)/grt.guide]
+  set out [open $::env(LEVEL_DIR)/eco.guide w]
+  set copy 1
+  set expect_name 1
+  while {[gets $in line] >= 0} {
+    if {$expect_name} {
+      set copy [expr {![dict exists $skip [string map {\\ ""} $line]]}]
+      set expect_name 0
+    } elseif {$line eq ")"} {
+      set expect_name 1
+    }
+    if {$copy} {
+      puts $out $line
+    }
+  }
+  close $in
+  set new_nets 0
+  set changed_nets 0
+  dict for {name layers} $own {
+    set net [dict get $nets $name]
     set x1 1e12
     set y1 1e12
     set x2 -1e12
@@ -119,19 +170,36 @@ if {$::env(ECO_STEP) eq "extract"} {
       set x2 [expr {max($x2, [$box xMax])}]
       set y2 [expr {max($y2, [$box yMax])}]
     }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+    }
     set x1 [expr {int($x1 / $gcell) * $gcell}]
     set y1 [expr {int($y1 / $gcell) * $gcell}]
     set x2 [expr {(int($x2 / $gcell) + 1) * $gcell}]
     set y2 [expr {(int($y2 / $gcell) + 1) * $gcell}]
-    puts $out [string map {\[ \\\[ \] \\\]} $name]
+    # The guide file keeps a name that has escapes as it is, and escapes a bus bit's brackets
+    if {[string first "\\" $name] >= 0} {
+      puts $out $name
+    } else {
+      puts $out [string map {\[ \\\[ \] \\\]} $name]
+    }
     puts $out "("
-    foreach layer {Metal1 Metal2 Metal3} {
+    foreach layer $layers {
       puts $out "$x1 $y1 $x2 $y2 $layer"
     }
     puts $out ")"
-    incr new_nets
+    if {[llength $layers] == 3} {
+      incr new_nets
+    } else {
+      incr changed_nets
+    }
   }
   close $out
+  puts $report "nets whose pins changed, with guides over their pins $changed_nets"
   puts $report "new nets with guides of their own $new_nets"
   foreach corner {slow fast} {
     puts $report "after the sizing: [slack_line $corner] (extracted, the resized cells' nets estimated)"
