@@ -165,7 +165,7 @@ The ECO on route 6, from its log and report:
 
 The open net, u_ingress/net1372, had kept its old wire: the setup repair had swapped the inputs of the NOR gate that
 it drives, so its pin moved though no cell did, and the ECO routed again only the nets of added, resized or moved
-cells. The ECO now also routes again every net whose pins changed, on guides over its pins (commit 6fae30c). Run
+cells. The ECO now also routes again every net whose pins changed, on guides over its pins (commit 6fae30c, merged). Run
 again on route 6, it passed the point where it had failed (864, 181, 161 and 97 markers after passes 0 to 3, and
 no connectivity error) and was in pass 4, at 77 markers on one tile on a single thread, when the session ended.
 So route 6 has no final layout and no sign-off run; it is not a result. Its flow is the current one.
