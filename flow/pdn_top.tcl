@@ -12,8 +12,36 @@ define_pdn_grid -name top -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid top -layers {TopMetal1 TopMetal2} -widths $::env(PDN_RING_WIDTH) -spacings $::env(PDN_RING_SPACING) \
   -core_offsets $::env(PDN_RING_SPACING) -extend_to_boundary
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width $::env(PDN_STRIPE_WIDTH) -pitch $::env(PDN_STRIPE_PITCH) \
-  -offset [expr {$::env(PDN_STRIPE_PITCH) / 4}] -extend_to_core_ring
+# The TopMetal1 straps run upright and stop at the partitions, so only those inside the vertical arm feed its rails
+# from the ring. Their offset puts one pair, VSS then VDD, PDN_ARM_STRAP_SPACING (um) apart, about the arm's centre
+# line: at a quarter pitch only VDD fell inside the arm, and the arm's VSS rails, fed from the centre through the
+# Metal2 straps, dropped 3.85% at its south end (run "inishmore_ra route 5").
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set west_edge -1e12
+set east_edge 1e12
+set core [$block getCoreArea]
+set core_centre [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMax] / double($dbu) <= $core_centre} {
+    set west_edge [expr {max($west_edge, [$box xMax] / double($dbu))}]
+  } else {
+    set east_edge [expr {min($east_edge, [$box xMin] / double($dbu))}]
+  }
+}
+set arm_centre [expr {($west_edge + $east_edge) / 2.0}]
+set strap_width $::env(PDN_STRIPE_WIDTH)
+set pair_spacing $::env(PDN_ARM_STRAP_SPACING)
+set pitch $::env(PDN_STRIPE_PITCH)
+set pair_start [expr {$arm_centre - $strap_width - $pair_spacing / 2.0 - [$core xMin] / double($dbu)}]
+set tm1_offset [expr {$pair_start - floor($pair_start / $pitch) * $pitch}]
+puts [format "vertical arm %.2f to %.2f um, TopMetal1 offset %.2f um" $west_edge $east_edge $tm1_offset]
+add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -pitch $pitch -spacing $pair_spacing \
+  -offset $tm1_offset -extend_to_core_ring -nets {VSS VDD}
 add_pdn_stripe -grid top -layer TopMetal2 -width $::env(PDN_STRIPE_WIDTH) -pitch $::env(PDN_STRIPE_PITCH) \
   -offset [expr {$::env(PDN_STRIPE_PITCH) / 4}] -extend_to_core_ring
 add_pdn_stripe -grid top -layer Metal2 -width $::env(PDN_M2_WIDTH) -pitch $::env(PDN_M2_PITCH) \
@@ -237,6 +265,27 @@ foreach net_name {VDD VSS} {
   }
 }
 puts "$removed Metal2 straps taken out beside the partitions' Metal2 pins"
+# Each net has a TopMetal1 strap inside the vertical arm along the arm's whole height, else the grid is refused
+set tm1 [$tech findLayer TopMetal1]
+foreach net_name {VSS VDD} {
+  set found 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $tm1} {
+        continue
+      }
+      if {[$sbox xMin] / double($dbu) >= $west_edge && [$sbox xMax] / double($dbu) <= $east_edge &&
+          [$sbox yMin] <= [$core yMin] && [$sbox yMax] >= [$core yMax]} {
+        set found 1
+        puts [format "%s TopMetal1 strap in the vertical arm at x %.2f to %.2f um" $net_name \
+          [expr {[$sbox xMin] / double($dbu)}] [expr {[$sbox xMax] / double($dbu)}]]
+      }
+    }
+  }
+  if {!$found} {
+    error "no $net_name TopMetal1 strap runs the vertical arm's height"
+  }
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $::env(LEVEL_DIR)/pdn.odb

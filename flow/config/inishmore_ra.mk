@@ -1,7 +1,8 @@
 DESIGN = inishmore_ra
 
-# OpenROAD threads for this level's runs
-THREADS = 8
+# OpenROAD threads for this level's runs: results repeat only at the same count, so it stays pinned (7, so that a
+# second top run fits beside it on the machine's 15 cores)
+THREADS = 7
 PARTITION = ra_site
 PARTITION_DIR = $(BUILD_ROOT)/$(PARTITION)
 
@@ -54,6 +55,8 @@ PDN_RING_WIDTH = 10
 PDN_RING_SPACING = 5
 PDN_STRIPE_WIDTH = 2.2
 PDN_STRIPE_PITCH = 75.6
+# The TopMetal1 pair, VSS then VDD, that runs up the vertical arm's centre line: this far apart (um)
+PDN_ARM_STRAP_SPACING = 20
 # Metal2 straps across the Metal1 rails. The TopMetal1 straps stop 2.7 um short of the partitions, so the outer rails
 # of the horizontal arm get no via stack of their own and are fed through these from the next rails of their net
 PDN_M2_WIDTH = 0.44
