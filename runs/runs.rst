@@ -126,6 +126,24 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 1,116 (arm's cells 102)
      - 1 router marker after pass 12
      - no diode beside partition inputs (85 diodes)
+   * - inishmore_ra route 6, built again
+     - 8e02c91
+     - detailed route (same markers as route 6); ECO in its pass 4 on one tile
+     - +0.061 (ECO sizing, estimated)
+     - 0
+     - +0.062 (fast, ECO sizing, estimated)
+     - 1,116
+     - 1 router marker after pass 12
+     - same layout as route 6
+   * - inishmore_ra route 7
+     - c6d4658
+     - ECO routed; antenna stage in detailed routing
+     - -0.053 (extracted, after the ECO)
+     - -0.188
+     - +0.018 (fast, extracted, after the ECO)
+     - 1,073
+     - 0 router markers after pass 10; 0 after the ECO
+     - TopMetal1 VSS and VDD straps up the vertical arm
    * - ra_site sign-off 5
      - 6ea0ad4
      - SIGNOFF PASS, rebuilt from synthesis
@@ -138,5 +156,6 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
-``inishmore_ra_route_2.rst``, ``inishmore_ra_route_5.rst`` (routes 5 and 6). The
+``inishmore_ra_route_2.rst``, ``inishmore_ra_route_5.rst`` (routes 5 and 6), ``inishmore_ra_route_7.rst`` (route 7, route 6 built
+again). The
 recorded figures of the signed-off partition are in ``signoff.csv``.

@@ -16,7 +16,10 @@ the verification plan and the design review table. Run records are in `runs/`.
 The partition `ra_site` is signed off: `signoff run signoff/ra_site.toml` gave SIGNOFF PASS on its layout rebuilt
 at commit 6ea0ad4 (run "ra_site sign-off 5", 28 checks, figures in `runs/signoff.csv`), after the SRAM wrappers'
 read/write checks were given the partition's reset; the layout before it passed as runs "ra_site sign-off 3" and
-"4". The top `inishmore_ra` is **not signed off**. Its latest complete layout, run "inishmore_ra route 5" (flow of
+"4". Built again from a clean checkout on a new machine (commit 8e02c91), it passed again with the same figures to
+the last digit (29 checks, `runs/inishmore_ra_route_7.rst`).
+
+The top `inishmore_ra` is **not signed off**. Its latest complete layout, run "inishmore_ra route 5" (flow of
 commits b346074 and e742570, with the post-route ECO), went through a whole sign-off run with 21 checks passing,
 among them clocks (port-register skew 0.259 ns, clock slew 53 ps; its only failure is the stale pending row),
 gatesim, electrical, power (104.35 mW), crossings, equiv, rtl, mutants and levels. Its misses, each in
@@ -24,12 +27,17 @@ gatesim, electrical, power (104.35 mW), crossings, equiv, rtl, mutants and level
 end (VDD 0.32% passes); 252 detailed-router markers near the lower partitions' pins at the arm's centre, which the
 routing, LVS (21 shorts, 1 open), parasitics and DRC checks (26 spacing markers) all report; 6 antenna nets that
 the ECO rerouted; no recorded figures. The NBL and TopMetal1 DRC errors of route 2 are gone, and the grid's current
-density now passes (`make check-em`). The next layout, run "inishmore_ra route 6" (the current flow: no top diode beside the partitions' inputs, which
-cut the arm's congested global-route cells from 329 to 102, the antenna stage after the ECO), finished
-detailed routing with 1 router marker (route 5: 302), but its post-route ECO first stopped on a net whose gate
-inputs the setup repair had swapped (DRT-0206); with that fixed, the ECO was still routing when the session ended, so
-route 6 has no final layout and no sign-off run. The figures below come from route 5, whose flow differs from the current one as
-`runs/inishmore_ra_route_5.rst` says. So the design as a whole is not signed off.
+density passes (`make check-em`).
+
+The current flow is that of run "inishmore_ra route 7" (commit c6d4658): route 6's flow (no top diode beside the
+partitions' inputs, the antenna stage after the ECO) with a VSS and a VDD TopMetal1 strap up the vertical arm's
+centre line, for route 5's VSS drop. Route 7 finished detailed routing with **0 router markers** (route 5: 302,
+route 6: 1), and its post-route ECO routed clean (0 markers) with slow setup -0.053 ns (TNS -0.188 ns), slow hold
++0.150 ns and fast hold +0.018 ns on its own extraction; its antenna stage (92 nets over the ratio, 110 diodes)
+was still in detailed routing when this was written, so route 7 has no final layout, no GDS and no sign-off run,
+and the table's top figures still come from route 5, whose flow differs as `runs/inishmore_ra_route_5.rst` says.
+Route 6, built again beside it from its own commit, repeated its detailed routing marker for marker (1 marker).
+So the design as a whole is not signed off.
 
 RTL freeze is at commit 6ea0ad4, the last change to `rtl/`: the SRAM wrappers' read/write exclusion checks were
 given the partition's reset, because the top's gatesim failed on them from its third random start (run
