@@ -61,7 +61,8 @@ setting is pinned in the top's configuration, since the router's results repeat 
    ECO routing    1,042 208 202 75 10 8 8 0 markers after passes 0-7 (54 min, of which pass 4 took 45 on one tile)
    after the ECO  slow setup -0.053 ns (TNS -0.188 ns), hold +0.150 ns; fast hold +0.018 ns (extracted)
    antenna        92 nets over the ratio after the ECO (91 after detailed routing, 57 of them from the fail_data
-                  input ports); 110 diodes in the first round
+                  input ports); 110 diodes in the first round; its routing 2,693 495 386 53 markers after passes
+                  0-3, then pass 4 on one tile for over 85 minutes, still running at the session's end
 
 Every detailed routing of the top this session (main routing, ECO, antenna) spent most of its time in pass 4, the
 router's first pass over guide tiles, on one tile on a single thread while the other threads waited: 45 minutes in
@@ -71,8 +72,9 @@ shows only that it is routing a net in that flow); the router has no setting for
 Open
 ----
 
-- Route 7's antenna stage, then its final layout, GDS, timing, the whole sign-off and the own checks: not run when
-  this record was written, so route 7 is no result yet beyond the figures above.
+- Route 7's antenna stage did not finish (its router in pass 4 at the session's end), so its final layout, GDS,
+  timing, the whole sign-off and the own checks were not run: route 7 is no result yet beyond the figures above,
+  and its VSS drop is not measured. The stages from the antenna stage on run again from its ECO database.
 - Slow setup -0.053 ns after the ECO: the sizing aimed at +0.05 ns on estimated wires and the routed wires took
   0.156 ns off; which path sets it is read from the final timing once route 7 is finished.
 - The route 6 build beside it was left in its ECO's pass 4; it is no result either.
