@@ -96,6 +96,27 @@ repair_design -max_wire_length $::env(REPAIR_MAX_WIRE) -slew_margin 10 -cap_marg
 set chains [repair_setup $::env(REPAIR_GRT_SETUP_MARGIN)]
 set hold_stop [repair_hold $::env(REPAIR_GRT_SETUP_MARGIN) $::env(REPAIR_GRT_HOLD_MARGIN)]
 global_route -start_incremental -allow_congestion
+# The top's wire from an input port on the die's edge reaches its first gate with no diffusion joined to it in this
+# block, and the repairs above leave those gates (port, hold and wire buffers) up to 700 um along the arm: 61 of
+# the 92 nets over the antenna ratio after route 7's ECO were input-port nets. A diode goes beside each gate that
+# an input port drives, after the repairs, so that it stays on the port's own net.
+set port_diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] &&
+        [[$load getInst] getMaster] ne $diode_master} {
+      lassign [[$load getInst] getLocation] x y
+      add_diode $net $x $y
+      incr port_diodes
+    }
+  }
+}
+puts "$port_diodes antenna diodes beside the gates of input ports"
+global_connect
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 check_placement -verbose
@@ -115,7 +136,7 @@ puts $report "chained rebuffer cells removed $chains"
 if {$hold_stop ne ""} {
   puts $report "hold repair stopped: $hold_stop"
 }
-puts $report "antenna diodes at the partitions' pins $diode_count"
+puts $report "antenna diodes at the partitions' pins [expr {$diode_count - $port_diodes}], beside the input ports' gates $port_diodes"
 close $report
 write_guides $::env(LEVEL_DIR)/grt.guide
 write_db $::env(LEVEL_DIR)/grt.odb

@@ -142,7 +142,9 @@ ECO_TRIM_STEPS = 120
 # delay cell
 ECO_EARLY_MAX_FANOUT = 8
 ECO_EARLY_MARGIN = 0.3
-ECO_SETUP_MARGIN = 0.05
+# Route 7's ECO read +0.103 ns after its sizing, the resized cells' nets estimated, and -0.053 ns once they were
+# routed and extracted: the sizing aims this far (ns) above zero
+ECO_SETUP_MARGIN = 0.2
 ECO_HOLD_MARGIN = 0.03
 # The global router's cell (um, GCELLGRID in its log), for the guides of the ECO's new nets
 ECO_GCELL = 7.2
