@@ -16,7 +16,7 @@ for {set round 1} {$violations > 0 && $round <= $::env(ANTENNA_ROUNDS)} {incr ro
   check_placement -verbose
   filler_placement $::env(FILL_CELLS)
   global_connect
-  detailed_route -output_drc $::env(LEVEL_DIR)/antenna_drc_$round.rpt -drc_report_iter_step 1 -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  detailed_route -output_drc $::env(LEVEL_DIR)/antenna_drc_$round.rpt -drc_report_iter_step 1 -droute_end_iter $::env(ANTENNA_ROUTE_END_ITERATION) -verbose 1
   set violations [check_antennas -report_file $::env(LEVEL_DIR)/antenna_$round.rpt]
   puts $report "after round $round: $violations nets with antenna violations"
 }

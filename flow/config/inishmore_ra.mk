@@ -118,6 +118,8 @@ ANTENNA_CELL = sg13g2_antennanp
 # Diode rounds after detailed routing, and the margin on the antenna ratio that repair aims below (%)
 ANTENNA_ROUNDS = 2
 ANTENNA_MARGIN = 10
+# Detailed routing passes at most after each diode round
+ANTENNA_ROUTE_END_ITERATION = $(ROUTE_END_ITERATION)
 # The cross has few tracks for its crossings, so global routing keeps back no capacity
 GRT_ADJUSTMENTS = Metal1 0 Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0 TopMetal2 0
 GRT_CONGESTION_ITERATIONS = 10
