@@ -17,13 +17,13 @@ cts: stitch
 	  -- sh -c 'sed "/set_case_analysis .*scan_en/d" $(SDC_FUNC) > $(FLOW_SDC) && $(OPENROAD) flow/cts.tcl'
 
 grt: cts
-	@$(STAGE) grt "$(filter GRT_% REPAIR_% ANTENNA_%,$(.VARIABLES)) ROUTE_SIGNAL_MIN_LAYER ROUTE_CLOCK_MIN_LAYER \
+	@$(STAGE) grt "$(filter-out ANTENNA_ROUTE_END_ITERATION,$(filter GRT_% REPAIR_% ANTENNA_%,$(.VARIABLES))) ROUTE_SIGNAL_MIN_LAYER ROUTE_CLOCK_MIN_LAYER \
 	  ROUTE_MAX_LAYER DONT_USE_CELLS PLACE_PAD" "$(LEVEL_DIR)/grt.odb" $(LEVEL_DIR)/cts.odb flow/groute.tcl \
 	  flow/back_setup.tcl flow/rc.tcl $(FLOW_SDC) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) \
 	  -- $(OPENROAD) flow/groute.tcl
 
 route: grt
-	@$(STAGE) route "FILL_CELLS $(filter ANTENNA_%,$(.VARIABLES)) ROUTE_SIGNAL_MIN_LAYER ROUTE_CLOCK_MIN_LAYER ROUTE_MAX_LAYER" "$(LEVEL_DIR)/route.odb" $(LEVEL_DIR)/grt.odb \
+	@$(STAGE) route "FILL_CELLS $(filter-out ANTENNA_ROUTE_END_ITERATION,$(filter ANTENNA_%,$(.VARIABLES))) ROUTE_SIGNAL_MIN_LAYER ROUTE_CLOCK_MIN_LAYER ROUTE_MAX_LAYER" "$(LEVEL_DIR)/route.odb" $(LEVEL_DIR)/grt.odb \
 	  flow/droute.tcl -- $(OPENROAD) flow/droute.tcl
 
 finish: route
