@@ -44,8 +44,14 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $strap_width -pitch $pitch -spa
   -offset $tm1_offset -extend_to_core_ring -nets {VSS VDD}
 add_pdn_stripe -grid top -layer TopMetal2 -width $::env(PDN_STRIPE_WIDTH) -pitch $::env(PDN_STRIPE_PITCH) \
   -offset [expr {$::env(PDN_STRIPE_PITCH) / 4}] -extend_to_core_ring
-add_pdn_stripe -grid top -layer Metal2 -width $::env(PDN_M2_WIDTH) -pitch $::env(PDN_M2_PITCH) \
-  -offset [expr {$::env(PDN_M2_PITCH) / 4}]
+# pdngen draws no via stack from a rail up to a TopMetal1 strap where a Metal2 strap lies under it, of either net.
+# At a Metal2 pitch of 40.32 um one VSS strap lay under the arm's VSS TopMetal1 strap, which so had no stack at all,
+# and 33 of 138 VSS TopMetal1 straps in the cross lacked theirs (VSS drop 3.32%, run "inishmore_ra route 8"). The
+# Metal2 straps now keep to half the TopMetal1 pitch, PDN_M2_SHIFT (um) on from each VSS TopMetal1 strap's centre,
+# which keeps every one at least 5 um from the pair.
+set m2_pitch [expr {$pitch / 2.0}]
+set m2_offset [expr {fmod($tm1_offset + $::env(PDN_M2_SHIFT), $m2_pitch)}]
+add_pdn_stripe -grid top -layer Metal2 -width $::env(PDN_M2_WIDTH) -pitch $m2_pitch -offset $m2_offset
 add_pdn_connect -grid top -layers {Metal1 Metal2}
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
@@ -286,6 +292,64 @@ foreach net_name {VSS VDD} {
     error "no $net_name TopMetal1 strap runs the vertical arm's height"
   }
 }
+
+# Every TopMetal1 strap inside the ring has a via stack on at least half the rails of its net that it crosses
+set metal5_vias [dict create]
+foreach net_name {VDD VSS} {
+  set straps {}
+  set rails {}
+  set stacks {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        if {[string match -nocase via5_6* [$via getName]]} {
+          lappend stacks [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+        }
+        continue
+      }
+      switch [[$sbox getTechLayer] getName] {
+        Metal1 {lappend rails [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]}
+        TopMetal1 {
+          if {[$sbox xMin] >= [$core xMin] && [$sbox xMax] <= [$core xMax]} {
+            lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          }
+        }
+      }
+    }
+  }
+  set short 0
+  foreach strap $straps {
+    lassign $strap x1 y1 x2 y2
+    set crossed 0
+    foreach rail $rails {
+      lassign $rail r1 q1 r2 q2
+      if {$r1 <= $x1 && $r2 >= $x2 && $q1 >= $y1 && $q2 <= $y2} {
+        incr crossed
+      }
+    }
+    set stacked 0
+    foreach stack $stacks {
+      lassign $stack x y
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        incr stacked
+      }
+    }
+    if {$crossed > 0 && 2 * $stacked < $crossed} {
+      puts [format "%s TopMetal1 strap at x %.2f um, y %.2f to %.2f um: %d via stacks on %d rails" $net_name \
+        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}] $stacked $crossed]
+      incr short
+    }
+  }
+  puts "$net_name: [llength $straps] TopMetal1 straps inside the ring, $short with too few via stacks to the rails"
+  if {$short > 0} {
+    error "$short $net_name TopMetal1 straps have too few via stacks to the rails"
+  }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 write_db $::env(LEVEL_DIR)/pdn.odb

@@ -60,7 +60,8 @@ PDN_ARM_STRAP_SPACING = 20
 # Metal2 straps across the Metal1 rails. The TopMetal1 straps stop 2.7 um short of the partitions, so the outer rails
 # of the horizontal arm get no via stack of their own and are fed through these from the next rails of their net
 PDN_M2_WIDTH = 0.44
-PDN_M2_PITCH = 40.32
+# Their pitch is half the TopMetal1 pitch; they stand this far (um) on from each VSS TopMetal1 strap's centre
+PDN_M2_SHIFT = 12.2
 # No strap comes within this distance (um) of a partition's Metal2 pin
 PDN_M2_PIN_CLEARANCE = 1.0
 
