@@ -46,7 +46,7 @@ add_pdn_stripe -grid top -layer TopMetal2 -width $::env(PDN_STRIPE_WIDTH) -pitch
   -offset [expr {$::env(PDN_STRIPE_PITCH) / 4}] -extend_to_core_ring
 # pdngen draws no via stack from a rail up to a TopMetal1 strap where a Metal2 strap lies under it, of either net.
 # At a Metal2 pitch of 40.32 um one VSS strap lay under the arm's VSS TopMetal1 strap, which so had no stack at all,
-# and 33 of 138 VSS TopMetal1 straps in the cross lacked theirs (VSS drop 3.32%, run "inishmore_ra route 8"). The
+# and 10 VSS TopMetal1 straps across the horizontal arm lacked theirs (VSS drop 3.32%, run "inishmore_ra route 8"). The
 # Metal2 straps now keep to half the TopMetal1 pitch, PDN_M2_SHIFT (um) on from each VSS TopMetal1 strap's centre,
 # which keeps every one at least 5 um from the pair.
 set m2_pitch [expr {$pitch / 2.0}]
