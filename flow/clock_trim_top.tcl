@@ -25,7 +25,8 @@ proc trim_taps {} {
       set load_inst [$load getInst]
       if {[[$load_inst getMaster] isBlock]} {
         dict set taps [$inst getName] [$load_inst getName]/[[$load getMTerm] getName]
-      } elseif {![string match clk_htree_* [$load_inst getName]]} {
+      } elseif {![string match clk_htree_* [$load_inst getName]] &&
+                [[$load_inst getMaster] getType] ne "CORE_ANTENNACELL"} {
         dict set taps [$inst getName] [$inst getName]/X
         break
       }

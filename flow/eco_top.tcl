@@ -212,7 +212,7 @@ if {$::env(ECO_STEP) eq "extract"} {
   global_connect
   check_placement -verbose
   set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
-  detailed_route -output_drc $::env(LEVEL_DIR)/eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+  detailed_route -output_drc $::env(LEVEL_DIR)/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
   check_antennas -report_file $::env(LEVEL_DIR)/eco_antenna.rpt
   write_db $::env(LEVEL_DIR)/eco.odb
   set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \

@@ -116,6 +116,28 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "$port_diodes antenna diodes beside the gates of input ports"
+
+# The post-route ECO shrinks trunk, H-tree and balancing cells, which shrinks the gate area under their long nets:
+# clk_centre_clk and three of east01's tap nets broke the antenna ratio after route 8's ECO, and the antenna
+# stage's routing of the centre net then sat in one single-threaded pass for hours. Each such gate gets its diode
+# here, so that no later size change needs one.
+set clock_diodes 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clk_trunk_* $name] && $name ne "clk_centre" && ![string match clk_htree_* $name] &&
+      ![string match clk_balance_* $name]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  set net [$input getNet]
+  lassign [$inst getLocation] x y
+  add_diode $net $x $y
+  incr clock_diodes
+}
+puts "$clock_diodes antenna diodes beside the trunk, H-tree and balancing cells"
 global_connect
 set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
@@ -136,7 +158,8 @@ puts $report "chained rebuffer cells removed $chains"
 if {$hold_stop ne ""} {
   puts $report "hold repair stopped: $hold_stop"
 }
-puts $report "antenna diodes at the partitions' pins [expr {$diode_count - $port_diodes}], beside the input ports' gates $port_diodes"
+puts $report "antenna diodes at the partitions' pins [expr {$diode_count - $port_diodes - $clock_diodes}],\
+  beside the input ports' gates $port_diodes, beside the clock's trunk, H-tree and balancing cells $clock_diodes"
 close $report
 write_guides $::env(LEVEL_DIR)/grt.guide
 write_db $::env(LEVEL_DIR)/grt.odb

@@ -46,7 +46,8 @@ foreach inst [$block getInsts] {
     set load_inst [$load getInst]
     if {[[$load_inst getMaster] isBlock]} {
       lappend taps [list partition [$load_inst getName]/[[$load getMTerm] getName] $load]
-    } elseif {![string match clk_htree_* [$load_inst getName]]} {
+    } elseif {![string match clk_htree_* [$load_inst getName]] &&
+              [[$load_inst getMaster] getType] ne "CORE_ANTENNACELL"} {
       lappend taps [list local [$inst getName]/X $output]
       break
     }

@@ -135,7 +135,9 @@ ROUTE_END_ITERATION = 12
 # Post-route ECO: the clock trim's cells for H-tree buffers, fastest first (delay cells last, for the short nets to
 # the partitions' pins), the tap spread it leaves (ns, under the specification's 150 ps) and its steps at most; then
 # the margins that the timing repair aims at on the extracted layout (ns)
-ECO_TAP_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
+# buf_1 between buf_2 and the delay cells: route 8's trim stopped at a tap spread of 0.191 ns with its earliest tap on
+# a buf_2, whose next step, a delay cell, overshot the latest tap
+ECO_TAP_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
 ECO_TAP_TOLERANCE = 0.07
 # The slowest edge (ns, slow corner) that a trimmed H-tree buffer may drive, if the tree's own worst is lower: the
 # specification's 150 ps of clock slew is at the typical corner, where the edges are about a quarter faster
