@@ -144,6 +144,42 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 1,073
      - 0 router markers after pass 10; 0 after the ECO
      - TopMetal1 VSS and VDD straps up the vertical arm
+   * - inishmore_ra route 7, antenna stage
+     - 68d919e
+     - antenna stage stopped in its router's pass 4 after 2 h 28 min on one tile
+     - -0.053 (extracted, after the ECO)
+     - -0.188
+     - +0.018 (fast, extracted, after the ECO)
+     - 1,073
+     - 53 router markers after the antenna routing's pass 3
+     - 92 antenna nets after the ECO, 110 diodes
+   * - inishmore_ra route 8
+     - d18cb40
+     - ECO routed; antenna stage in its router's pass 5 at the session's end
+     - +0.022 (flops and outputs), -0.009 (a clock gate's enable; extracted, after the ECO)
+     - -0.009
+     - +0.057 (fast, extracted, after the ECO)
+     - 1,073
+     - 2 router markers after pass 12 (55 min); 0 after the ECO
+     - diodes beside the input ports' gates; 33 antenna nets after the ECO
+   * - inishmore_ra route 8, antenna routing held to 5 passes
+     - e5043d8
+     - GDS, whole sign-off (FAIL), own checks
+     - -0.032
+     - -0.032
+     - -0.118 (fast)
+     - 1,073
+     - 134 router markers; deck M1.b 1, M2.b 1, M4.b 3, M5.b 1
+     - 111,740; 22 checks pass, IR VSS 3.32%, 104.07 mW
+   * - inishmore_ra route 9
+     - 4b56a55
+     - detailed route running at the session's end
+     - +0.254 (global routes)
+     - 0
+     - +0.044 (global routes, fast)
+     - 1,240
+     - not reached
+     - Metal2 straps clear of the TopMetal1 straps; diodes beside the clock's trunk, H-tree and balancing cells
    * - ra_site sign-off 5
      - 6ea0ad4
      - SIGNOFF PASS, rebuilt from synthesis
@@ -157,5 +193,5 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
 ``inishmore_ra_route_2.rst``, ``inishmore_ra_route_5.rst`` (routes 5 and 6), ``inishmore_ra_route_7.rst`` (route 7, route 6 built
-again). The
+again), ``inishmore_ra_route_8.rst`` (the end of route 7, route 8, route 9's start). The
 recorded figures of the signed-off partition are in ``signoff.csv``.

@@ -19,25 +19,24 @@ read/write checks were given the partition's reset; the layout before it passed 
 "4". Built again from a clean checkout on a new machine (commit 8e02c91), it passed again with the same figures to
 the last digit (29 checks, `runs/inishmore_ra_route_7.rst`).
 
-The top `inishmore_ra` is **not signed off**. Its latest complete layout, run "inishmore_ra route 5" (flow of
-commits b346074 and e742570, with the post-route ECO), went through a whole sign-off run with 21 checks passing,
-among them clocks (port-register skew 0.259 ns, clock slew 53 ps; its only failure is the stale pending row),
-gatesim, electrical, power (104.35 mW), crossings, equiv, rtl, mutants and levels. Its misses, each in
-`signoff/pending` with its cause: setup -0.035 ns on 2 endpoints; VSS IR drop 3.85% at the vertical arm's south
-end (VDD 0.32% passes); 252 detailed-router markers near the lower partitions' pins at the arm's centre, which the
-routing, LVS (21 shorts, 1 open), parasitics and DRC checks (26 spacing markers) all report; 6 antenna nets that
-the ECO rerouted; no recorded figures. The NBL and TopMetal1 DRC errors of route 2 are gone, and the grid's current
-density passes (`make check-em`).
+The top `inishmore_ra` is **not signed off**. Its latest complete layout is run "inishmore_ra route 8" (flow of
+commit d18cb40, with the antenna stage's routing held to 5 passes by `ANTENNA_ROUTE_END_ITERATION=4` on make's
+command line, commit e5043d8), which went through a whole sign-off run with 22 checks passing, among them antenna,
+parasitics, clocks, gatesim, electrical, power (104.07 mW), crossings, equiv, rtl, mutants and levels. Its misses,
+each in `signoff/pending` with its cause: setup -0.032 ns on 1 endpoint and hold -0.118 ns (fast) on a scan path;
+VSS IR drop 3.32% (VDD 0.22% passes); the 134 markers that the shortened routing left near the lower partitions'
+pins at the arm's centre, which routing (35 shorts), LVS (8 shorts) and DRC (6 spacing markers) report; no recorded
+figures. With the full flow, route 8's ECO routed to 0 markers with slow setup +0.022 ns (a clock gate's enable at
+-0.009 ns) and fast hold +0.057 ns, but its antenna stage, like route 7's, sat in one single-threaded pass of the
+router for hours, so neither has a final layout of the full flow. Route 8's diodes beside the input ports' gates
+cut the antenna nets after the ECO from 92 to 33 and its detailed routing from 2 h 21 min to 55 min.
 
-The current flow is that of run "inishmore_ra route 7" (commit c6d4658): route 6's flow (no top diode beside the
-partitions' inputs, the antenna stage after the ECO) with a VSS and a VDD TopMetal1 strap up the vertical arm's
-centre line, for route 5's VSS drop. Route 7 finished detailed routing with **0 router markers** (route 5: 302,
-route 6: 1), and its post-route ECO routed clean (0 markers) with slow setup -0.053 ns (TNS -0.188 ns), slow hold
-+0.150 ns and fast hold +0.018 ns on its own extraction; its antenna stage (92 nets over the ratio, 110 diodes)
-was still in detailed routing when this was written, so route 7 has no final layout, no GDS and no sign-off run,
-and the table's top figures still come from route 5, whose flow differs as `runs/inishmore_ra_route_5.rst` says.
-Route 6, built again beside it from its own commit, repeated its detailed routing marker for marker (1 marker).
-So the design as a whole is not signed off.
+The VSS drop has a cause and a fix: a VSS Metal2 strap lay under the vertical arm's VSS TopMetal1 strap, so that
+strap had no via stack to the rails. The current flow, run "inishmore_ra route 9" (commit 4b56a55), keeps every
+Metal2 strap clear of the TopMetal1 straps and refuses a grid without the stacks, and puts a diode beside each
+trunk, H-tree and balancing cell at global route, so that the ECO's smaller clock cells need no new diode. Route 9
+was in detailed routing when this was written. The records are in `runs/inishmore_ra_route_8.rst`. So the design
+as a whole is not signed off.
 
 RTL freeze is at commit 6ea0ad4, the last change to `rtl/`: the SRAM wrappers' read/write exclusion checks were
 given the partition's reset, because the top's gatesim failed on them from its third random start (run
@@ -47,27 +46,27 @@ report, a review or a failing test. Coverage (90% of lines and branches) and mut
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, partition, every mode, slow and fast, extracted | no negative slack | setup 0 (latches), hold +0.027 ns | ra_site sign-off 5 |
-| Clock, top | no negative slack | setup -0.035 ns slow (2 endpoints), hold +0.064 ns fast (open) | inishmore_ra route 5 |
+| Clock, top | no negative slack | setup -0.032 ns slow (1 endpoint), hold -0.118 ns fast (21 endpoints, on unfinished wires; +0.057 ns after the ECO) (open) | inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Capture rate | at least 1.0 record per cycle per site | 1.000 | bench workload |
 | Allocation of a full 512-entry list | at most 18,000 cycles | 11,487 | bench workload |
 | Partition cells | estimate 17,000 (ceiling 34,000) | 24,122 synthesized, 32,948 final | ra_site sign-off 5 |
 | Top cells | estimate 12,000 (ceiling 24,000) | 3,226 synthesized | inishmore_ra route 2 |
 | Partition utilization, aspect | 52%, 1.5:1 | 52.9%, 1.500 (core 1,769.28 x 1,179.36 um) | ra_site sign-off 3 |
-| Top die, channels between partitions | 50 um at most | 3,672.96 x 2,506.98 um, cross 49.92 x 49.98 um | inishmore_ra route 5 |
-| Clock insertion | at most 5.1 ns | 4.456 ns slow, 1.868 ns fast (timing stage) | inishmore_ra route 5 |
-| Tap arrivals | within 150 ps | 0.155 ns slow, 0.103 ns fast (open; timing stage) | inishmore_ra route 5 |
-| Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 0.972 ns slow, 0.468 ns fast (open; timing stage); inside a partition 0.465 ns | inishmore_ra route 5; flat check of inishmore_ra route |
-| Hold buffers | under 10% of cell area | partition 3.64%, top 6.44% (flat check) | check-flat-timing on inishmore_ra route 5 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.060% VDD, 0.055% VSS; top 0.319% VDD, 3.848% VSS; both levels 0.379% VDD, 3.903% VSS (open) | ra_site sign-off 5, inishmore_ra route 5, check-ir |
-| DC current density of the grid | technology LEF's limits | both levels pass (top worst VSS Metal2 1.03 mA/um against 2.0) | check-em on inishmore_ra route 5 |
-| DRC, LVS | clean | partition clean; top DRC 26 spacing markers, LVS 21 shorts and 1 open, all at the router's markers (open) | ra_site sign-off 5, inishmore_ra route 5 |
+| Top die, channels between partitions | 50 um at most | 3,672.96 x 2,506.98 um, cross 49.92 x 49.98 um; every floorplan target passes | check-floorplan-targets on inishmore_ra route 8 (antenna routing held to 5 passes) |
+| Clock insertion | at most 5.1 ns | 4.892 ns slow, 2.129 ns fast (flat check) | inishmore_ra route 8 (antenna routing held to 5 passes) |
+| Tap arrivals | within 150 ps | 0.276 ns slow (open), 0.144 ns fast (flat check); 0.191 ns slow after the ECO's trim | inishmore_ra route 8 (antenna routing held to 5 passes) |
+| Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 0.836 ns slow (open), 0.429 ns fast; inside a partition 0.545 ns slow (open), 0.242 ns fast (flat check) | inishmore_ra route 8 (antenna routing held to 5 passes) |
+| Hold buffers | under 10% of cell area | partition 3.64%, top 6.43% (flat check) | inishmore_ra route 8 (antenna routing held to 5 passes) |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.060% VDD, 0.055% VSS; top 0.218% VDD, 3.316% VSS; both levels 0.278% VDD, 3.371% VSS (open; cause fixed in route 9's grid, not yet measured) | ra_site sign-off 5, inishmore_ra route 8 (antenna routing held to 5 passes), check-ir |
+| DC current density of the grid | technology LEF's limits | both levels pass (top worst VSS Metal2 0.889 mA/um against 2.0) | check-em on inishmore_ra route 8 (antenna routing held to 5 passes) |
+| DRC, LVS | clean | partition clean; top DRC 6 spacing markers, LVS 8 shorts, all at the router's markers (open) | ra_site sign-off 5, inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Scan shift through every chain | every bit out | all four flat chains (4,493 to 4,498 flops) pass on both levels' final netlists | check-scan on inishmore_ra route 5 |
 | Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; pass; 27 of 30 and 20 of 20 partition, 30 of 30 and 19 of 20 top | `make test` |
 
-The clock figures of the top come from its flow's timing stage (extracted with the sign-off rules, the partitions
-by their timing views). The flat check (`make check-flat-timing`) refuses a layout whose flow stages have changed
-since, so it has not run on route 2; its last run, on the first routed top, is in `runs/inishmore_ra_route.rst`.
-The SRAM figures rest on the kit's Liberty views.
+The clock figures of the top come from the flat check (`make check-flat-timing`: both levels' final netlists and
+extracted parasitics), which refuses a layout whose flow stages have changed since. The figures of route 8 were
+read on a layout whose antenna stage left 134 router markers, so its wires near the arm's centre, the clock's centre
+net among them, are unfinished. The SRAM figures rest on the kit's Liberty views.
 
 ## Building and testing
 
