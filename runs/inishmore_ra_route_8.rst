@@ -103,6 +103,10 @@ extracted parasitics), in excerpt:
    PASS ra_site: 1223 hold cells, 19926 of 547193 um2 (3.64%), under 10%
    mbist: the same setup and hold misses; shift: slow passes, fast hold -0.117 ns
 
+``check-scan`` (both levels' final netlists in Icarus, 57 minutes beside the other runs) shifted every bit of the
+four flat chains: chains 0 to 3 with 4,498, 4,493, 4,493 and 4,493 flops all pass, 18,032 to 18,037 bits out
+checked each.
+
 ``check-ir``: VDD 0.060 + 0.218 = 0.278% passes, VSS 0.055 + 3.316 = 3.371% fails against 3%. ``check-em``: both
 grids pass (VSS Metal2 0.889 mA/um against 2.0). ``check-floorplan-targets``: every item passes, route 5's four
 failing items on the upper partitions included. ``check-xprop``: no unknown control output after reset.

@@ -60,7 +60,7 @@ report, a review or a failing test. Coverage (90% of lines and branches) and mut
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.060% VDD, 0.055% VSS; top 0.218% VDD, 3.316% VSS; both levels 0.278% VDD, 3.371% VSS (open; cause fixed in route 9's grid, not yet measured) | ra_site sign-off 5, inishmore_ra route 8 (antenna routing held to 5 passes), check-ir |
 | DC current density of the grid | technology LEF's limits | both levels pass (top worst VSS Metal2 0.889 mA/um against 2.0) | check-em on inishmore_ra route 8 (antenna routing held to 5 passes) |
 | DRC, LVS | clean | partition clean; top DRC 6 spacing markers, LVS 8 shorts, all at the router's markers (open) | ra_site sign-off 5, inishmore_ra route 8 (antenna routing held to 5 passes) |
-| Scan shift through every chain | every bit out | all four flat chains (4,493 to 4,498 flops) pass on both levels' final netlists | check-scan on inishmore_ra route 5 |
+| Scan shift through every chain | every bit out | all four flat chains (4,493 to 4,498 flops) pass on both levels' final netlists | check-scan on inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; pass; 27 of 30 and 20 of 20 partition, 30 of 30 and 19 of 20 top | `make test` |
 
 The clock figures of the top come from the flat check (`make check-flat-timing`: both levels' final netlists and
