@@ -103,6 +103,13 @@ extracted parasitics), in excerpt:
    PASS ra_site: 1223 hold cells, 19926 of 547193 um2 (3.64%), under 10%
    mbist: the same setup and hold misses; shift: slow passes, fast hold -0.117 ns
 
+The flat check's tap spread is that of the four partitions' clock pins, each timed at the first cell behind it:
+2.287 and 2.261 ns for u_site0 and u_site1, 2.538 and 2.518 ns for u_site2 and u_site3. After the ECO's trim the
+same pins read 2.357, 2.350, 2.439 and 2.412 ns at the pins themselves, a spread of 0.089 ns, so the east pair
+moved 0.1 ns later in the antenna stage's unfinished routing, where the clock's centre net holds markers. The skew
+inside each partition counts its SRAMs' clock pins, which the partition's tree sets ahead of the registers on
+purpose (``CTS_MACRO_LEAD``); how much of the 0.545 ns that lead makes up was not read.
+
 ``check-scan`` (both levels' final netlists in Icarus, 57 minutes beside the other runs) shifted every bit of the
 four flat chains: chains 0 to 3 with 4,498, 4,493, 4,493 and 4,493 flops all pass, 18,032 to 18,037 bits out
 checked each.
