@@ -36,7 +36,9 @@ reaches them.
    antenna        33 nets over the ratio after the ECO (route 7: 92); round 1: 52 diodes and 2 jumpers
 
 The antenna stage's router went the way of route 7's: 63 markers after its pass 4, then pass 5 over guide tiles
-on one thread from 17:03 until the session's end. So the full flow has no final layout for route 8 either.
+on one thread for 1 h 29 min, which removed none of them, and pass 6 over stubborn tiles until the session's end.
+The markers before pass 5 gathered on the clock's centre net (``clk_centre_clk``, 9) and a few long data nets. So
+the full flow has no final layout for route 8 either.
 
 The tap spread stayed at 0.191 ns after the trim. The latest taps are the west arm's, already at the largest buffer,
 and the next size of the early south taps (buf_2 to a delay cell) overshoots the latest tap, so the trim had no step
@@ -133,7 +135,10 @@ Route 9 (commit 4b56a55) carries the new grid and two more changes against route
   route 8's trim.
 
 Its global route gave overflow 1,240 (TopMetal1 1,025 of it, route 8: 876), slow setup +0.254 ns and fast hold
-+0.044 ns. Its detailed routing was running when this was written.
++0.044 ns. Its detailed routing converged more slowly than route 8's: 21,007 7,184 5,723 1,527 956 873 696 643
+markers after passes 0 to 7 (route 8: 136 after pass 7), and it was still running when this was written. Route 9
+places differently from route 8, since the new Metal2 straps and the 79 diodes change what the placer and the
+global router see, so which change costs the markers is not known yet.
 
 Open
 ----

@@ -155,7 +155,7 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 92 antenna nets after the ECO, 110 diodes
    * - inishmore_ra route 8
      - d18cb40
-     - ECO routed; antenna stage in its router's pass 5 at the session's end
+     - ECO routed; antenna stage in its router's pass 6 at the session's end (pass 5: 1 h 29 min, 63 markers left)
      - +0.022 (flops and outputs), -0.009 (a clock gate's enable; extracted, after the ECO)
      - -0.009
      - +0.057 (fast, extracted, after the ECO)
@@ -178,7 +178,7 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 0
      - +0.044 (global routes, fast)
      - 1,240
-     - not reached
+     - 643 router markers after pass 7 (route 8: 136)
      - Metal2 straps clear of the TopMetal1 straps; diodes beside the clock's trunk, H-tree and balancing cells
    * - ra_site sign-off 5
      - 6ea0ad4

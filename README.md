@@ -35,7 +35,7 @@ The VSS drop has a cause and a fix: a VSS Metal2 strap lay under the vertical ar
 strap had no via stack to the rails. The current flow, run "inishmore_ra route 9" (commit 4b56a55), keeps every
 Metal2 strap clear of the TopMetal1 straps and refuses a grid without the stacks, and puts a diode beside each
 trunk, H-tree and balancing cell at global route, so that the ECO's smaller clock cells need no new diode. Route 9
-was in detailed routing when this was written. The records are in `runs/inishmore_ra_route_8.rst`. So the design
+was in detailed routing when this was written (643 markers after pass 7, against route 8's 136). The records are in `runs/inishmore_ra_route_8.rst`. So the design
 as a whole is not signed off.
 
 RTL freeze is at commit 6ea0ad4, the last change to `rtl/`: the SRAM wrappers' read/write exclusion checks were
