@@ -55,11 +55,25 @@ if [ -n "${STAGE_CHECK_ONLY:-}" ]; then
 fi
 
 rm -f "$stamp"
-echo "$stage: running, log in $log"
+# A stage with a time-out (TIMEOUT_STAGE, in seconds, e.g. TIMEOUT_ROUTE) fails once it runs longer. The time-out
+# is no input of the digest, since a stage that ends within it gives the same result.
+limit_name=TIMEOUT_$(echo "$stage" | tr '[:lower:]' '[:upper:]')
+limit=${!limit_name-}
+echo "$stage: running, log in $log${limit:+, time-out $limit s}"
 start=$(date +%s)
-if ! "$@" > "$log" 2>&1; then
+status=0
+if [ -n "$limit" ]; then
+  timeout --kill-after=60 "$limit" "$@" > "$log" 2>&1 || status=$?
+else
+  "$@" > "$log" 2>&1 || status=$?
+fi
+if [ $status -ne 0 ]; then
   tail -n 30 "$log" >&2
-  echo "$stage: failed, see $log" >&2
+  if [ -n "$limit" ] && { [ $status -eq 124 ] || [ $status -eq 137 ]; }; then
+    echo "$stage: timed out after $limit s ($limit_name), see $log" >&2
+  else
+    echo "$stage: failed, see $log" >&2
+  fi
   exit 1
 fi
 for output in $outputs; do

@@ -1,8 +1,7 @@
 DESIGN = inishmore_ra
 
-# OpenROAD threads for this level's runs: results repeat only at the same count, so it stays pinned (7, so that a
-# second top run fits beside it on the machine's 15 cores)
-THREADS = 7
+# OpenROAD threads for this level's runs: results repeat only at the same count, so it stays pinned
+THREADS = 8
 PARTITION = ra_site
 PARTITION_DIR = $(BUILD_ROOT)/$(PARTITION)
 
@@ -126,6 +125,13 @@ GRT_ADJUSTMENTS = Metal1 0 Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0 TopMe
 GRT_CONGESTION_ITERATIONS = 10
 # No timing-critical nets lifted to the top layers, which the tree and the west arm's crossings need
 GRT_CRITICAL_NETS_PERCENT = 0
+
+# Time-outs (s) that fail a routing stage: a stage still running then has stalled, as route 7's and route 8's
+# antenna stages did for hours in single-threaded passes of the router
+TIMEOUT_GRT = 2400
+TIMEOUT_ROUTE = 5400
+TIMEOUT_ECO = 3600
+TIMEOUT_ANTENNA = 2700
 
 # Fill and extraction
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
