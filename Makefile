@@ -6,7 +6,7 @@ SIGNOFF = signoff
 SIGNOFF_JOBS = 8
 CI_OUT = build/ci
 
-.PHONY: test ci model-test bench-checks early-checks floorplan-checks signoff
+.PHONY: test ci model-test bench-checks early-checks floorplan-checks signoff views
 
 # The test command of the README, run by CI
 test: ci
@@ -33,6 +33,14 @@ early-checks:
 	$(MAKE) $(CI_VIEWS) ra_site-place inishmore_ra-place
 	$(SIGNOFF) run signoff/ra_site.toml --early build/ra_site/place.odb -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/inishmore_ra.toml --early build/inishmore_ra/place.odb -j $(SIGNOFF_JOBS)
+
+# Hand-off views of both levels, GDS included. The level targets run one after another, because each starts its own
+# make of its level and two at once would build the same stages together. The top also needs the partition's views.
+views:
+	$(MAKE) ra_site-views
+	$(MAKE) ra_site-gds
+	$(MAKE) inishmore_ra-views
+	$(MAKE) inishmore_ra-gds
 
 # Every level from a clean checkout to GDS, the whole sign-off of each level and the project's own checks. Each
 # step runs even when an earlier one fails, and the target fails at the end if any did.

@@ -251,3 +251,12 @@ check-em-bad:
 	  grep -q '^FAIL VDD Metal5: 2.5 mA/um' $(CHECKS_OUT)/bad/em.txt \
 	  && echo "$(EM_BAD): rejected as expected: $$(grep '^FAIL' $(CHECKS_OUT)/bad/em.txt)" \
 	  || { echo "$(EM_BAD): failed for another reason, see $(CHECKS_OUT)/bad/em.txt"; exit 1; }
+
+# Pin table of the routed top, included by the integration notes. PIN_TABLE_RUN names the run that made the DEF and
+# goes into the table's first line, so it must be given anew for each new layout.
+PIN_TABLE_DEF = $(or $(BUILD_ROOT),build)/inishmore_ra/final.def
+PIN_TABLE_RUN = inishmore_ra route 8
+
+.PHONY: pin-table
+pin-table:
+	python3 checks/pin_table.py $(PIN_TABLE_DEF) "$(PIN_TABLE_RUN)" doc/pin_table.rst

@@ -4,7 +4,7 @@ Inishmore-RA integration notes
 Inishmore-RA is delivered as one hardened block, ``inishmore_ra``, with its four ``ra_site`` partitions and all 20
 SRAM macros inside. It sits between the capture front end, which sends the fail stream, and the tester logic that
 collects the repair signatures from the result stream. The ports, formats and rules are in *Inishmore-RA interface*,
-and the outline, pin edges and clock structure are in *Inishmore-RA plan*.
+and the derivation of the floorplan, clock tree and grid is in *Inishmore-RA plan*.
 
 Instantiation
 -------------
@@ -30,40 +30,58 @@ drive them from the chip's test controller.
      .scan_out     (test_scan_out[3:0])
    );
 
-The block uses every routing layer up to TopMetal2, so chip signals must not be routed over it. Its supplies are
-taken from the ring and the TopMetal2 straps of its own grid. The block's IR budget covers its own grid only, so the
-drop of the chip grid up to the block's supply pins must be budgeted at the chip level.
+Floorplan and pins
+------------------
+
+The four partitions form a 2x2 array about a central cross, which holds the top logic and the clock's H-tree. Site 0
+is placed southwest in its own orientation, and the others are mirrored so that every copy's inner edges face the
+cross: site 1 about the horizontal axis (northwest), site 2 about the vertical axis (southeast) and site 3 both ways
+(northeast). The margin around the array holds the power ring. The fail stream enters at the west end of the
+horizontal arm, with its bits alternating between Metal3 and Metal5, and the result stream, ``rst_n`` and the test
+ports leave at the south end of the vertical arm on Metal2 and Metal4.
+
+The block routes on every layer up to TopMetal2, which is the top metal of SG13G2, so no chip signal or supply can
+pass over it. Every pin lies on the die's edge.
+
+The tables below are generated from the DEF of the routed top by ``make pin-table``.
+
+.. include:: pin_table.rst
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Two rings run in the margin, ``VDD`` outside and ``VSS``
+inside, each 10 um wide, 5 um apart and 5 um from the core. Their north and south sides are on TopMetal2 and their
+west and east sides on TopMetal1. Every ring side is drawn on to the die's edge, so the chip grid joins the block
+there by abutment, on TopMetal2 at the west and east edges and on TopMetal1 at the south and north edges. The spans
+are in the supply pin table above.
+
+Inside the ring, ``VDD`` and ``VSS`` TopMetal2 straps (2.2 um wide, 75.6 um pitch) run east and west from ring to
+ring and join the partitions' TopMetal1 supply pins. TopMetal1 straps of the same width and pitch run north and
+south wherever no partition lies, with one pair along the vertical arm's centre line, and feed the top logic's
+rails through via stacks. The straps are pins of the abstract too, but since nothing can be routed above TopMetal2
+they are reached only through the ring.
+
+The specification's 3% of static IR drop per rail covers the block from its ring inward, with 2.0% given to the
+partitions and 1.0% to the top grid. The drop of the chip grid up to the ring ends must be budgeted at the chip
+level.
 
 Clock and reset
 ---------------
 
-``clk`` enters at the southwest corner and is the only clock. Inside the block it takes up to 5.1 ns to reach a
-register or macro (the specification's insertion limit). The Liberty view carries that latency, and the chip's clock
-tree should be balanced against it so that the front end's and the consumer's registers see the same edge as the
-block's port registers.
+``clk`` is the only clock. Its pin is on the west edge next to the southwest corner (see the pin table). From the
+pin, a trunk of placed buffers runs north in the west margin on TopMetal1 and east along the horizontal arm on
+TopMetal2 to the centre of the cross, where an H-tree drives the four partition clock pins and the roots of the top
+logic's local trees. The specification allows up to 5.1 ns of insertion from the pin to any register or macro. The
+flat check on run "inishmore_ra route 8" measured 4.892 ns at the slow corner and 2.129 ns at the fast corner, on a
+layout whose routing near the centre of the cross is unfinished. The Liberty view carries that latency, and the
+chip's clock tree should be balanced against it so that the front end's and the consumer's registers see the same
+edge as the block's port registers.
 
-``rst_n`` is asynchronous and active low. Its assertion clears the block at once, however short it is, and its
-release is synchronized inside, so ``clk`` must be running when it is released. After the release, wait for
-``fail_ready`` before sending beats. During scan ``test_mode`` routes ``rst_n`` straight to the reset trees, so
-``rst_n`` must be held high while shifting.
-
-Front end contract
-------------------
-
-The front end must follow the handshake and record rules of the interface (Records, Commands). In practice this
-means the following:
-
-* Report each failing cell once per region, with the address of its first failing compare. A cell reported again
-  is counted again, which can cost spares or abort a repairable region. The block does not filter repeats.
-* End every region with a lane that has ``last`` high. A region with no fail is a lone ``last``.
-* Send geometry and repair settings ahead of a region's first lane. A command that reaches a site in mid-region
-  only takes effect from the next region.
-* Leave a lane with ``valid`` and ``last`` low when a site has nothing to send in a beat.
-
-The four sites share one stream. A site allocates after its region ends and takes no records until its signature has
-left and its counts are cleared. Once its elastic buffer is full, ``fail_ready`` stays low for every site. At full
-size a region takes up to about 12,400 cycles of allocation and 256 cycles of clearing (see the plan, Allocation
-cycle budget), so the stream runs best when the four sites end their regions in the same beat.
+``rst_n`` is asynchronous and active low. Its assertion clears the block at once, however short it is. Its release
+is synchronized by two ``clk`` edges at the top and one more register in each partition, so ``clk`` must be running
+when it is released. While reset is asserted or being released, ``fail_ready`` and ``result_valid`` are low. After
+the release, each site clears its count memories (256 cycles), so wait for ``fail_ready`` before sending beats.
 
 Port timing
 -----------
@@ -102,14 +120,17 @@ chip has the rest of the period for its own register and the wire across the die
    * - ``rst_n``
      - all
      - asynchronous
-     - bounded by a maximum delay to the synchronizer, no hold check
+     - 3.0 ns from the pin to the synchronizer (20 ns in ``shift``), no hold check
 
 The minimum delay is 0 ns on every synchronous port. The block therefore meets hold by itself for any input that
 changes no earlier than the mean clock arrival at its port registers. Every port of the block is registered, so no
 path runs through it from an input to an output.
 
-Modes
------
+Note that the top is not signed off, so the block's timing against these budgets has not been confirmed on a
+finished layout (see Sign-off status).
+
+Modes and scan test
+-------------------
 
 .. list-table::
    :header-rows: 1
@@ -128,13 +149,59 @@ Modes
      - ``test_mode`` high for the whole scan test, ``scan_en`` high while shifting, ``clk`` at 25 MHz
      - scan load and unload
 
-Scan capture cycles run with ``scan_en`` low and ``test_mode`` high. ``scan_out`` is driven low until scan is
-inserted.
+Scan capture cycles run with ``scan_en`` low and ``test_mode`` high. With ``test_mode`` high, ``rst_n`` drives the
+reset trees directly, bypassing the synchronizers, so shifted data can never reset a chain. ``rst_n`` must therefore
+be held high while shifting.
+
+The block has four chains. Chain k runs from ``scan_in[k]`` through the top's own segment k and then through chain
+k of sites 3, 2, 1 and 0 to ``scan_out[k]``. Each segment ends in a lock-up latch, because every hop crosses from one
+clock tap to another. The reset-generating flops are not on the chains, and the clock gates take ``scan_en`` on
+their test enable. The check-scan run on the final netlists of run "inishmore_ra route 8" shifted every bit through
+all four chains, which hold 4,493 to 4,498 flops, so one load takes about 180 us at 25 MHz. In the RTL,
+``scan_out`` is driven low, since the chains exist only in the netlist.
+
+Front end contract
+------------------
+
+The front end must follow the handshake and record rules of *Inishmore-RA interface* (Records, Commands). In
+practice this means the following:
+
+* Report each failing cell once per region, with the address of its first failing compare.
+* End every region with a lane that has ``last`` high. A region with no fail is a lone ``last``.
+* Send geometry and repair settings ahead of a region's first lane. A command that reaches a site in mid-region
+  only takes effect from the next region.
+* Leave a lane with ``valid`` and ``last`` low when a site has nothing to send in a beat.
+
+The first rule matters most. A stuck cell fails six reads of March SS, and the block does not filter repeats,
+because an exact filter would need a memory of every cell of a region (1 Mbit). A site counts records, so a cell
+reported again is counted again, which can make a line must-repair, cost spares or abort a region that could have
+been repaired. A repaired signature still covers every reported cell. The rule is given in *Inishmore-RA
+interface*, Records, and its failing cases are 6 and 15 of *Inishmore-RA design review*.
+
+The four sites share one stream. A site allocates after its region ends and takes no records until its signature has
+left and its counts are cleared. Once its elastic buffer is full, ``fail_ready`` stays low for every site. At full
+size the plan gives up to about 12,400 cycles of allocation for the largest repairable list and 256 cycles of
+clearing (*Inishmore-RA plan*, Allocation cycle budget), so the stream runs best when the four sites end their
+regions in the same beat.
+
+Memory BIST
+-----------
+
+To test the block's own macros, send a configuration beat with a BIST start (opcode 3) in lane 0, after every site's
+region has ended. A start that finds a region open is refused with a report, and no test runs. While the test runs
+``fail_ready`` is low. The test takes 22,528 cycles (*Inishmore-RA plan*, BIST collar and March SS), and the report
+then comes out on the result stream between signature packets. Its format is in *Inishmore-RA interface*, Result
+stream.
+
+A set flag names a macro port that failed March SS. The block has no repair for its own macros, so a site with a
+flag set can return wrong signatures and should be taken out of use. Each site clears its counts after the test, so
+the next region starts clean in any case.
 
 Hand-off views
 --------------
 
-The Makefile builds the following views of the top and of ``ra_site``. None of them is committed.
+``make views`` builds the following views of the top and of ``ra_site``. The README lists their make targets and
+paths. None of them is committed.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +210,7 @@ The Makefile builds the following views of the top and of ``ra_site``. None of t
    * - View
      - Content
    * - GDS
-     - full layout, partitions and macros merged
+     - full layout, with the partitions and macros merged into the top's
    * - LEF
      - outline, pins with their layers and edges, routing obstructions up to TopMetal2, supply pins
    * - Liberty
@@ -152,31 +219,48 @@ The Makefile builds the following views of the top and of ``ra_site``. None of t
    * - netlist
      - gate-level Verilog, with the partitions as instances of their own netlist
    * - SPEF
-     - extracted parasitics for each corner, one file per level
+     - extracted parasitics for the slow, typical and fast corners, one file a corner and level
    * - SDC
      - constraints for ``func``, ``mbist`` and ``shift``
 
-Memory BIST
------------
+Sign-off status
+---------------
 
-To test the block's own macros, send a configuration beat with a BIST start (opcode 3) in lane 0, after every site's
-region has ended. A start that finds a region open is refused with a report, and no test runs. While the test runs
-``fail_ready`` is low. The test takes about 22,600 cycles (see the plan, BIST collar and March SS), and the report
-then comes out on the result stream between signature packets. Its format is in the interface (Result stream).
+The partition ``ra_site`` is signed off. Its sign-off run "ra_site sign-off 5" gave SIGNOFF PASS, and a rebuild from
+a clean checkout passed again with the same figures.
 
-A set flag names a macro port that failed March SS. The block has no repair for its own macros, so a site with a
-flag set can return wrong signatures and should be taken out of use. Each site clears its counts after the test, so
-the next region starts clean in any case.
+The top ``inishmore_ra`` is not signed off, so the block as a whole is not signed off. Its latest complete layout is
+run "inishmore_ra route 8", whose last routing stage was held to 5 passes. That run passed 22 sign-off checks and
+missed the following:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result in run "inishmore_ra route 8"
+   * - setup, slow corner
+     - -0.032 ns on 1 endpoint, an internal path from ``u_elastic3`` to ``u_elastic0``
+   * - hold, fast corner
+     - -0.118 ns on a scan path (+0.057 ns on the finished wires before the last routing stage)
+   * - static IR drop
+     - ``VSS`` 3.32% on the top grid against 1.0% (``VDD`` 0.22% passes)
+   * - routing, DRC, LVS
+     - 134 router markers near the lower partitions' pins at the centre of the cross, reported as 35 routing
+       shorts, 6 DRC spacing markers and 8 LVS shorts
+   * - clock, flat check
+     - tap spread 0.276 ns against 0.150 ns and skew over all sinks 0.836 ns against 0.7 ns, at the slow corner
+
+The top's views of this run therefore carry unfinished wires and shorts. They serve the chip's floorplan, supply
+and timing planning, but not a tape-out. The ``VSS`` drop comes from a grid strap that had no via stacks to the
+rails. The current grid script corrects that, but its drop has not been measured yet. The README gives the current status and the full table of targets
+against measured results.
 
 Known limits
 ------------
 
 * A busy site stalls the whole fail stream (see Front end contract).
-* Repeated reports of one cell are counted, not filtered. Filtering them exactly would need a memory of every
-  cell of a region (1 Mbit), which a partition does not have.
 * A region whose list passes 819 entries, or whose remaining fails pass 2RC after capture, is aborted.
 * The allocation time of a region that needs backtracking is not bounded by the 18,000-cycle target, which covers
   a full list without backtracking.
 * Region numbers in the header count modulo 32.
-* The block's figures are the plan's until a sign-off run has passed at every level. The README gives the
-  current status and the measured results.

@@ -18,6 +18,8 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call alias,$(level)
 
 # The top places the partition's abstract
 $(foreach stage,floorplan scan pdn place report check,inishmore_ra-$(stage)): ra_site-abstract
+# Its layout is merged into the top's GDS, so the top's last stages wait for the whole partition
+$(foreach stage,gds final views,inishmore_ra-$(stage)): ra_site-final
 
 # Floorplan check on a bad settings file: it must fail, and on the wrong layer
 BAD_LAYER_CASE = tests/cases/ra_site_pin_layer_above_metal5.mk

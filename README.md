@@ -83,3 +83,26 @@ the partition through placement and the top on its abstract, the floorplan and s
 `signoff run --early` on both placed databases. Single flow stages are `make ra_site-place`, `make ra_site-final`,
 `make inishmore_ra-final` and so on. `make signoff` builds both levels to GDS and runs the whole sign-off of each
 and the project's own checks (`make checks`, with their bad inputs in `make checks-bad-inputs`), which take hours.
+
+### Hand-off views
+
+`make views` builds the views of both levels, the partition's first, since the top is built on its abstract and
+GDS. A level's `views` target also builds its abstract (LEF and Liberty), and its `gds` target the layout.
+
+| Level | View | Target | Path |
+|---|---|---|---|
+| `ra_site` | GDS | `make ra_site-gds` | `build/ra_site/final.gds` |
+| `ra_site` | LEF abstract | `make ra_site-abstract` | `build/ra_site/views/ra_site.lef` |
+| `ra_site` | Liberty, slow, typical and fast | `make ra_site-abstract` | `build/ra_site/views/ra_site_{slow,typ,fast}.lib` |
+| `ra_site` | netlist | `make ra_site-views` | `build/ra_site/views/ra_site.v` |
+| `ra_site` | SPEF, slow, typical and fast | `make ra_site-views` | `build/ra_site/views/ra_site_{slow,typ,fast}.spef` |
+| `ra_site` | SDC, one a mode | `make ra_site-views` | `build/ra_site/views/ra_site.{func,mbist,shift}.sdc` |
+| `inishmore_ra` | GDS, partitions merged | `make inishmore_ra-gds` | `build/inishmore_ra/final.gds` |
+| `inishmore_ra` | LEF abstract | `make inishmore_ra-abstract` | `build/inishmore_ra/views/inishmore_ra.lef` |
+| `inishmore_ra` | Liberty, slow, typical and fast | `make inishmore_ra-abstract` | `build/inishmore_ra/views/inishmore_ra_{slow,typ,fast}.lib` |
+| `inishmore_ra` | netlist | `make inishmore_ra-views` | `build/inishmore_ra/views/inishmore_ra.v` |
+| `inishmore_ra` | SPEF, slow, typical and fast | `make inishmore_ra-views` | `build/inishmore_ra/views/inishmore_ra_{slow,typ,fast}.spef` |
+| `inishmore_ra` | SDC, one a mode | `make inishmore_ra-views` | `build/inishmore_ra/views/inishmore_ra.{func,mbist,shift}.sdc` |
+
+The pin table of the integration notes, `doc/pin_table.rst`, is generated from the routed top's DEF by
+`make pin-table`, with `PIN_TABLE_RUN` set to the name of the run that made the layout.
