@@ -3,7 +3,7 @@ FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LEVELS = ra_site inishmore_ra
 # Back-end stages of both levels; each level defines its own in flow/LEVEL.back.mk
 STAGES = synth floorplan scan pdn place stitch report check abstract cts grt route finish gds image timing views final \
-  repair antenna eco
+  repair antenna eco congestion
 LEVEL_STAGE = $(MAKE) -C $(FLOW_ROOT) -f flow/level.mk
 
 .PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(level)-$(stage) $(stage)-$(level)))

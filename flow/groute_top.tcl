@@ -145,9 +145,17 @@ check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(LEVEL_DIR)/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 
-# Antennas of the top's own nets, by jumpers to the layer above. Diodes would need room beside their gates, and
-# the legalisation inside the repair fails where the arm is full at the partitions' pins (DPL-0036).
+# Antennas of the top's own nets, by jumpers to the layer above, then by diodes on the nets that the jumpers
+# leave over the ratio, so that the routed layout needs next to no antenna repair. In run "inishmore_ra global-route
+# trials" 15 of 46 nets were left, and their 25 diodes legalised without a failure. Diodes alone used to fail
+# legalisation where the arm is full at the partitions' pins (DPL-0036).
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 20 -allow_congestion -jumper_only
+proc diode_count {} {
+  return [llength [lsearch -all [lmap inst [$::block getInsts] {[$inst getMaster] getName}] $::env(ANTENNA_CELL)]]
+}
+set diodes_before [diode_count]
+repair_antennas $::env(ANTENNA_CELL) -iterations 3 -ratio_margin 20 -allow_congestion
+set route_diodes [expr {[diode_count] - $diodes_before}]
 check_placement -verbose
 
 set report [open $::env(LEVEL_DIR)/grt.rpt w]
@@ -159,7 +167,8 @@ if {$hold_stop ne ""} {
   puts $report "hold repair stopped: $hold_stop"
 }
 puts $report "antenna diodes at the partitions' pins [expr {$diode_count - $port_diodes - $clock_diodes}],\
-  beside the input ports' gates $port_diodes, beside the clock's trunk, H-tree and balancing cells $clock_diodes"
+  beside the input ports' gates $port_diodes, beside the clock's trunk, H-tree and balancing cells $clock_diodes,\
+  on nets over the antenna ratio after the jumpers $route_diodes"
 close $report
 write_guides $::env(LEVEL_DIR)/grt.guide
 write_db $::env(LEVEL_DIR)/grt.odb

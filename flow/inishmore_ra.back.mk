@@ -8,7 +8,7 @@ FLOW_SDC = $(LEVEL_DIR)/flow.sdc
 EXTRACT_CORNERS = slow typ fast
 TIMING_CORNERS = slow fast
 
-.PHONY: cts repair grt route antenna eco finish gds timing views final
+.PHONY: cts repair grt congestion route antenna eco finish gds timing views final
 
 # Trunk, H-tree, local trees on the tap nets and their balancing delay
 cts: $(BACK_FROM)
@@ -29,6 +29,16 @@ grt: repair
 	  $(LEVEL_DIR)/repair.odb flow/groute_top.tcl $(BACK_SESSION) -- $(OPENROAD) flow/groute_top.tcl
 	@cat $(LEVEL_DIR)/grt.rpt
 	@sed -n '/Final congestion report/,/^Total/p' $(LEVEL_DIR)/grt.log
+
+# Congestion map of the global route: the GUI's heat map of each layer, which needs a display, and a picture and
+# table of the gcells over capacity by layer and area
+congestion: grt
+	@$(STAGE) congestion "GRT_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_CRITICAL_NETS_PERCENT ECO_GCELL" \
+	  "$(LEVEL_DIR)/congestion.png $(LEVEL_DIR)/congestion.txt" $(LEVEL_DIR)/grt.odb flow/congestion.tcl \
+	  flow/congestion_map.py $(BACK_SESSION) -- sh -c 'xvfb-run -a openroad -gui -no_init -no_splash -threads $(THREADS) \
+	  flow/congestion.tcl && python3 flow/congestion_map.py $(LEVEL_DIR)/congestion $(LEVEL_DIR)/congestion.png \
+	  $(LEVEL_DIR)/congestion.txt'
+	@cat $(LEVEL_DIR)/congestion.txt
 
 route: grt
 	@$(STAGE) route "FILL_CELLS ROUTE_MIN_LAYER ROUTE_MAX_LAYER ROUTE_END_ITERATION" "$(LEVEL_DIR)/route.odb" $(LEVEL_DIR)/grt.odb \
@@ -80,4 +90,4 @@ views: abstract
 	@for corner in $(EXTRACT_CORNERS); do cp $(LEVEL_DIR)/final_$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef; done
 	@cp constraints/$(DESIGN).*.sdc $(VIEWS)/
 
-final: gds timing views
+final: gds timing views congestion
