@@ -43,10 +43,13 @@ FLAT_TOP = final
 FLAT_STAGE = $(FLAT_SITE)_$(FLAT_TOP)
 FLAT_DIR = $(CHECKS_OUT)/flat/$(FLAT_STAGE)
 FLAT_MODES = func mbist shift
-FLAT_CORNERS = slow fast
+# Hold is judged at the typical corner too
+FLAT_CORNERS = slow typ fast
 FLAT_SITES = u_site0 u_site1 u_site2 u_site3
 FLAT_LIBS_slow = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAMS:%=$(CHECKS_KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
+FLAT_LIBS_typ = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAMS:%=$(CHECKS_KIT)/sg13g2_sram/lib/%_typ_1p20V_25C.lib)
 FLAT_LIBS_fast = $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAMS:%=$(CHECKS_KIT)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
 SRAMS ?= RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -61,11 +64,13 @@ define flat_level
 ifeq ($(2),final)
 FLAT_NETLIST_$(1) = $(or $(BUILD_ROOT),build)/$(1)/final.v
 FLAT_SPEF_$(1)_slow = $(or $(BUILD_ROOT),build)/$(1)/final_slow.spef
+FLAT_SPEF_$(1)_typ = $(or $(BUILD_ROOT),build)/$(1)/final_typ.spef
 FLAT_SPEF_$(1)_fast = $(or $(BUILD_ROOT),build)/$(1)/final_fast.spef
-FLAT_INPUTS += $$(FLAT_NETLIST_$(1)) $$(FLAT_SPEF_$(1)_slow) $$(FLAT_SPEF_$(1)_fast)
+FLAT_INPUTS += $$(FLAT_NETLIST_$(1)) $$(FLAT_SPEF_$(1)_slow) $$(FLAT_SPEF_$(1)_typ) $$(FLAT_SPEF_$(1)_fast)
 else
 FLAT_NETLIST_$(1) = $(FLAT_DIR)/$(1).v
 FLAT_SPEF_$(1)_slow = $(FLAT_DIR)/$(1).spef
+FLAT_SPEF_$(1)_typ = $(FLAT_DIR)/$(1).spef
 FLAT_SPEF_$(1)_fast = $(FLAT_DIR)/$(1).spef
 FLAT_INPUTS += $(or $(BUILD_ROOT),build)/$(1)/$(2).odb
 
@@ -80,8 +85,10 @@ $(eval $(call flat_level,inishmore_ra,$(FLAT_TOP),$(or $(BUILD_ROOT),build)/ra_s
 FLAT_SITE_NETLIST = $(FLAT_NETLIST_ra_site)
 FLAT_TOP_NETLIST = $(FLAT_NETLIST_inishmore_ra)
 FLAT_SITE_SPEF_slow = $(FLAT_SPEF_ra_site_slow)
+FLAT_SITE_SPEF_typ = $(FLAT_SPEF_ra_site_typ)
 FLAT_SITE_SPEF_fast = $(FLAT_SPEF_ra_site_fast)
 FLAT_TOP_SPEF_slow = $(FLAT_SPEF_inishmore_ra_slow)
+FLAT_TOP_SPEF_typ = $(FLAT_SPEF_inishmore_ra_typ)
 FLAT_TOP_SPEF_fast = $(FLAT_SPEF_inishmore_ra_fast)
 
 # The SDC propagates the clock once the top's tree is built

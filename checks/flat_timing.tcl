@@ -54,8 +54,9 @@ foreach {side name} {max setup min hold} {
   set worst [sta::worst_slack -$side]
   set total [sta::total_negative_slack -$side]
   judge [expr {$worst >= 0}] [format "%s %s %s: WNS %.3f ns, TNS %.3f ns" $mode $corner $name $worst $total]
+  # One path a path group (the clock's, the asynchronous checks'), each with its own slack
   foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
-    puts $report [format "     %s %s %s worst: %s -> %s" $mode $corner $name \
+    puts $report [format "     %s %s %s worst: %.3f ns, %s -> %s" $mode $corner $name [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
@@ -107,6 +108,14 @@ if {$mode eq "func"} {
     }
   }
   set arrivals [lsort -real -index 1 $arrivals]
+
+  # Insertion to every register and SRAM clock pin, earliest first
+  set listing [open [file rootname $::env(OUT)]_insertion.txt w]
+  puts $listing "# clock insertion (ns) at $corner, $mode mode"
+  foreach entry $arrivals {
+    puts $listing [format "%.3f %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+  close $listing
   judge [expr {[llength $arrivals] == [llength $sinks]}] "$corner: [llength $arrivals] of [llength $sinks] clock sinks reached by the clock"
   if {$arrivals eq ""} {
     set arrivals {{none 1e9}}

@@ -6,7 +6,7 @@ BACK_SESSION = flow/session_top.tcl flow/rc.tcl $(SDC_FUNC) $(BACK_LIBS)
 # hops between partitions get hold repair too; sign-off fixes scan_en in each mode
 FLOW_SDC = $(LEVEL_DIR)/flow.sdc
 EXTRACT_CORNERS = slow typ fast
-TIMING_CORNERS = slow fast
+TIMING_CORNERS = slow typ fast
 
 .PHONY: cts repair grt congestion route antenna eco finish gds timing views final
 
@@ -71,12 +71,12 @@ gds: finish
 	  flow/image.py $(MACRO_GDS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- sh -c '$(PYTHON_EXE) flow/gds_top.py \
 	  $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.gds && $(PYTHON_EXE) flow/image.py $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.png'
 
-# Extraction for every corner; tap arrivals and slack at the slow and fast ones, one session for each
+# Extraction for every corner; tap arrivals and slack at each, one session a corner
 timing: finish
 	@$(STAGE) timing "EXTRACT_CORNERS TIMING_CORNERS $(filter RCX_% HTREE_%,$(.VARIABLES))" \
 	  "$(LEVEL_DIR)/taps.rpt $(LEVEL_DIR)/final_timing.rpt $(foreach corner,$(EXTRACT_CORNERS),$(LEVEL_DIR)/final_$(corner).spef)" \
 	  $(LEVEL_DIR)/final.odb flow/extract_top.tcl flow/taps_top.tcl $(RCX_RULES) \
-	  $(SDC_FUNC) $(BACK_LIBS) -- sh -c 'rm -f $(LEVEL_DIR)/taps.rpt $(LEVEL_DIR)/final_timing.rpt && \
+	  $(SDC_FUNC) $(BACK_LIBS) $(LIB_TYP) $(MACRO_LIBS_TYP) -- sh -c 'rm -f $(LEVEL_DIR)/taps.rpt $(LEVEL_DIR)/final_timing.rpt && \
 	  $(OPENROAD) flow/extract_top.tcl && \
 	  for corner in $(TIMING_CORNERS); do CORNER=$$corner TAPS_DB=$(LEVEL_DIR)/final.odb \
 	  TAPS_SPEF=$(LEVEL_DIR)/final_$$corner.spef TAPS_REPORT=$(LEVEL_DIR)/taps.rpt \
