@@ -127,11 +127,12 @@ GRT_CONGESTION_ITERATIONS = 10
 GRT_CRITICAL_NETS_PERCENT = 0
 
 # Time-outs (s) that fail a routing stage: a stage still running then has stalled, as route 7's and route 8's
-# antenna stages did for hours in single-threaded passes of the router
+# antenna stages did for hours in single-threaded passes of the router. Route 8 took 55 minutes in detailed routing
+# and 79 in the ECO.
 TIMEOUT_GRT = 2400
 TIMEOUT_ROUTE = 5400
-TIMEOUT_ECO = 3600
-TIMEOUT_ANTENNA = 2700
+TIMEOUT_ECO = 5400
+TIMEOUT_ANTENNA = 3600
 
 # Fill and extraction
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
