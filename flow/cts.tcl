@@ -46,12 +46,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_design
-source flow/clock_tune.tcl
-trim_gated_branches
-estimate_parasitics -placement
 set mean [mean_clock_arrival clk slow]
 puts [format "register mean arrival %.3f ns at the slow corner" $mean]
 
+source flow/clock_tune.tcl
 hang_late_pins $late_pins $mean
 estimate_parasitics -placement
 report_late_pins $late_pins $mean

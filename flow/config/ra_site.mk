@@ -85,10 +85,6 @@ CTS_MACRO_LEAD = 0.20
 CTS_MACRO_REACH = 400
 # Lock-up latches' clock inverters, hung one inverter delay ahead of the registers
 CTS_LOCKUP_CLOCKS = scan_lockup_*_clock
-# Clock gates whose branch ends more than the margin (ns, slow corner, placement estimate) behind the registers'
-# median are moved up the tree by the excess
-CTS_GATE_CELLS = sg13g2_slgcp_1 sg13g2_lgcp_1
-CTS_GATED_LATE_MARGIN = 0.08
 CTS_LOCKUP_LEAD = 0.08
 
 # Timing repair, at the slow and fast corners together
@@ -112,9 +108,11 @@ ANTENNA_MARGIN = 10
 # Rounds of diodes and rerouting after detailed routing
 ANTENNA_ROUTE_ROUNDS = 3
 
-# Time-outs (s) that fail a routing stage; the signed-off partition took about 4 and 16 minutes
+# Time-outs (s) that fail a routing stage. The signed-off partition took about 4 and 16 minutes, and one with its
+# link pins on Metal3 6 and 27.
 TIMEOUT_GRT = 1800
 TIMEOUT_ROUTE = 3600
+
 # Detailed routing and fill; decap cells at fill break Metal1 spacing
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 EXTRACT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
