@@ -180,6 +180,33 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 1,240
      - 643 router markers after pass 7 (route 8: 136)
      - Metal2 straps clear of the TopMetal1 straps; diodes beside the clock's trunk, H-tree and balancing cells
+   * - inishmore_ra route 9, stopped
+     - 4b56a55
+     - detailed routing stopped at the session's end after pass 8 (606 markers); stages up to global route kept
+     - +0.254 (global routes)
+     - 0
+     - +0.044 (global routes, fast)
+     - 1,240 (TopMetal1 1,025)
+     - 606 router markers after pass 8
+     - congestion map in ``inishmore_ra_route_9_congestion.png``
+   * - inishmore_ra global-route trial a
+     - 2582869 (flow), partition views of ra_site sign-off 5 with Metal3 link pins
+     - global route, 4 threads
+     - +0.222 (global routes)
+     - 0
+     - +0.022 (global routes, fast)
+     - 616 (TopMetal1 340)
+     - not run
+     - taken; trials b to d (10,470, 743, 717) not taken
+   * - ra_site clock trim trial
+     - 844a213
+     - GDS and timing views, worktree run
+     - -0.211 (latches)
+     - -0.739
+     - -0.025 (fast, flow's report)
+     - 0
+     - not run
+     - skew over all sinks 0.608 ns (sign-off 5: 0.545); trim taken out
    * - ra_site sign-off 5
      - 6ea0ad4
      - SIGNOFF PASS, rebuilt from synthesis
@@ -193,5 +220,6 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
 ``inishmore_ra_route_2.rst``, ``inishmore_ra_route_5.rst`` (routes 5 and 6), ``inishmore_ra_route_7.rst`` (route 7, route 6 built
-again), ``inishmore_ra_route_8.rst`` (the end of route 7, route 8, route 9's start). The
+again), ``inishmore_ra_route_8.rst`` (the end of route 7, route 8, route 9's start), ``inishmore_ra_grt_trials.rst``
+(route 9's congestion and the global-route trials), ``ra_site_clock_trim.rst``. The
 recorded figures of the signed-off partition are in ``signoff.csv``.
