@@ -148,7 +148,8 @@ estimate_parasitics -global_routing
 # Antennas of the top's own nets, by jumpers to the layer above, then by diodes on the nets that the jumpers
 # leave over the ratio, so that the routed layout needs next to no antenna repair. The diodes are legalised without
 # the cells' padding: with it, the repair's own legalisation failed on five ingress registers at the crowded west
-# end (DPL-0036, 38 nets after the jumpers, route 10's first try).
+# end (DPL-0036, 38 nets after the jumpers, route 10's first try). The padding is then restored by a legalisation
+# whose moved cells are routed again.
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 20 -allow_congestion -jumper_only
 proc diode_count {} {
   return [llength [lsearch -all [lmap inst [$::block getInsts] {[$inst getMaster] getName}] $::env(ANTENNA_CELL)]]
@@ -156,9 +157,13 @@ proc diode_count {} {
 set diodes_before [diode_count]
 set_placement_padding -global -left 0 -right 0
 repair_antennas $::env(ANTENNA_CELL) -iterations 3 -ratio_margin 20 -allow_congestion
-set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
 set route_diodes [expr {[diode_count] - $diodes_before}]
+global_route -start_incremental -allow_congestion
+set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
+detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(LEVEL_DIR)/grt_congestion_diodes.rpt
+estimate_parasitics -global_routing
 
 set report [open $::env(LEVEL_DIR)/grt.rpt w]
 foreach corner {slow fast} {
