@@ -145,25 +145,12 @@ check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(LEVEL_DIR)/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 
-# Antennas of the top's own nets, by jumpers to the layer above, then by diodes on the nets that the jumpers
-# leave over the ratio, so that the routed layout needs next to no antenna repair. The diodes are legalised without
-# the cells' padding: with it, the repair's own legalisation failed on five ingress registers at the crowded west
-# end (DPL-0036, 38 nets after the jumpers, route 10's first try). The padding is then restored by a legalisation
-# whose moved cells are routed again.
+# Antennas of the top's own nets, by jumpers to the layer above. Diodes would need room beside their gates: in
+# route 10's first try they failed legalisation at the crowded west end (DPL-0036), and legalised there without
+# the cells' padding and then again with it, their 93 cells left a placement on which a fresh global route
+# overflowed by 7,558 (Metal1 4,094), so detailed routing began with 51,423 violations (route 9: 21,007).
 repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 20 -allow_congestion -jumper_only
-proc diode_count {} {
-  return [llength [lsearch -all [lmap inst [$::block getInsts] {[$inst getMaster] getName}] $::env(ANTENNA_CELL)]]
-}
-set diodes_before [diode_count]
-set_placement_padding -global -left 0 -right 0
-repair_antennas $::env(ANTENNA_CELL) -iterations 3 -ratio_margin 20 -allow_congestion
-set route_diodes [expr {[diode_count] - $diodes_before}]
-global_route -start_incremental -allow_congestion
-set_placement_padding -global -left $::env(PLACE_PAD) -right $::env(PLACE_PAD)
-detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(LEVEL_DIR)/grt_congestion_diodes.rpt
-estimate_parasitics -global_routing
 
 set report [open $::env(LEVEL_DIR)/grt.rpt w]
 foreach corner {slow fast} {
@@ -174,8 +161,7 @@ if {$hold_stop ne ""} {
   puts $report "hold repair stopped: $hold_stop"
 }
 puts $report "antenna diodes at the partitions' pins [expr {$diode_count - $port_diodes - $clock_diodes}],\
-  beside the input ports' gates $port_diodes, beside the clock's trunk, H-tree and balancing cells $clock_diodes,\
-  on nets over the antenna ratio after the jumpers $route_diodes"
+  beside the input ports' gates $port_diodes, beside the clock's trunk, H-tree and balancing cells $clock_diodes"
 close $report
 write_guides $::env(LEVEL_DIR)/grt.guide
 write_db $::env(LEVEL_DIR)/grt.odb
