@@ -92,6 +92,11 @@ TopMetal1, and is not closed.
 Antenna diodes at global route
 ------------------------------
 
-On trial a's database, jumpers left 15 of 46 nets over the antenna ratio. `repair_antennas` with diodes then put
-25 diodes beside them with no placement failure and left none over the ratio, so the global-route stage now adds
-diodes after the jumpers.
+On trial a's database, jumpers left 15 of 46 nets over the antenna ratio, and `repair_antennas` with diodes then
+put 25 diodes beside them with no placement failure. The flow took this step up, but in route 10 the jumpers left
+38 nets, and the repair's own legalisation failed on five ingress registers at the west end (DPL-0036). Legalised
+without the cells' padding, and then again with it, its 93 diodes left a placement on which a fresh global route
+overflowed by 7,558 (Metal1 4,094, Metal2 1,169, Metal3 1,061), against 674 without them. The incremental global
+route of the stage had hidden this, and detailed routing began with 51,423 violations and had 22,346 after pass 1
+(route 9: 21,007 and 7,184), with 1,238 shorts on TopMetal2 alone. That route was stopped and the step taken out,
+so antenna nets are again left to the antenna stage after the ECO.
