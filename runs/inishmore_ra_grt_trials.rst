@@ -85,9 +85,9 @@ layer. Three probes on the trial-a database went the wrong way too: a TopMetal1 
 vertical arm (the router put the nets there regardless, 1,657 on TopMetal1), the CUGR router (1,416), and signals
 held to Metal5 (1,525). Trial a's layout is in `inishmore_ra_grt_trial_a_congestion.png`.
 
-Trial a is taken, together with a partition tree that hangs late clock gates higher up (run "ra_site sign-off 6").
-Its remaining overflow, 616, sits at the fail pins, under the partitions' top ports and along the vertical arm's
-TopMetal1, and is not closed.
+Trial a is taken (the partition's link and scan pins on Metal3, run "ra_site sign-off 6"). Its remaining overflow,
+616, sits at the fail pins, under the partitions' top ports and along the vertical arm's TopMetal1, and is not
+closed.
 
 Antenna diodes at global route
 ------------------------------
