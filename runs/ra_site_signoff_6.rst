@@ -79,3 +79,13 @@ slow). Every other check passes.
 
 The setup miss is open. The flow repairs setup to a margin of 0.30 ns on placement estimates, which these gating
 checks miss by up to 0.35 ns once extracted. A rebuild with a margin of 0.40 ns is the next trial.
+
+Setup margin trial
+------------------
+
+The partition was built again with a setup margin of 0.40 ns (worktree run, the lock not compared) and went through
+the whole sign-off. Setup passed (0 with latch borrowing), but hold failed at the fast corner by 0.032 ns on two SRAM
+address inputs (``u_level_row/drain_addr_a[3]_reg`` to ``u_sram_level_row.u_macro/B_ADDR[3]``), in every mode. Its
+clock skew read 0.512 ns and its cell area 547,424 um2. The margin stays at 0.30 ns, and the partition stays open
+on setup by 0.0695 ns (sign-off 6) until a post-route repair on the extracted layout fixes the gate enable without
+taking the SRAM inputs' hold.
