@@ -207,6 +207,51 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 0
      - not run
      - skew over all sinks 0.608 ns (sign-off 5: 0.545); trim taken out
+   * - ra_site sign-off 6
+     - 9b82b60
+     - GDS, whole sign-off (FAIL), 42 minutes
+     - -0.0695 (a queue gate's enable)
+     - -0.0695
+     - +0.026 (fast)
+     - 0
+     - 0
+     - 547,172, 32,952 cells, 23.98 mW; link and scan pins on Metal3; skew 0.514 ns
+   * - ra_site setup margin trial
+     - 9b82b60, setup margin 0.40 ns
+     - GDS, whole sign-off (FAIL), worktree run
+     - 0 (latches)
+     - 0
+     - -0.032 (fast, two SRAM address inputs)
+     - 0
+     - 0
+     - 547,424; margin not taken
+   * - inishmore_ra route 10
+     - 9b82b60 (detailed routing bf577f8)
+     - detailed routing stopped after pass 3
+     - +0.404 (global routes)
+     - 0
+     - +0.088 (global routes, fast)
+     - 475 (fresh route of the database: 4,517)
+     - 37,522 14,145 12,074 8,013 router violations after passes 0-3
+     - 5 minutes from floorplan to global route at 8 threads
+   * - inishmore_ra route 10, Metal3 and Metal5 pins
+     - bf577f8, partition abstract of sign-off 5
+     - detailed routing stopped after pass 1
+     - +0.404 (global routes)
+     - 0
+     - +0.088 (global routes, fast)
+     - 1,214 (TopMetal1 1,013)
+     - 35,438 12,682 after passes 0-1
+     - same placement as route 10
+   * - inishmore_ra route 9 at 8 threads
+     - 4b56a55
+     - detailed routing stopped in pass 1
+     - +0.254 (global routes)
+     - 0
+     - +0.044 (global routes, fast)
+     - 1,240
+     - 21,007 after pass 0, as at 7 threads
+     - the thread count does not change the router's result
    * - ra_site sign-off 5
      - 6ea0ad4
      - SIGNOFF PASS, rebuilt from synthesis
@@ -221,5 +266,6 @@ Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rs
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
 ``inishmore_ra_route_2.rst``, ``inishmore_ra_route_5.rst`` (routes 5 and 6), ``inishmore_ra_route_7.rst`` (route 7, route 6 built
 again), ``inishmore_ra_route_8.rst`` (the end of route 7, route 8, route 9's start), ``inishmore_ra_grt_trials.rst``
-(route 9's congestion and the global-route trials), ``ra_site_clock_trim.rst``. The
+(route 9's congestion and the global-route trials), ``ra_site_clock_trim.rst``, ``ra_site_signoff_6.rst`` (and
+the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread trials). The
 recorded figures of the signed-off partition are in ``signoff.csv``.
