@@ -13,45 +13,53 @@ the verification plan and the design review table. Run records are in `runs/`.
 
 ## Status
 
-The partition `ra_site` is signed off: `signoff run signoff/ra_site.toml` gave SIGNOFF PASS on its layout rebuilt
-at commit 6ea0ad4 (run "ra_site sign-off 5", 28 checks, figures in `runs/signoff.csv`), after the SRAM wrappers'
-read/write checks were given the partition's reset; the layout before it passed as runs "ra_site sign-off 3" and
-"4". Built again from a clean checkout on a new machine (commit 8e02c91), it passed again with the same figures to
-the last digit (29 checks, `runs/inishmore_ra_route_7.rst`).
+Neither level is signed off. The figures below are from the commits and runs named beside them; the run records
+are in `runs/` and the open items, each with its figure and cause, in `signoff/pending`.
 
-The top `inishmore_ra` is **not signed off**. Its latest complete layout is run "inishmore_ra route 8" (flow of
-commit d18cb40, with the antenna stage's routing held to 5 passes by `ANTENNA_ROUTE_END_ITERATION=4` on make's
-command line, commit e5043d8), which went through a whole sign-off run with 22 checks passing, among them antenna,
-parasitics, clocks, gatesim, electrical, power (104.07 mW), crossings, equiv, rtl, mutants and levels. Its misses,
-each in `signoff/pending` with its cause: setup -0.032 ns on 1 endpoint and hold -0.118 ns (fast) on a scan path;
-VSS IR drop 3.32% (VDD 0.22% passes); the 134 markers that the shortened routing left near the lower partitions'
-pins at the arm's centre, which routing (35 shorts), LVS (8 shorts) and DRC (6 spacing markers) report; no recorded
-figures. With the full flow, route 8's ECO routed to 0 markers with slow setup +0.022 ns (a clock gate's enable at
--0.009 ns) and fast hold +0.057 ns, but its antenna stage, like route 7's, sat in one single-threaded pass of the
-router for hours, so neither has a final layout of the full flow. Route 8's diodes beside the input ports' gates
-cut the antenna nets after the ECO from 92 to 33 and its detailed routing from 2 h 21 min to 55 min.
+The partition `ra_site` passed the whole sign-off as run "ra_site sign-off 5" (commit 6ea0ad4, SIGNOFF PASS,
+recorded in `runs/signoff.csv`). Its link and scan pins have since been moved to Metal3 alone, so that the top's
+global router keeps the link nets off the vertical arm's few TopMetal1 tracks, and the layout rebuilt with them
+(run "ra_site sign-off 6", commit 9b82b60) fails setup by 0.0695 ns on one clock gate's enable
+(`u_alloc/g_queue[5].u_queue_gate`), with 29 checks passing. A rebuild with 0.10 ns more setup margin passed setup
+but missed hold by 0.032 ns on two SRAM address inputs, so the partition needs a repair on its extracted layout.
+Its clock skew over all sinks, SRAM pins included, is 0.541 ns against the plan's 0.50 ns share; a trim of its late
+gated branches on placement estimates made it 0.608 ns and was taken out (`runs/ra_site_clock_trim.rst`).
 
-The VSS drop has a cause and a fix: a VSS Metal2 strap lay under the vertical arm's VSS TopMetal1 strap, so that
-strap had no via stack to the rails. The current flow, run "inishmore_ra route 9" (commit 4b56a55), keeps every
-Metal2 strap clear of the TopMetal1 straps and refuses a grid without the stacks, and puts a diode beside each
-trunk, H-tree and balancing cell at global route, so that the ECO's smaller clock cells need no new diode. Route 9
-was in detailed routing when this was written (643 markers after pass 7, against route 8's 136). The records are in `runs/inishmore_ra_route_8.rst`. So the design
-as a whole is not signed off.
+The top `inishmore_ra` has no complete layout of the current flow. Its latest complete one is run "inishmore_ra
+route 8" (flow of commit d18cb40, antenna routing held to 5 passes), whose whole sign-off run failed with 22 checks
+passing: setup -0.032 ns on `u_elastic3/full_reg` to `u_elastic0/rec_data[19]_reg`, fast hold -0.118 ns on a scan
+path, VSS IR drop 3.32% (a Metal2 strap under the arm's VSS TopMetal1 strap, fixed in the grid since), and 134
+router markers that routing, LVS and DRC report. Routes 9 and 10 were stopped in detailed routing.
 
-RTL freeze is at commit 6ea0ad4, the last change to `rtl/`: the SRAM wrappers' read/write exclusion checks were
-given the partition's reset, because the top's gatesim failed on them from its third random start (run
-"inishmore_ra route 2"); the logic is unchanged since commit 59ad11d. A later RTL change needs a reason from a
-report, a review or a failing test. Coverage (90% of lines and branches) and mutants run in CI at both levels.
+Global-route congestion has been traced to two causes (`runs/inishmore_ra_grt_trials.rst`,
+`runs/inishmore_ra_route_10.rst`). The partition's Metal5 link pins sent their nets up to TopMetal1 along the
+vertical arm (TopMetal1 overflow 1,025 of 1,240 in route 9); with Metal3 pins the overflow fell to 475 in route 10.
+The west end of the horizontal arm, where the 131-bit fail stream enters, holds the stream's hold delay cells, port
+buffers, diodes and ingress registers; in route 10 it held 206 delay cells in its first 400 um, and a fresh global
+route of the database overflowed by 4,517 there, which its detailed routing then showed (8,013 violations after
+pass 3, against 1,527 in route 9). Moving that hold padding off the pins is the next step. The congestion map of
+each global route is drawn by `make inishmore_ra-congestion` (`runs/inishmore_ra_route_10_congestion.png`).
+
+Every routing stage now has a time-out that fails it. The flat check measures hold at the typical corner too and
+lists the insertion of every clock sink. Its -0.163 ns setup miss on route 8 is the elastic path above, with 0.86 ns
+of clock skew between the east and west arms' local trees against it, and not the reset synchronizer's recovery,
+which has +3.716 ns.
+
+RTL freeze is at commit 6ea0ad4, the last change to `rtl/`. Coverage (90% of lines and branches) and mutants run in
+CI at both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, partition, every mode, slow and fast, extracted | no negative slack | setup 0 (latches), hold +0.027 ns | ra_site sign-off 5 |
+| Clock, partition, every mode, slow and fast, extracted | no negative slack | setup -0.0695 ns slow on one gate enable (open; sign-off 5: 0 with latches), hold +0.026 ns fast | ra_site sign-off 6 (commit 9b82b60) |
 | Clock, top | no negative slack | setup -0.032 ns slow (1 endpoint), hold -0.118 ns fast (21 endpoints, on unfinished wires; +0.057 ns after the ECO) (open) | inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Capture rate | at least 1.0 record per cycle per site | 1.000 | bench workload |
 | Allocation of a full 512-entry list | at most 18,000 cycles | 11,487 | bench workload |
-| Partition cells | estimate 17,000 (ceiling 34,000) | 24,122 synthesized, 32,948 final | ra_site sign-off 5 |
+| Partition cells | estimate 17,000 (ceiling 34,000) | 24,122 synthesized, 32,952 final | ra_site sign-off 6 |
 | Top cells | estimate 12,000 (ceiling 24,000) | 3,226 synthesized | inishmore_ra route 2 |
-| Partition utilization, aspect | 52%, 1.5:1 | 52.9%, 1.500 (core 1,769.28 x 1,179.36 um) | ra_site sign-off 3 |
+| Partition utilization, aspect | 52%, 1.5:1 | 53.0%, 1.500 (core 1,769.28 x 1,179.36 um) | ra_site sign-off 6 |
+| Die area | partition at most 2,141,000 um2, top at most 9,370,000 um2 | partition 2,102,273 um2; top 9,207,949 um2 (3,672.96 x 2,506.98 um) | ra_site sign-off 6, inishmore_ra route 10 floorplan |
+| Top global route | no overflow before detailed routing | 475 (TopMetal1 225, Metal5 128) in the stage's first route; 4,517 in a fresh route of its final database (open) | inishmore_ra route 10 |
+| Top back end, clock tree to GDS, 8 threads | under 3 hours, 0 router markers | not measured: route 10 stopped in detailed routing (8,013 violations after pass 3); clock tree to global route 5 minutes (open) | inishmore_ra route 10 |
 | Top die, channels between partitions | 50 um at most | 3,672.96 x 2,506.98 um, cross 49.92 x 49.98 um; every floorplan target passes | check-floorplan-targets on inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Clock insertion | at most 5.1 ns | 4.892 ns slow, 2.129 ns fast (flat check) | inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Tap arrivals | within 150 ps | 0.276 ns slow (open), 0.144 ns fast (flat check); 0.191 ns slow after the ECO's trim | inishmore_ra route 8 (antenna routing held to 5 passes) |
