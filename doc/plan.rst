@@ -477,6 +477,37 @@ macro clock lead of 0.30 ns (see Clocking) and the 50 ps hold uncertainty, a pin
 bit masks tied and the BIST background fanned out after one delayed root per port, about 460 pins are driven, and
 the padding comes to about 7,500 um2, or 2.5% of the partition's cells against the 10% limit (*estimate*).
 
+Cell counts
+~~~~~~~~~~~
+
+The partition runs well past its estimate and the top well below its own, and nothing was padded or cut to meet
+either (``checks/cell_counts.py`` counts them by unit).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Level
+     - Synthesized
+     - Final
+     - Run
+   * - ``ra_site`` (estimate 17,000)
+     - 24,122 cells, 389,047 um2
+     - 32,838 cells, 546,595 um2, and 114 antenna diodes
+     - ra_site sign-off 6
+   * - ``inishmore_ra`` (estimate 12,000)
+     - 3,226 cells, 63,341 um2
+     - 5,280 cells, 111,083 um2, and 282 antenna diodes
+     - inishmore_ra route 2 (synthesized), route 8 (final)
+
+The partition holds 4,270 flops where the estimate assumed about 2,500 scan flops. Each level map keeps 1,089 of
+them (512 summary bits, 160 drain, 140 fill and four 32-bit forwarding words), the allocator a 320-bit request queue
+and the must-repair table 320 more. From synthesis to layout the partition gains 4,139 tie cells (every flop
+without a reset ties its ``RESET_B`` high, one tie a pin, 30,155 um2), 3,394 buffers of timing, slew and fanout
+repair, 1,223 hold cells (3.6% of the cell area), 1,056 clock tree cells, 104 port buffers and the diodes. Scan adds
+62,000 um2 without adding cells. The top comes out far below its estimate: its flops are what each unit holds (an
+elastic buffer keeps 4 x 33 bits and its pointers, 138 flops), so the estimate was high.
+
 Floorplan
 ---------
 
@@ -604,6 +635,13 @@ repairs setup and hold: H-tree buffers whose taps all arrive early are sized dow
 pin may take a delay cell), the balancing cells of each branch step toward the partitions' register window, and a
 small gated clock net whose registers all arrive early gets one delay cell (run "inishmore_ra route 5": tap
 spread 0.407 to 0.155 ns).
+
+As built (route 10's tree stage, ``checks/clock_tree.tcl``), the clock passes three trunk buffers, the centre
+buffer and three H-tree levels on its way to every tap, seven stages of ``sg13g2_buf_16`` before the post-route trim
+resizes them. The tree has 20 H-tree buffers, 10 partition-tap buffers and 48 balancing cells in 16 chains below
+the local taps. On route 8's routed layout the trunk carried 3,366 um of wire, mostly on Metal4 and Metal5 (111 um on
+the top metals), the centre net 3,998 um and the H-tree 7,221 um (Metal5 4,660 um, TopMetal1 1,748 um). The taps'
+arrivals of route 8 are in ``runs/inishmore_ra_route_8.rst``; no later layout has been routed to the end.
 
 .. list-table:: Insertion budget at the slow corner
    :header-rows: 1
