@@ -640,8 +640,9 @@ As built (route 10's tree stage, ``checks/clock_tree.tcl``), the clock passes th
 buffer and three H-tree levels on its way to every tap, seven stages of ``sg13g2_buf_16`` before the post-route trim
 resizes them. The tree has 20 H-tree buffers, 10 partition-tap buffers and 48 balancing cells in 16 chains below
 the local taps. On route 8's routed layout the trunk carried 3,366 um of wire, mostly on Metal4 and Metal5 (111 um on
-the top metals), the centre net 3,998 um and the H-tree 7,221 um (Metal5 4,660 um, TopMetal1 1,748 um). The taps'
-arrivals of route 8 are in ``runs/inishmore_ra_route_8.rst``; no later layout has been routed to the end.
+the top metals), the centre net 3,998 um and the H-tree 7,221 um (Metal5 4,660 um, TopMetal1 1,748 um). Every
+tap's arrival of route 8 at both corners is in ``runs/inishmore_ra_route_8_taps.txt``. No later layout has been
+routed to the end.
 
 .. list-table:: Insertion budget at the slow corner
    :header-rows: 1
