@@ -80,8 +80,8 @@ net among them, are unfinished. The SRAM figures rest on the kit's Liberty views
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang,
 Verilator, KLayout, Python 3 with pytest, Xvfb (`xvfb-run`, for the top's congestion map, which OpenROAD's GUI
-draws) and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` may be a link to a
-folder elsewhere; every stage reruns only when the content of its inputs changes.
+draws) and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` may be a link to a folder elsewhere; every stage reruns
+only when the content of its inputs changes.
 
 The test command, which CI runs:
 
