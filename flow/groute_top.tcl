@@ -99,17 +99,25 @@ global_route -start_incremental -allow_congestion
 # The top's wire from an input port on the die's edge reaches its first gate with no diffusion joined to it in this
 # block, and the repairs above leave those gates (port, hold and wire buffers) up to 700 um along the arm: 61 of
 # the 92 nets over the antenna ratio after route 7's ECO were input-port nets. A diode goes beside each gate that
-# an input port drives, after the repairs, so that it stays on the port's own net.
+# an input port drives, after the repairs, so that it stays on the port's own net. A gate within
+# ANTENNA_PORT_REACH (um) of its pin gets none: the fail inputs' hold cells stand at the pins, and their 139 diodes
+# there tipped the crowded west end, where a fresh global route of route 10's database overflowed by 4,517 with
+# them and 684 without.
 set port_diodes 0
+set reach [expr {$::env(ANTENNA_PORT_REACH) * $dbu}]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
   foreach load [$net getITerms] {
     if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] &&
         [[$load getInst] getMaster] ne $diode_master} {
       lassign [[$load getInst] getLocation] x y
+      if {$found && abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
+        continue
+      }
       add_diode $net $x $y
       incr port_diodes
     }

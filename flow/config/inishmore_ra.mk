@@ -115,6 +115,8 @@ REPAIR_HOLD_BUFFER_PERCENT = 15
 
 # Routing: antenna diodes at the partitions' pins
 ANTENNA_CELL = sg13g2_antennanp
+# Input-port gates within this distance (um) of their pin get no diode at global route
+ANTENNA_PORT_REACH = 400
 # Diode rounds after detailed routing, and the margin on the antenna ratio that repair aims below (%)
 ANTENNA_ROUNDS = 2
 ANTENNA_MARGIN = 10
