@@ -65,10 +65,17 @@ it afresh) shows what the stage's incremental routing had hidden. A fresh global
 Metal1 1,952, Metal3 913 and Metal5 662, nearly all in the first 550 um of the west arm, where the router had to
 take wires over the partitions' obstructions. Trial a's database, routed the same way, overflowed by 674 and route
 9's by 1,458. Route 10 holds 206 hold delay cells in the first 400 um of the arm against 149 in trial a, on the fail
-inputs and the push data of the ingress registers that stand there, and the port buffers, diodes and registers of
-the stream around them. The fail stream's hold padding at the pins, which follows the top registers' clock, is what
-tips the west end over.
+inputs and on the push data of the ingress registers that stand there, since the partition's new timing views moved
+the top's clock balancing.
 
-The next step is to take that padding away from the pins: the input hold of the fail stream is met at the port
-registers, and their clock and the delay on those inputs decide how many cells stand in the arm's first 400 um.
-The global-route stage also now needs to judge the database that it writes, not only its first route.
+Each gate that an input port drives has had a diode beside it since route 8, and the fail inputs' gates are those
+hold cells at the pins. Taken out of route 10's database, the 140 diodes on input-port nets bring a fresh global
+route from 4,517 down to 832, and all 306 diodes to 890. The same flow without the input-port diodes (worktree run,
+6 threads) began detailed routing with 20,399 violations after pass 0, against 37,522 with them and 21,007 in
+route 9. The flow now puts a diode only beside an input port's gate that stands more than 400 um from its pin: 24
+of 139 in route 10's placement, with which a fresh global route of the stage's database overflows by 718 (commit
+b69e988). Route 11 runs this flow.
+
+The fail inputs' hold padding itself stays at the pins. It follows the long clock insertion of the port registers
+(5% derating on about 4.4 ns against an ideal input reference), and taking it off the arm's first 400 um is still
+the larger step.

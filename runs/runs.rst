@@ -243,6 +243,15 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 1,214 (TopMetal1 1,013)
      - 35,438 12,682 after passes 0-1
      - same placement as route 10
+   * - inishmore_ra route 10, no input-port diodes
+     - b69e988 without the 24 far diodes, worktree run at 6 threads
+     - detailed routing stopped in pass 1
+     - +0.431 (global routes)
+     - 0
+     - +0.084 (global routes, fast)
+     - 475 (fresh route of the database: 684)
+     - 20,399 after pass 0
+     - the 139 diodes beside the input ports' gates were what tipped the west end
    * - inishmore_ra route 9 at 8 threads
      - 4b56a55
      - detailed routing stopped in pass 1
