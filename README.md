@@ -35,9 +35,11 @@ Global-route congestion has been traced to two causes (`runs/inishmore_ra_grt_tr
 `runs/inishmore_ra_route_10.rst`). The partition's Metal5 link pins sent their nets up to TopMetal1 along the
 vertical arm (TopMetal1 overflow 1,025 of 1,240 in route 9); with Metal3 pins the overflow fell to 475 in route 10.
 The west end of the horizontal arm, where the 131-bit fail stream enters, holds the stream's hold delay cells, port
-buffers, diodes and ingress registers; in route 10 it held 206 delay cells in its first 400 um, and a fresh global
-route of the database overflowed by 4,517 there, which its detailed routing then showed (8,013 violations after
-pass 3, against 1,527 in route 9). Moving that hold padding off the pins is the next step. The congestion map of
+buffers, diodes and ingress registers. In route 10 a fresh global route of its database overflowed by 4,517 there,
+which its detailed routing then showed (8,013 violations after pass 3, against 1,527 in route 9). The 139 diodes
+beside the input ports' gates, which are the hold cells at the fail pins, tipped it: without them the fresh route
+overflowed by 684 and detailed routing began with 20,399 violations instead of 37,522. The flow now puts such a diode
+only beyond 400 um of the pin (commit b69e988), and route 11 runs that flow. The congestion map of
 each global route is drawn by `make inishmore_ra-congestion` (`runs/inishmore_ra_route_10_congestion.png`).
 
 Every routing stage now has a time-out that fails it. The flat check measures hold at the typical corner too and
