@@ -563,8 +563,10 @@ Metal1 to Metal4, so signals enter the band from the opening and from its east e
      - 44
      - ``link_in_*``, ``link_out_*``, ``scan_in``, ``scan_out``
 
-The north pins are on Metal2 and Metal4 with ``clk`` in their middle, and the east pins on Metal3 and Metal5. The
-scan ports go with the links because the chains hop from site to site in the same order.
+The north pins are on Metal2 and Metal4 with ``clk`` in their middle, and the east pins on Metal3. The scan ports
+go with the links because the chains hop from site to site in the same order. The east pins alternated between
+Metal3 and Metal5 up to run "ra_site sign-off 5", and the top's global router then took every Metal5 link net up to
+TopMetal1 along the vertical arm, whose few TopMetal1 tracks overflowed (record "inishmore_ra global-route trials").
 
 The top die was planned as 2 x 1,575 + 50 + 2 x 40 = 3,280 um wide and 2 x 1,050 + 50 + 2 x 40 = 2,230 um tall.
 With the measured partition and the cross and margins put on the row and site grid (49.92 x 49.98 um cross,
