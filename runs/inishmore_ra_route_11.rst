@@ -57,7 +57,7 @@ session's end, when its 90-minute time-out was near.
      - 988
 
 With the diodes away from the fail pins, the router is back on route 9's course and no longer spills onto the top
-metals (TopMetal1 and TopMetal2 together 7 markers after pass 7, against 699 after route 10's pass 3), but it is
+metals (TopMetal1 and TopMetal2 together 7 markers after pass 7, against 928 after route 10's pass 3), but it is
 still far behind route 8, whose grid had its Metal2 straps at 40.32 um instead of 37.8 um and no diodes on the
 clock's tree cells. After pass 7 the 988 markers were shorts on Metal2 to Metal5 (189, 142, 197 and 295) and
 spacing markers (58, 12, 62 and 26). Passes 6 and 7 took 13 and 9 minutes. So the top's detailed routing, and with

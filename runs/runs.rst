@@ -243,6 +243,15 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 1,214 (TopMetal1 1,013)
      - 35,438 12,682 after passes 0-1
      - same placement as route 10
+   * - inishmore_ra route 11
+     - b69e988
+     - detailed routing running at the session's end (pass 8)
+     - +0.404 (global routes)
+     - 0
+     - +0.088 (global routes, fast)
+     - 475 (fresh route of the database: 718)
+     - 20,421 7,753 6,662 2,038 1,453 1,303 1,076 988 after passes 0-7
+     - 24 input-port diodes beyond 400 um of their pins
    * - inishmore_ra route 10, no input-port diodes
      - b69e988 without the 24 far diodes, worktree run at 6 threads
      - detailed routing stopped in pass 1
@@ -276,5 +285,5 @@ Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rs
 ``inishmore_ra_route_2.rst``, ``inishmore_ra_route_5.rst`` (routes 5 and 6), ``inishmore_ra_route_7.rst`` (route 7, route 6 built
 again), ``inishmore_ra_route_8.rst`` (the end of route 7, route 8, route 9's start), ``inishmore_ra_grt_trials.rst``
 (route 9's congestion and the global-route trials), ``ra_site_clock_trim.rst``, ``ra_site_signoff_6.rst`` (and
-the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread trials). The
+the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread trials), ``inishmore_ra_route_11.rst``. The
 recorded figures of the signed-off partition are in ``signoff.csv``.

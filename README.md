@@ -39,7 +39,9 @@ buffers, diodes and ingress registers. In route 10 a fresh global route of its d
 which its detailed routing then showed (8,013 violations after pass 3, against 1,527 in route 9). The 139 diodes
 beside the input ports' gates, which are the hold cells at the fail pins, tipped it: without them the fresh route
 overflowed by 684 and detailed routing began with 20,399 violations instead of 37,522. The flow now puts such a diode
-only beyond 400 um of the pin (commit b69e988), and route 11 runs that flow. The congestion map of
+only beyond 400 um of the pin (commit b69e988). Route 11 runs that flow: its detailed routing followed route 9's
+course and had 988 violations after pass 7 when this was written (`runs/inishmore_ra_route_11.rst`), still far
+behind route 8. The congestion map of
 each global route is drawn by `make inishmore_ra-congestion` (`runs/inishmore_ra_route_10_congestion.png`).
 
 Every routing stage now has a time-out that fails it. The flat check measures hold at the typical corner too and
