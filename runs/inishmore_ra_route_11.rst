@@ -4,8 +4,8 @@ inishmore_ra route 11
 The top's flow of commit b69e988 at 8 threads, on the partition of "ra_site sign-off 6": route 10 with a diode
 beside an input port's gate only where the gate stands more than 400 um from its pin (24 of 139). The stages up to
 global route were those of route 10 and were kept; global routing ran again (2 minutes, overflow 475 in its first
-route, 718 in a fresh route of its database). Detailed routing began at 00:16 and was still running at the
-session's end, when its 90-minute time-out was near.
+route, 718 in a fresh route of its database). Detailed routing began at 00:16 and failed on its 90-minute time-out
+in pass 9, the stage doing what the time-out is for, so route 11 has no routed database.
 
 .. list-table:: Router violations after each pass
    :header-rows: 1
@@ -55,6 +55,11 @@ session's end, when its 90-minute time-out was near.
      - 643
      -
      - 988
+   * - 8
+     - 118
+     - 606
+     -
+     - 949
 
 With the diodes away from the fail pins, the router is back on route 9's course and no longer spills onto the top
 metals (TopMetal1 and TopMetal2 together 7 markers after pass 7, against 928 after route 10's pass 3), but it is

@@ -245,12 +245,12 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - same placement as route 10
    * - inishmore_ra route 11
      - b69e988
-     - detailed routing running at the session's end (pass 8)
+     - detailed routing failed on its 90-minute time-out in pass 9
      - +0.404 (global routes)
      - 0
      - +0.088 (global routes, fast)
      - 475 (fresh route of the database: 718)
-     - 20,421 7,753 6,662 2,038 1,453 1,303 1,076 988 after passes 0-7
+     - 20,421 7,753 6,662 2,038 1,453 1,303 1,076 988 949 after passes 0-8
      - 24 input-port diodes beyond 400 um of their pins
    * - inishmore_ra route 10, no input-port diodes
      - b69e988 without the 24 far diodes, worktree run at 6 threads

@@ -39,9 +39,9 @@ buffers, diodes and ingress registers. In route 10 a fresh global route of its d
 which its detailed routing then showed (8,013 violations after pass 3, against 1,527 in route 9). The 139 diodes
 beside the input ports' gates, which are the hold cells at the fail pins, tipped it: without them the fresh route
 overflowed by 684 and detailed routing began with 20,399 violations instead of 37,522. The flow now puts such a diode
-only beyond 400 um of the pin (commit b69e988). Route 11 runs that flow: its detailed routing followed route 9's
-course and had 988 violations after pass 7 when this was written (`runs/inishmore_ra_route_11.rst`), still far
-behind route 8. The congestion map of
+only beyond 400 um of the pin (commit b69e988). Route 11 ran that flow: its detailed routing followed route 9's
+course, had 949 violations after pass 8 and failed on its 90-minute time-out (`runs/inishmore_ra_route_11.rst`),
+still far behind route 8. The congestion map of
 each global route is drawn by `make inishmore_ra-congestion` (`runs/inishmore_ra_route_10_congestion.png`).
 
 Every routing stage now has a time-out that fails it. The flat check measures hold at the typical corner too and
@@ -63,7 +63,7 @@ CI at both levels.
 | Partition utilization, aspect | 52%, 1.5:1 | 53.0%, 1.500 (core 1,769.28 x 1,179.36 um) | ra_site sign-off 6 |
 | Die area | partition at most 2,141,000 um2, top at most 9,370,000 um2 | partition 2,102,273 um2; top 9,207,949 um2 (3,672.96 x 2,506.98 um) | ra_site sign-off 6, inishmore_ra route 10 floorplan |
 | Top global route | no overflow before detailed routing | 475 (TopMetal1 225, Metal5 128) in the stage's first route; 4,517 in a fresh route of its final database (open) | inishmore_ra route 10 |
-| Top back end, clock tree to GDS, 8 threads | under 3 hours, 0 router markers | not measured: route 11's detailed routing had 988 violations after pass 7 (67 minutes) and route 10's was stopped at 8,013 after pass 3; clock tree to global route 5 minutes (open) | inishmore_ra routes 10 and 11 |
+| Top back end, clock tree to GDS, 8 threads | under 3 hours, 0 router markers | not measured: route 11's detailed routing had 949 violations after pass 8 and failed on its 90-minute time-out, and route 10's was stopped at 8,013 after pass 3; clock tree to global route 5 minutes (open) | inishmore_ra routes 10 and 11 |
 | Top die, channels between partitions | 50 um at most | 3,672.96 x 2,506.98 um, cross 49.92 x 49.98 um; every floorplan target passes | check-floorplan-targets on inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Clock insertion | at most 5.1 ns | 4.892 ns slow, 2.129 ns fast (flat check) | inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Tap arrivals | within 150 ps | 0.276 ns slow (open), 0.144 ns fast (flat check); 0.191 ns slow after the ECO's trim | inishmore_ra route 8 (antenna routing held to 5 passes) |
