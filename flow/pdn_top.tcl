@@ -293,7 +293,86 @@ foreach net_name {VSS VDD} {
   }
 }
 
-# Every TopMetal1 strap inside the ring has a via stack on at least half the rails of its net that it crosses
+# The short TopMetal1 straps across the horizontal arm keep a single via stack, on the rail next to their TopVia2.
+# pdngen stacks a strap down to every rail of its net, and each stack's pads close three Metal2 to Metal5 tracks
+# there, so with a strap every 37.8 um, VDD and VSS in turn, a straight run along the arm had 77 of 119 tracks on
+# Metal3 and on Metal5, fewer than the 200 to 230 nets that cross the arm (route 11 stalled in detailed routing
+# with its markers along the whole west arm). The Metal2 straps join the other rails of each net.
+set arm_bottom -1e12
+set arm_top 1e12
+foreach box $boxes {
+  if {([$box yMin] + [$box yMax]) / 2.0 < ([$core yMin] + [$core yMax]) / 2.0} {
+    set arm_bottom [expr {max($arm_bottom, [$box yMax])}]
+  } else {
+    set arm_top [expr {min($arm_top, [$box yMin])}]
+  }
+}
+set pruned 0
+set arm_straps 0
+set doomed [dict create]
+foreach net_name {VDD VSS} {
+  set straps {}
+  set vias {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        lappend vias [list $sbox [$via getName]]
+      } elseif {[[$sbox getTechLayer] getName] eq "TopMetal1" && [$sbox yMin] >= $arm_bottom && [$sbox yMax] <= $arm_top} {
+        lappend straps $sbox
+      } elseif {[[$sbox getTechLayer] getName] in {Metal2 Metal3 Metal4 Metal5} && [$sbox yMin] >= $arm_bottom &&
+                [$sbox yMax] <= $arm_top} {
+        lappend vias [list $sbox pad]
+      }
+    }
+  }
+  foreach strap $straps {
+    set top_via ""
+    set stacks [dict create]
+    foreach entry $vias {
+      lassign $entry sbox name
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      if {$x < [$strap xMin] || $x > [$strap xMax] || $y < [$strap yMin] || $y > [$strap yMax]} {
+        continue
+      }
+      if {[string match -nocase via6_7* $name]} {
+        set top_via $y
+      } else {
+        dict lappend stacks [expr {int(round($y / 1000.0))}] $sbox
+      }
+    }
+    if {$top_via eq "" || [dict size $stacks] == 0} {
+      error "$net_name TopMetal1 strap [$strap xMin] [$strap yMin] in the horizontal arm has no TopVia2 or no via stack"
+    }
+    set keep ""
+    foreach rail [dict keys $stacks] {
+      if {$keep eq "" || abs($rail * 1000 - $top_via) < abs($keep * 1000 - $top_via)} {
+        set keep $rail
+      }
+    }
+    dict for {rail sboxes} $stacks {
+      if {$rail != $keep} {
+        foreach sbox $sboxes {
+          dict set doomed $sbox 1
+        }
+      }
+    }
+    incr arm_straps
+  }
+}
+# A strap drawn in pieces lists its vias more than once, so each goes once
+dict for {sbox flag} $doomed {
+  odb::dbSBox_destroy $sbox
+  incr pruned
+}
+puts "$arm_straps TopMetal1 straps in the horizontal arm keep one via stack each, $pruned vias removed"
+
+# Every TopMetal1 strap inside the ring, but those across the horizontal arm, has a via stack on at least half the
+# rails of its net that it crosses
 set metal5_vias [dict create]
 foreach net_name {VDD VSS} {
   set straps {}
@@ -338,7 +417,8 @@ foreach net_name {VDD VSS} {
         incr stacked
       }
     }
-    if {$crossed > 0 && 2 * $stacked < $crossed} {
+    set in_arm [expr {$y1 >= $arm_bottom && $y2 <= $arm_top}]
+    if {$crossed > 0 && 2 * $stacked < $crossed && !$in_arm} {
       puts [format "%s TopMetal1 strap at x %.2f um, y %.2f to %.2f um: %d via stacks on %d rails" $net_name \
         [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$y2 / double($dbu)}] $stacked $crossed]
       incr short
