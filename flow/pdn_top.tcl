@@ -293,11 +293,12 @@ foreach net_name {VSS VDD} {
   }
 }
 
-# The short TopMetal1 straps across the horizontal arm keep a single via stack, on the rail next to their TopVia2.
-# pdngen stacks a strap down to every rail of its net, and each stack's pads close three Metal2 to Metal5 tracks
-# there, so with a strap every 37.8 um, VDD and VSS in turn, a straight run along the arm had 77 of 119 tracks on
-# Metal3 and on Metal5, fewer than the 200 to 230 nets that cross the arm (route 11 stalled in detailed routing
-# with its markers along the whole west arm). The Metal2 straps join the other rails of each net.
+# The short TopMetal1 straps across the horizontal arm keep two via stacks each, on the rail next to their TopVia2
+# and on the farthest one. pdngen stacks a strap down to every rail of its net, and each stack's pads close three
+# Metal2 to Metal5 tracks there, so with a strap every 37.8 um, VDD and VSS in turn, a straight run along the arm
+# had 77 of 119 tracks on Metal3 and on Metal5, fewer than the 200 to 230 nets that cross the arm (route 11 stalled
+# in detailed routing with its markers along the whole west arm). The Metal2 straps join the rails between. With
+# one stack a strap, the far rails' drop was six times that of the full stacks in an estimate on the placement.
 set arm_bottom -1e12
 set arm_top 1e12
 foreach box $boxes {
@@ -348,14 +349,17 @@ foreach net_name {VDD VSS} {
     if {$top_via eq "" || [dict size $stacks] == 0} {
       error "$net_name TopMetal1 strap [$strap xMin] [$strap yMin] in the horizontal arm has no TopVia2 or no via stack"
     }
-    set keep ""
-    foreach rail [dict keys $stacks] {
-      if {$keep eq "" || abs($rail * 1000 - $top_via) < abs($keep * 1000 - $top_via)} {
-        set keep $rail
+    set rails [lsort -integer [dict keys $stacks]]
+    set near [lindex $rails 0]
+    foreach rail $rails {
+      if {abs($rail * 1000 - $top_via) < abs($near * 1000 - $top_via)} {
+        set near $rail
       }
     }
+    set far [expr {abs([lindex $rails 0] * 1000 - $top_via) > abs([lindex $rails end] * 1000 - $top_via) ?
+      [lindex $rails 0] : [lindex $rails end]}]
     dict for {rail sboxes} $stacks {
-      if {$rail != $keep} {
+      if {$rail != $near && $rail != $far} {
         foreach sbox $sboxes {
           dict set doomed $sbox 1
         }
@@ -369,7 +373,7 @@ dict for {sbox flag} $doomed {
   odb::dbSBox_destroy $sbox
   incr pruned
 }
-puts "$arm_straps TopMetal1 straps in the horizontal arm keep one via stack each, $pruned vias removed"
+puts "$arm_straps TopMetal1 straps in the horizontal arm keep two via stacks each, $pruned vias and pads removed"
 
 # Every TopMetal1 strap inside the ring, but those across the horizontal arm, has a via stack on at least half the
 # rails of its net that it crosses
