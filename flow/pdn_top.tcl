@@ -296,7 +296,7 @@ foreach net_name {VSS VDD} {
 # The short TopMetal1 straps across the horizontal arm keep two via stacks each, on the rail next to their TopVia2
 # and on the farthest one. pdngen stacks a strap down to every rail of its net, and each stack's pads close three
 # Metal2 to Metal5 tracks there, so with a strap every 37.8 um, VDD and VSS in turn, a straight run along the arm
-# had 77 of 119 tracks on Metal3 and on Metal5, fewer than the 200 to 230 nets that cross the arm (route 11 stalled
+# had 83 of 119 tracks on Metal3 and on Metal5, fewer than the 200 to 230 nets that cross the arm (route 11 stalled
 # in detailed routing with its markers along the whole west arm). The Metal2 straps join the rails between. With
 # one stack a strap, the far rails' drop was six times that of the full stacks in an estimate on the placement.
 set arm_bottom -1e12
