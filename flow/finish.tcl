@@ -1,5 +1,5 @@
 # Final database, DEF and netlist of a routed level, then parasitics for each corner
-read_db $::env(LEVEL_DIR)/route.odb
+read_db $::env(LEVEL_DIR)/eco.odb
 set_thread_count $::env(THREADS)
 global_connect
 write_db $::env(LEVEL_DIR)/final.odb

@@ -6,7 +6,7 @@ EXTRACT_SLOW_FACTOR = 1.12
 EXTRACT_FAST_FACTOR = 0.88
 SCAN_LOCKUP_PREFIX = scan_lockup_
 
-.PHONY: cts grt route finish gds image timing views final
+.PHONY: cts grt route eco finish gds image timing views final
 
 # The flow's constraints are the functional ones with scan_en left free, so that the shift hops get hold
 # repair too; sign-off then fixes scan_en in each mode
@@ -26,10 +26,20 @@ route: grt
 	@$(STAGE) route "FILL_CELLS $(filter-out ANTENNA_ROUTE_END_ITERATION,$(filter ANTENNA_%,$(.VARIABLES))) ROUTE_SIGNAL_MIN_LAYER ROUTE_CLOCK_MIN_LAYER ROUTE_MAX_LAYER" "$(LEVEL_DIR)/route.odb" $(LEVEL_DIR)/grt.odb \
 	  flow/droute.tcl -- $(OPENROAD) flow/droute.tcl
 
-finish: route
+# Timing repair on the extracted layout, and incremental routing of what it changed
+eco: route
+	@$(STAGE) eco "FILL_CELLS EXTRACT_RULES EXTRACT_SLOW_FACTOR EXTRACT_FAST_FACTOR SCAN_LOCKUP_PREFIX $(filter ECO_% GRT_ADJUST_% \
+	  REPAIR_HOLD_BUFFER_PERCENT CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_FANOUT SCAN_LOCKUP_CELL,$(.VARIABLES)) $(filter-out ANTENNA_ROUTE_END_ITERATION,$(filter ANTENNA_%,$(.VARIABLES))) \
+	  ROUTE_SIGNAL_MIN_LAYER ROUTE_CLOCK_MIN_LAYER ROUTE_MAX_LAYER DONT_USE_CELLS PLACE_PAD" \
+	  "$(LEVEL_DIR)/eco.odb $(LEVEL_DIR)/eco.rpt" $(LEVEL_DIR)/route.odb flow/eco.tcl flow/back_setup.tcl flow/rc.tcl \
+	  $(FLOW_SDC) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) $(EXTRACT_RULES) \
+	  -- sh -c 'ECO_STEP=extract $(OPENROAD) flow/eco.tcl && ECO_STEP=repair $(OPENROAD) flow/eco.tcl'
+	@cat $(LEVEL_DIR)/eco.rpt
+
+finish: eco
 	@$(STAGE) finish "FILL_CELLS EXTRACT_RULES EXTRACT_SLOW_FACTOR EXTRACT_FAST_FACTOR" \
 	  "$(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v $(foreach corner,$(TIMING_CORNERS),$(LEVEL_DIR)/final_$(corner).spef)" \
-	  $(LEVEL_DIR)/route.odb flow/finish.tcl $(EXTRACT_RULES) -- $(OPENROAD) flow/finish.tcl
+	  $(LEVEL_DIR)/eco.odb flow/finish.tcl $(EXTRACT_RULES) -- $(OPENROAD) flow/finish.tcl
 
 gds: finish
 	@$(STAGE) gds "KLAYOUT_MAP CELL_GDS MACRO_GDS" "$(LEVEL_DIR)/final.gds" $(LEVEL_DIR)/final.def flow/gds.py \

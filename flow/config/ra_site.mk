@@ -112,10 +112,27 @@ ANTENNA_ROUTE_ROUNDS = 3
 # link pins on Metal3 6 and 27.
 TIMEOUT_GRT = 1800
 TIMEOUT_ROUTE = 3600
+# The ECO reroutes little, but each detailed routing and antenna round still walks the whole partition
+TIMEOUT_ECO = 3600
 
 # Detailed routing and fill; decap cells at fill break Metal1 spacing
 FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 EXTRACT_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Post-route ECO, on the extracted layout. The flow times with the kit's Liberty (revision 0.1.4), whose slow cells
+# are about 2% slower than those of the copy that sign-off reads (0.1.3): queue gate 5's enable read -0.258 ns
+# here and -0.0695 ns at sign-off on the same parasitics (run "ra_site sign-off 6"). Setup aims this far (ns)
+# above zero on the flow's reading, since the rerouted nets can take some of it back (0.15 ns in a trial that
+# also swapped pins).
+ECO_SETUP_MARGIN = 0.20
+# Buffer between a clock gate's enable and its driver, where the enable misses the margin
+ECO_ENABLE_BUFFER = sg13g2_buf_4
+# The kit's fast cells are faster too, and the flow read hold 0.056 ns below sign-off on the SRAM inputs, so
+# a small margin (ns) is enough
+ECO_HOLD_MARGIN = 0.03
+# Clock gates whose registers arrive later than this (ns) after the earliest register or SRAM clock pin move one
+# tree buffer up. The partition's share of the skew is 0.50 ns, and the rerouted clock nets may take a little.
+ECO_SKEW_TARGET = 0.46
 
 # GDS from the kit's cell and macro layouts
 KLAYOUT_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
