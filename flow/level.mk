@@ -35,8 +35,8 @@ pdn: scan
 
 place: pdn
 	@$(STAGE) place "DONT_USE_CELLS ROUTE_MIN_LAYER ROUTE_MAX_LAYER TIEHI_CELL TIELO_CELL $(filter PLACE_%,$(.VARIABLES))" \
-	  "$(LEVEL_DIR)/place.odb" $(LEVEL_DIR)/pdn.odb flow/place.tcl flow/rc.tcl $(SDC_FUNC) $(LIB_SLOW) \
-	  $(MACRO_LIBS_SLOW) -- $(OPENROAD) flow/place.tcl
+	  "$(LEVEL_DIR)/place.odb" $(LEVEL_DIR)/pdn.odb $(or $(PLACE_SCRIPT),flow/place.tcl) flow/rc.tcl $(SDC_FUNC) $(LIB_SLOW) \
+	  $(MACRO_LIBS_SLOW) -- $(OPENROAD) $(or $(PLACE_SCRIPT),flow/place.tcl)
 
 # Chains by placement, after the flops have found their places
 stitch: place

@@ -70,6 +70,11 @@ PDN_M2_PIN_CLEARANCE = 1.0
 PLACE_DENSITY = 0.45
 PLACE_PAD = 1
 PLACE_TIE_FANOUT = 8
+# The first 400 um of the west arm, where the fail pins enter, takes only 30% of its rows in global placement. The
+# port buffers, the fail inputs' hold cells and the ingress registers otherwise filled it to 59 to 77% after repair,
+# and 1,441 of the 1,992 router markers after pass 3 of route 12 lay there.
+PLACE_PARTIAL_BLOCKAGES = 40 1228.5 440 1278.48 30
+PLACE_SCRIPT = flow/place_top.tcl
 # The cross is long and narrow, so legalisation after the tree and repair may move cells far along an arm (um)
 PLACE_MAX_DISPLACEMENT = 1000 200
 
