@@ -279,11 +279,20 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 0
      - 0
      - 547,150, 32,948 cells, 23.97 mW
+   * - ra_site sign-off 7
+     - e1966e4
+     - SIGNOFF PASS, recorded; post-route ECO on the layout of sign-off 6, 51 minutes
+     - 0 (latches), +0.306 (outputs), +0.402 (flops)
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 547,767, 32,982 cells, 23.99 mW; skew 0.430 ns
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
 ``inishmore_ra_route_2.rst``, ``inishmore_ra_route_5.rst`` (routes 5 and 6), ``inishmore_ra_route_7.rst`` (route 7, route 6 built
 again), ``inishmore_ra_route_8.rst`` (the end of route 7, route 8, route 9's start), ``inishmore_ra_grt_trials.rst``
 (route 9's congestion and the global-route trials), ``ra_site_clock_trim.rst``, ``ra_site_signoff_6.rst`` (and
-the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread trials), ``inishmore_ra_route_11.rst``. The
-recorded figures of the signed-off partition are in ``signoff.csv``.
+the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread trials), ``inishmore_ra_route_11.rst``,
+``ra_site_signoff_7.rst``. The recorded figures of the signed-off partition are in ``signoff.csv``.

@@ -13,17 +13,16 @@ the verification plan and the design review table. Run records are in `runs/`.
 
 ## Status
 
-Neither level is signed off. The figures below are from the commits and runs named beside them; the run records
+The design is not signed off, since the top does not pass yet. The figures below are from the commits and runs named beside them; the run records
 are in `runs/` and the open items, each with its figure and cause, in `signoff/pending`.
 
-The partition `ra_site` passed the whole sign-off as run "ra_site sign-off 5" (commit 6ea0ad4, SIGNOFF PASS,
-recorded in `runs/signoff.csv`). Its link and scan pins have since been moved to Metal3 alone, so that the top's
-global router keeps the link nets off the vertical arm's few TopMetal1 tracks, and the layout rebuilt with them
-(run "ra_site sign-off 6", commit 9b82b60) fails setup by 0.0695 ns on one clock gate's enable
-(`u_alloc/g_queue[5].u_queue_gate`), with 29 checks passing. A rebuild with 0.10 ns more setup margin passed setup
-but missed hold by 0.032 ns on two SRAM address inputs, so the partition needs a repair on its extracted layout.
-Its clock skew over all sinks, SRAM pins included, is 0.541 ns against the plan's 0.50 ns share; a trim of its late
-gated branches on placement estimates made it 0.608 ns and was taken out (`runs/ra_site_clock_trim.rst`).
+The partition `ra_site` passes the whole sign-off as run "ra_site sign-off 7" (commit e1966e4, SIGNOFF PASS,
+recorded in `runs/signoff.csv`). Its layout is that of run "ra_site sign-off 6", whose link and scan pins are on
+Metal3 alone and which had failed setup by 0.0695 ns on one clock gate's enable, with a post-route ECO stage on the
+extracted layout (`flow/eco.tcl`). The ECO buffers the weak clock gate enables, sizes cells, adds hold cells and
+moves the three latest queue gates one tree buffer up, which brings the partition's clock skew to 0.430 ns
+(sign-off's figure) against the plan's 0.50 ns share. That run's lock check read N/A, since its worktree had no
+shared lock beside it.
 
 The top `inishmore_ra` has no complete layout of the current flow. Its latest complete one is run "inishmore_ra
 route 8" (flow of commit d18cb40, antenna routing held to 5 passes), whose whole sign-off run failed with 22 checks
@@ -54,11 +53,11 @@ CI at both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, partition, every mode, slow and fast, extracted | no negative slack | setup -0.0695 ns slow on one gate enable (open; sign-off 5: 0 with latches), hold +0.026 ns fast | ra_site sign-off 6 (commit 9b82b60) |
+| Clock, partition, every mode, slow and fast, extracted | no negative slack | setup 0 slow with latches (flops +0.402 ns, outputs +0.306 ns), hold +0.068 ns fast | ra_site sign-off 7 (commit e1966e4) |
 | Clock, top | no negative slack | setup -0.032 ns slow (1 endpoint), hold -0.118 ns fast (21 endpoints, on unfinished wires; +0.057 ns after the ECO) (open) | inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Capture rate | at least 1.0 record per cycle per site | 1.000 | bench workload |
 | Allocation of a full 512-entry list | at most 18,000 cycles | 11,487 | bench workload |
-| Partition cells | estimate 17,000 (ceiling 34,000) | 24,122 synthesized, 32,952 final | ra_site sign-off 6 |
+| Partition cells | estimate 17,000 (ceiling 34,000) | 24,122 synthesized, 32,982 final | ra_site sign-off 7 |
 | Top cells | estimate 12,000 (ceiling 24,000) | 3,226 synthesized | inishmore_ra route 2 |
 | Partition utilization, aspect | 52%, 1.5:1 | 53.0%, 1.500 (core 1,769.28 x 1,179.36 um) | ra_site sign-off 6 |
 | Die area | partition at most 2,141,000 um2, top at most 9,370,000 um2 | partition 2,102,273 um2; top 9,207,949 um2 (3,672.96 x 2,506.98 um) | ra_site sign-off 6, inishmore_ra route 10 floorplan |
