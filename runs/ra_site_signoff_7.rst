@@ -152,8 +152,9 @@ Results
 Open and unchecked
 ------------------
 
-The lock check read N/A, because the worktree that ran sign-off has no ``../shared/lock`` beside it, so the locked
-limits were not compared in this run. ``signoff/ra_site.limits.toml`` has not changed since sign-off 6.
+The lock check read N/A, because the run was made outside the main checkout, where the locked copies are not
+found, so the locked limits were not compared in this run. ``signoff/ra_site.limits.toml`` has not changed since
+sign-off 6.
 
 A first start of this run stopped after the slack check. Every timing item passed, and the check failed only on
 the pending row ``ra_site:slack``, under which nothing failed any more. The row was removed, and the run was

@@ -13,16 +13,17 @@ the verification plan and the design review table. Run records are in `runs/`.
 
 ## Status
 
-The design is not signed off, since the top does not pass yet. The figures below are from the commits and runs named beside them; the run records
-are in `runs/` and the open items, each with its figure and cause, in `signoff/pending`.
+The design is not signed off, since the top does not pass yet. The figures below are from the commits and runs
+named beside them; the run records are in `runs/` and the open items, each with its figure and cause, in
+`signoff/pending`.
 
 The partition `ra_site` passes the whole sign-off as run "ra_site sign-off 7" (commit e1966e4, SIGNOFF PASS,
 recorded in `runs/signoff.csv`). Its layout is that of run "ra_site sign-off 6", whose link and scan pins are on
 Metal3 alone and which had failed setup by 0.0695 ns on one clock gate's enable, with a post-route ECO stage on the
 extracted layout (`flow/eco.tcl`). The ECO buffers the weak clock gate enables, sizes cells, adds hold cells and
 moves the three latest queue gates one tree buffer up, which brings the partition's clock skew to 0.430 ns
-(sign-off's figure) against the plan's 0.50 ns share. That run's lock check read N/A, since its worktree had no
-shared lock beside it.
+(sign-off's figure) against the plan's 0.50 ns share. That run was made outside the main checkout, so its lock
+check read N/A and the locked limits were not compared.
 
 The top `inishmore_ra` has no complete layout of the current flow. Its latest complete one is run "inishmore_ra
 route 8" (flow of commit d18cb40, antenna routing held to 5 passes), whose whole sign-off run failed with 22 checks
