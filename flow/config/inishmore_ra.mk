@@ -70,10 +70,13 @@ PDN_M2_PIN_CLEARANCE = 1.0
 PLACE_DENSITY = 0.45
 PLACE_PAD = 1
 PLACE_TIE_FANOUT = 8
-# The first 400 um of the west arm, where the fail pins enter, takes only 30% of its rows in global placement. The
-# port buffers, the fail inputs' hold cells and the ingress registers otherwise filled it to 59 to 77% after repair,
-# and 1,441 of the 1,992 router markers after pass 3 of route 12 lay there.
-PLACE_PARTIAL_BLOCKAGES = 40 1228.5 440 1278.48 30
+# Two stretches of the horizontal arm take only part of their rows in global placement. The first 400 um of the west
+# arm, where the fail pins enter, takes 30%: the port buffers, the fail inputs' hold cells and the ingress registers
+# otherwise filled it to 59 to 77% after repair, and 1,441 of the 1,992 router markers after pass 3 of route 12 lay
+# there. The 240 um west of the partitions' pin openings, where the elastic buffers of sites 0 and 1 sit, takes
+# 35%: its rows came out at 71 to 76% after repair in routes 8, 12 and 13, and it held 391 of route 8's 670 markers
+# after pass 3 and 1,145 of route 13's 1,441 after pass 7.
+PLACE_PARTIAL_BLOCKAGES = 40 1228.5 440 1278.48 30; 1380 1228.5 1620 1278.48 35
 PLACE_SCRIPT = flow/place_top.tcl
 # The cross is long and narrow, so legalisation after the tree and repair may move cells far along an arm (um)
 PLACE_MAX_DISPLACEMENT = 1000 200
