@@ -288,6 +288,42 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 0
      - 0
      - 547,767, 32,982 cells, 23.99 mW; skew 0.430 ns
+   * - inishmore_ra placement trials e to k
+     - 9caaf9a with placement regions, worktree runs at 4 threads
+     - placement to global route
+     - -0.458 to +0.608
+     -
+     - -0.071 (fast)
+     - 6,082 (e), 9,666 (h)
+     -
+     - regions for the ingress and elastic buffers; RSZ-2008 and DPL-0036 in two; none taken
+   * - inishmore_ra route 12
+     - 0dd1bac on the partition of b978677
+     - detailed routing, stopped after pass 3
+     - +0.122 (global routes)
+     - 0
+     - +0.011 (global routes, fast)
+     - 1,073
+     - 17,647 6,227 5,625 1,992 after passes 0-3
+     - two via stacks a TopMetal1 strap across the horizontal arm; 1,441 markers in the first 400 um
+   * - inishmore_ra route 13
+     - 9742891
+     - detailed routing, stopped after pass 7
+     - +0.365 (global routes)
+     - 0
+     - +0.085 (global routes, fast)
+     - 1,657
+     - 22,455 8,518 7,337 2,923 2,096 1,899 1,585 1,441 after passes 0-7
+     - 106,164; first 400 um at 30%; 1,145 markers at 1,400 to 1,600 um
+   * - inishmore_ra route 8, detailed routing replayed
+     - route 8's global-route database, scratch run at 7 threads
+     - detailed routing, passes 0-3
+     -
+     -
+     -
+     -
+     - 18,490 5,689 4,829 670, as in route 8
+     - 391 markers at 1,400 to 1,600 um, none in the first 400 um
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
@@ -295,4 +331,5 @@ Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rs
 again), ``inishmore_ra_route_8.rst`` (the end of route 7, route 8, route 9's start), ``inishmore_ra_grt_trials.rst``
 (route 9's congestion and the global-route trials), ``ra_site_clock_trim.rst``, ``ra_site_signoff_6.rst`` (and
 the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread trials), ``inishmore_ra_route_11.rst``,
-``ra_site_signoff_7.rst``. The recorded figures of the signed-off partition are in ``signoff.csv``.
+``ra_site_signoff_7.rst``, ``inishmore_ra_place_trials.rst``, ``inishmore_ra_route_12.rst``,
+``inishmore_ra_route_13.rst`` (with route 8's replay). The recorded figures of the signed-off partition are in ``signoff.csv``.
