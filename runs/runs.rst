@@ -288,6 +288,15 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 0
      - 0
      - 547,767, 32,982 cells, 23.99 mW; skew 0.430 ns
+   * - ra_site sign-off 8
+     - 34fb402, the layout of sign-off 7, run from the checkout
+     - SIGNOFF PASS, lock compared
+     - 0 (latches)
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 547,767, 32,982 cells, 23.99 mW; 30 checks passed beside route 14
    * - inishmore_ra placement trials e to k
      - 9caaf9a with placement regions, worktree runs at 4 threads
      - placement to global route
@@ -315,6 +324,15 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 1,657
      - 22,455 8,518 7,337 2,923 2,096 1,899 1,585 1,441 after passes 0-7
      - 106,164; first 400 um at 30%; 1,145 markers at 1,400 to 1,600 um
+   * - inishmore_ra route 14
+     - a252728
+     - detailed routing finished (67 minutes, 1 marker); ECO started
+     - +0.027 (global routes)
+     - 0
+     - +0.071 (global routes, fast)
+     - 611
+     - 14,866 4,640 4,049 680 388 260 219 214 149 103 44 1 1 after passes 0-12
+     - 108,164, hold cells 4.2%; both stretches held; 59 antenna nets
    * - inishmore_ra route 8, detailed routing replayed
      - route 8's global-route database, scratch run at 7 threads
      - detailed routing, passes 0-3
@@ -332,4 +350,4 @@ again), ``inishmore_ra_route_8.rst`` (the end of route 7, route 8, route 9's sta
 (route 9's congestion and the global-route trials), ``ra_site_clock_trim.rst``, ``ra_site_signoff_6.rst`` (and
 the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread trials), ``inishmore_ra_route_11.rst``,
 ``ra_site_signoff_7.rst``, ``inishmore_ra_place_trials.rst``, ``inishmore_ra_route_12.rst``,
-``inishmore_ra_route_13.rst`` (with route 8's replay). The recorded figures of the signed-off partition are in ``signoff.csv``.
+``inishmore_ra_route_13.rst`` (with route 8's replay), ``inishmore_ra_route_14.rst``. The recorded figures of the signed-off partition are in ``signoff.csv``.

@@ -1,0 +1,90 @@
+inishmore_ra route 14
+=====================
+
+Route 14 is the flow of commit a252728 at 8 threads, on the partition of "ra_site sign-off 7". Its placement holds
+two stretches of the horizontal arm in global placement: the first 400 um of the west arm at 30%, as in route 13,
+and the 240 um west of the partitions' pin openings at 35%. The grid is route 12's, with two via stacks on each
+TopMetal1 strap across the arm. Its detailed routing ran beside the partition's sign-off run ("ra_site sign-off 8")
+for its first 50 minutes.
+
+Detailed routing finished, for the first time since route 8, in 67 minutes with one marker left.
+
+.. code-block:: text
+
+   place 28 s, stitch 2 s, cts 114 s, repair 33 s, grt 67 s, route 4,038 s
+   repair       slow setup +0.071 ns, hold +0.108 ns; fast hold +0.049 ns; 118 port buffers
+                top cell area 108,164 um2, hold cells 4,554 um2 (4.2%)
+   global route overflow 611 (TopMetal1 309, Metal5 213, Metal4 55)
+                slow setup +0.027 ns, fast hold +0.071 ns on the global routes
+   rows filled after repair, 200 um steps of the west arm from 0 um: 33 31 65 53 58 59 55 41 65 %
+   route_drc.rpt: Metal Spacing on TopMetal2 between VSS and net2449 at (1630.84, 1267.00), the arm's VSS
+                  TopMetal2 strap
+   check_antennas: 59 nets over the ratio
+
+.. list-table:: Router markers after each pass
+   :header-rows: 1
+
+   * - Pass
+     - route 8
+     - route 13
+     - route 14
+   * - 0
+     - 18,490
+     - 22,455
+     - 14,866
+   * - 1
+     - 5,689
+     - 8,518
+     - 4,640
+   * - 2
+     - 4,829
+     - 7,337
+     - 4,049
+   * - 3
+     - 670
+     - 2,923
+     - 680
+   * - 4
+     - 295
+     - 2,096
+     - 388
+   * - 5
+     - 264
+     - 1,899
+     - 260
+   * - 6
+     - 210
+     - 1,585
+     - 219
+   * - 7
+     - 136
+     - 1,441
+     - 214
+   * - 8
+     - 118
+     - stopped
+     - 149
+   * - 9
+     - 115
+     -
+     - 103
+   * - 10
+     - 35
+     -
+     - 44
+   * - 11
+     - 5
+     -
+     - 1
+   * - 12
+     - 2
+     -
+     - 1
+
+After pass 3 the 680 markers lay at 1,000 to 1,200 um (283) and 1,600 to 1,800 um (251), next to the two held
+stretches, and none in them. After pass 8 all 149 were in the west arm.
+
+Still open from this run: the hold cells grew from 2,956 to 4,554 um2, which moved slow setup at global route down
+to +0.027 ns; the 59 antenna nets go to the antenna stage; the global route's overflow of 611 is not zero, so the
+issue's rule of no overflow before detailed routing is not met, even though the router finished. The top's whole
+back end, from the tree to GDS, has not run to the end on this layout yet: the ECO stage was started after it.

@@ -23,51 +23,66 @@ Metal3 alone and which had failed setup by 0.0695 ns on one clock gate's enable,
 extracted layout (`flow/eco.tcl`). The ECO buffers the weak clock gate enables, sizes cells, adds hold cells and
 moves the three latest queue gates one tree buffer up, which brings the partition's clock skew to 0.430 ns
 (sign-off's figure) against the plan's 0.50 ns share. That run was made outside the main checkout, so its lock
-check read N/A and the locked limits were not compared.
+check read N/A. Run "ra_site sign-off 8" repeated the whole sign-off on the same layout from the checkout (commit
+34fb402): SIGNOFF PASS, 30 checks, the lock compared. The flow times with the kit's cell views and sign-off with an
+older revision of them, whose slow cells are about 2% faster, so the flow's own figures are the pessimistic ones
+(`runs/ra_site_signoff_7.rst`).
 
 The top `inishmore_ra` has no complete layout of the current flow. Its latest complete one is run "inishmore_ra
 route 8" (flow of commit d18cb40, antenna routing held to 5 passes), whose whole sign-off run failed with 22 checks
 passing: setup -0.032 ns on `u_elastic3/full_reg` to `u_elastic0/rec_data[19]_reg`, fast hold -0.118 ns on a scan
 path, VSS IR drop 3.32% (a Metal2 strap under the arm's VSS TopMetal1 strap, fixed in the grid since), and 134
-router markers that routing, LVS and DRC report. Routes 9 and 10 were stopped in detailed routing.
+router markers that routing, LVS and DRC report.
 
-Global-route congestion has been traced to two causes (`runs/inishmore_ra_grt_trials.rst`,
-`runs/inishmore_ra_route_10.rst`). The partition's Metal5 link pins sent their nets up to TopMetal1 along the
-vertical arm (TopMetal1 overflow 1,025 of 1,240 in route 9); with Metal3 pins the overflow fell to 475 in route 10.
-The west end of the horizontal arm, where the 131-bit fail stream enters, holds the stream's hold delay cells, port
-buffers, diodes and ingress registers. In route 10 a fresh global route of its database overflowed by 4,517 there,
-which its detailed routing then showed (8,013 violations after pass 3, against 1,527 in route 9). The 139 diodes
-beside the input ports' gates, which are the hold cells at the fail pins, tipped it: without them the fresh route
-overflowed by 684 and detailed routing began with 20,399 violations instead of 37,522. The flow now puts such a diode
-only beyond 400 um of the pin (commit b69e988). Route 11 ran that flow: its detailed routing followed route 9's
-course, had 949 violations after pass 8 and failed on its 90-minute time-out (`runs/inishmore_ra_route_11.rst`),
-still far behind route 8. The congestion map of
-each global route is drawn by `make inishmore_ra-congestion` (`runs/inishmore_ra_route_10_congestion.png`).
+The top's routing problem is the horizontal arm, 50 um wide, which about 200 to 240 signal nets cross at every
+point of its west half (`flow/arm_cut.tcl`) beside rows that repair leaves 55 to 75% full. Two causes were found
+and fixed, each with the router's markers after every pass as evidence:
 
-Every routing stage now has a time-out that fails it. The flat check measures hold at the typical corner too and
-lists the insertion of every clock sink. Its -0.163 ns setup miss on route 8 is the elastic path above, with 0.86 ns
-of clock skew between the east and west arms' local trees against it, and not the reset synchronizer's recovery,
-which has +3.716 ns.
+- The grid. Every short TopMetal1 strap across the arm, one every 37.8 um, was stacked down to all six rails of its
+  net, and each stack closes three tracks on Metal2 to Metal5. Only 83 of 119 tracks on Metal3 and on Metal5 ran
+  clear along the arm. Each strap now keeps two stacks (commit 4546225), which leaves 107, and the Metal2 straps
+  join the rails between. An estimate on the placement puts the worst static drop at 3.1 mV against 1.1 mV before;
+  sign-off has not measured it (`runs/inishmore_ra_route_12.rst`).
+- Crowded rows. After the grid fix, route 12's markers after pass 3 sat in the first 400 um of the west arm, where
+  the fail pins enter among the port buffers, the fail inputs' hold cells and the ingress registers (rows 59 to 77%
+  full). Holding that stretch to 30% in global placement (route 13) moved the markers to the 240 um west of the
+  partitions' pin openings, where the elastic buffers of sites 0 and 1 sit (76% full). Route 14 holds both
+  stretches, at 30% and 35% (`flow/place_top.tcl`, `runs/inishmore_ra_route_13.rst`).
+
+Placement regions that would have put the ingress and elastic buffers at the centre were tried and not taken: the
+cross has no room for them there at a density that routes (`runs/inishmore_ra_place_trials.rst`). Route 8's own
+global-route database, routed again, repeated its markers exactly (670 after pass 3), so the tool has not changed.
+
+Route 14 (commit a252728) finished detailed routing in 67 minutes at 8 threads with one marker left, a TopMetal2
+spacing marker beside the arm's VSS strap, on route 8's course (680 markers after pass 3, 1 after pass 12). Its
+global route still overflowed by 611, and 59 nets were over the antenna ratio after routing, for the antenna stage
+(`runs/inishmore_ra_route_14.rst`). Its ECO, antenna, GDS and timing stages had not finished when these figures
+were written, so the top still has no sign-off run on the current flow.
+
+Every routing stage has a time-out that fails it. The flat check measures hold at the typical corner too and lists
+the insertion of every clock sink. Its -0.163 ns setup miss on route 8 is the elastic path above, with 0.86 ns of
+clock skew between the east and west arms' local trees against it, and not the reset synchronizer's recovery, which
+has +3.716 ns.
 
 RTL freeze is at commit 6ea0ad4, the last change to `rtl/`. Coverage (90% of lines and branches) and mutants run in
 CI at both levels.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, partition, every mode, slow and fast, extracted | no negative slack | setup 0 slow with latches (flops +0.402 ns, outputs +0.306 ns), hold +0.068 ns fast | ra_site sign-off 7 (commit e1966e4) |
+| Clock, partition, every mode, slow and fast, extracted | no negative slack | setup 0 slow with latches (flops +0.402 ns, outputs +0.306 ns), hold +0.068 ns fast | ra_site sign-off 7 (commit e1966e4) and 8 (commit 34fb402) |
 | Clock, top | no negative slack | setup -0.032 ns slow (1 endpoint), hold -0.118 ns fast (21 endpoints, on unfinished wires; +0.057 ns after the ECO) (open) | inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Capture rate | at least 1.0 record per cycle per site | 1.000 | bench workload |
 | Allocation of a full 512-entry list | at most 18,000 cycles | 11,487 | bench workload |
 | Partition cells | estimate 17,000 (ceiling 34,000) | 24,122 synthesized, 32,982 final | ra_site sign-off 7 |
 | Top cells | estimate 12,000 (ceiling 24,000) | 3,226 synthesized | inishmore_ra route 2 |
-| Partition utilization, aspect | 52%, 1.5:1 | 53.0%, 1.500 (core 1,769.28 x 1,179.36 um) | ra_site sign-off 6 |
-| Die area | partition at most 2,141,000 um2, top at most 9,370,000 um2 | partition 2,102,273 um2; top 9,207,949 um2 (3,672.96 x 2,506.98 um) | ra_site sign-off 6, inishmore_ra route 10 floorplan |
-| Top global route | no overflow before detailed routing | 475 (TopMetal1 225, Metal5 128) in the stage's first route; 4,517 in a fresh route of its final database (open) | inishmore_ra route 10 |
-| Top back end, clock tree to GDS, 8 threads | under 3 hours, 0 router markers | not measured: route 11's detailed routing had 949 violations after pass 8 and failed on its 90-minute time-out, and route 10's was stopped at 8,013 after pass 3; clock tree to global route 5 minutes (open) | inishmore_ra routes 10 and 11 |
+| Partition utilization, aspect | 52%, 1.5:1 | 53.0%, 1.500 (core 1,769.28 x 1,179.36 um) | ra_site sign-off 8 |
+| Die area | partition at most 2,141,000 um2, top at most 9,370,000 um2 | partition 2,102,273 um2; top 9,207,949 um2 (3,672.96 x 2,506.98 um) | ra_site sign-off 8, inishmore_ra route 14 floorplan |
+| Top global route | no overflow before detailed routing | 611 (TopMetal1 309, Metal5 213) (open) | inishmore_ra route 14 |
+| Top back end, clock tree to GDS, 8 threads | under 3 hours, 0 router markers | detailed routing 67 minutes with 1 marker after pass 12; clock tree to global route 4 minutes; ECO, antenna and GDS not yet run to the end (open) | inishmore_ra route 14 |
 | Top die, channels between partitions | 50 um at most | 3,672.96 x 2,506.98 um, cross 49.92 x 49.98 um; every floorplan target passes | check-floorplan-targets on inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Clock insertion | at most 5.1 ns | 4.892 ns slow, 2.129 ns fast (flat check) | inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Tap arrivals | within 150 ps | 0.276 ns slow (open), 0.144 ns fast (flat check); 0.191 ns slow after the ECO's trim | inishmore_ra route 8 (antenna routing held to 5 passes) |
-| Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 0.836 ns slow (open), 0.429 ns fast; inside a partition 0.545 ns slow (open), 0.242 ns fast (flat check) | inishmore_ra route 8 (antenna routing held to 5 passes) |
+| Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 0.836 ns slow (open), 0.429 ns fast; inside a partition 0.545 ns slow (open), 0.242 ns fast (flat check); the partition alone 0.430 ns (sign-off), 0.452 ns (flow, slow) | inishmore_ra route 8 (antenna routing held to 5 passes); ra_site sign-off 8 |
 | Hold buffers | under 10% of cell area | partition 3.64%, top 6.43% (flat check) | inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.060% VDD, 0.055% VSS; top 0.218% VDD, 3.316% VSS; both levels 0.278% VDD, 3.371% VSS (open; cause fixed in route 9's grid, not yet measured) | ra_site sign-off 5, inishmore_ra route 8 (antenna routing held to 5 passes), check-ir |
 | DC current density of the grid | technology LEF's limits | both levels pass (top worst VSS Metal2 0.889 mA/um against 2.0) | check-em on inishmore_ra route 8 (antenna routing held to 5 passes) |
