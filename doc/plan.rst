@@ -612,12 +612,18 @@ the centre, which dropped 107 mV at the arm's west end (run "inishmore_ra route 
 left the arm 11 rows and stalled detailed routing (run "inishmore_ra route 3"). The north arm's rows continue the
 horizontal arm's grid, and the south arm's last row below the arm is left out, so that no two rails of the two
 grids come within a rail's width. The TopMetal1 straps stop 2.7 um short of the partitions, so Metal2 straps every
-40.32 um tie each rail to the next rails of its net, and the grid script draws each strap on to a single Via1 on
-the outer rails, where the grid itself left no via. Beside a partition the vertical arm's rows stop 2.88 um short,
+37.8 um tie each rail to the next rails of its net, and the grid script draws each strap on to a single Via1 on
+the outer rails, where the grid itself left no via. Each short TopMetal1 strap across the horizontal arm has via
+stacks on two rails of its net only, the one below its TopVia2 and the farthest one. A stack on every rail closed
+three tracks a rail on Metal2 to Metal5, which left 83 of the 119 Metal3 and Metal5 tracks clear along the arm
+against about 200 to 240 nets that cross it (run "inishmore_ra route 12"). Beside a partition the vertical arm's rows stop 2.88 um short,
 since the partition's cells stand only 0.96 um inside its outline and the kit's NWell and nBuLay spacing needs
 more than that between the two levels' wells (run "inishmore_ra route 2"). Every port that switches has a buffer,
 placed beside the port's loads or its driver rather than at the pin, so that the fail stream's 131 buffers do not
-wall off the arm's west end.
+wall off the arm's west end. Global placement fills the first 400 um of the west arm to 30% at most and the 240 um
+west of the partitions' pin openings to 35%, since the port buffers, hold cells and elastic buffers that gather there
+otherwise left rows 70 to 77% full after repair, and the router could not finish (runs "inishmore_ra route 12" to
+"inishmore_ra route 14").
 
 Clocking
 --------
