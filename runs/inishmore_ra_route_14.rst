@@ -84,7 +84,25 @@ Detailed routing finished, for the first time since route 8, in 67 minutes with 
 After pass 3 the 680 markers lay at 1,000 to 1,200 um (283) and 1,600 to 1,800 um (251), next to the two held
 stretches, and none in them. After pass 8 all 149 were in the west arm.
 
+The ECO stage then read the routed layout's extracted parasitics, and setup had fallen far below its global-route
+estimate. A timing report on that extraction (scratch session) shows why: the enables of the elastic buffers' entry
+clock gates reach gate copies at distant taps through long chains of wire buffers.
+
+.. code-block:: text
+
+   before the ECO   slow setup -1.095 ns (TNS -37.875 ns), hold +0.065 ns; fast hold 0.000 ns (extracted)
+   worst            u_ingress/g_lane[0].record_valid_reg to u_elastic0/g_entry[3].u_clock_gate.u_cell/GATE,
+                    -1.400 ns, 17 wire buffers (wire2249 to wire2233) after u_elastic0's load logic
+                    u_elastic2 and u_elastic3 entry gates -1.34 and -1.26 ns; u_elastic0/rec_data[1] -1.10 ns
+   clock trim       tap spread 0.355 -> 0.199 ns (39 tap buffer steps), 7 delay cells for early registers
+   after sizing     slow setup -0.240 ns (TNS -0.725 ns), fast hold +0.031 ns (estimated on the changed nets)
+
+The ECO may only size cells, since a new buffer would need a new path through the full arm, so setup stays open on
+this layout. The held stretch west of the pin openings pushed part of ``u_elastic0`` away from the gate copies
+that its enables drive.
+
 Still open from this run: the hold cells grew from 2,956 to 4,554 um2, which moved slow setup at global route down
 to +0.027 ns; the 59 antenna nets go to the antenna stage; the global route's overflow of 611 is not zero, so the
 issue's rule of no overflow before detailed routing is not met, even though the router finished. The top's whole
-back end, from the tree to GDS, has not run to the end on this layout yet: the ECO stage was started after it.
+back end, from the tree to GDS, has not run to the end on this layout: the ECO's routing was still running when this
+record was written.
