@@ -56,8 +56,10 @@ global-route database, routed again, repeated its markers exactly (670 after pas
 Route 14 (commit a252728) finished detailed routing in 67 minutes at 8 threads with one marker left, a TopMetal2
 spacing marker beside the arm's VSS strap, on route 8's course (680 markers after pass 3, 1 after pass 12). Its
 global route still overflowed by 611, and 59 nets were over the antenna ratio after routing, for the antenna stage
-(`runs/inishmore_ra_route_14.rst`). Its ECO, antenna, GDS and timing stages had not finished when these figures
-were written, so the top still has no sign-off run on the current flow.
+(`runs/inishmore_ra_route_14.rst`). Its extraction read slow setup -1.095 ns before the ECO, on the elastic
+buffers' clock gate enables, which reach the gate copies at distant taps through chains of wire buffers, and the
+ECO's sizing left an estimated -0.240 ns. The ECO's routing, the antenna stage, the GDS and the timing stage had not
+finished when these figures were written, so the top still has no sign-off run on the current flow.
 
 Every routing stage has a time-out that fails it. The flat check measures hold at the typical corner too and lists
 the insertion of every clock sink. Its -0.163 ns setup miss on route 8 is the elastic path above, with 0.86 ns of
