@@ -98,11 +98,17 @@ clock gates reach gate copies at distant taps through long chains of wire buffer
    after sizing     slow setup -0.240 ns (TNS -0.725 ns), fast hold +0.031 ns (estimated on the changed nets)
 
 The ECO may only size cells, since a new buffer would need a new path through the full arm, so setup stays open on
-this layout. The held stretch west of the pin openings pushed part of ``u_elastic0`` away from the gate copies
+this layout. The ECO's routing of the 149 changed nets finished clean, and the stage took 29 minutes (route 8's: 79):
+
+.. code-block:: text
+
+   ECO routing      1,491 256 227 19 6 6 0 markers after passes 0-6
+   after the ECO    slow setup -0.239 ns (TNS -0.898 ns), hold +0.129 ns; fast hold -0.006 ns (extracted)
+ The held stretch west of the pin openings pushed part of ``u_elastic0`` away from the gate copies
 that its enables drive.
 
 Still open from this run: the hold cells grew from 2,956 to 4,554 um2, which moved slow setup at global route down
 to +0.027 ns; the 59 antenna nets go to the antenna stage; the global route's overflow of 611 is not zero, so the
 issue's rule of no overflow before detailed routing is not met, even though the router finished. The top's whole
-back end, from the tree to GDS, has not run to the end on this layout: the ECO's routing was still running when this
-record was written.
+back end, from the tree to GDS, has not run to the end on this layout: the antenna stage was still running when
+this record was written.

@@ -326,7 +326,7 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 106,164; first 400 um at 30%; 1,145 markers at 1,400 to 1,600 um
    * - inishmore_ra route 14
      - a252728
-     - detailed routing finished (67 minutes, 1 marker); ECO started
+     - detailed routing finished (67 minutes, 1 marker); ECO 29 minutes, 0 markers, extracted slow -0.239, fast hold -0.006
      - +0.027 (global routes)
      - 0
      - +0.071 (global routes, fast)

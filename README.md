@@ -58,8 +58,9 @@ spacing marker beside the arm's VSS strap, on route 8's course (680 markers afte
 global route still overflowed by 611, and 59 nets were over the antenna ratio after routing, for the antenna stage
 (`runs/inishmore_ra_route_14.rst`). Its extraction read slow setup -1.095 ns before the ECO, on the elastic
 buffers' clock gate enables, which reach the gate copies at distant taps through chains of wire buffers, and the
-ECO's sizing left an estimated -0.240 ns. The ECO's routing, the antenna stage, the GDS and the timing stage had not
-finished when these figures were written, so the top still has no sign-off run on the current flow.
+ECO's sizing left -0.239 ns (TNS -0.898 ns) and fast hold -0.006 ns on the extracted layout after its routing,
+which finished clean in a 29-minute stage. The antenna stage, the GDS and the timing stage had not finished when
+these figures were written, so the top still has no sign-off run on the current flow.
 
 Every routing stage has a time-out that fails it. The flat check measures hold at the typical corner too and lists
 the insertion of every clock sink. Its -0.163 ns setup miss on route 8 is the elastic path above, with 0.86 ns of
@@ -72,7 +73,7 @@ CI at both levels.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, partition, every mode, slow and fast, extracted | no negative slack | setup 0 slow with latches (flops +0.402 ns, outputs +0.306 ns), hold +0.068 ns fast | ra_site sign-off 7 (commit e1966e4) and 8 (commit 34fb402) |
-| Clock, top | no negative slack | setup -0.032 ns slow (1 endpoint), hold -0.118 ns fast (21 endpoints, on unfinished wires; +0.057 ns after the ECO) (open); route 14 extracted before its ECO -1.095 ns slow, after sizing -0.240 ns (estimate), on the elastic buffers' clock gate enables (open) | inishmore_ra route 8 (antenna routing held to 5 passes), inishmore_ra route 14 |
+| Clock, top | no negative slack | setup -0.032 ns slow (1 endpoint), hold -0.118 ns fast (21 endpoints, on unfinished wires; +0.057 ns after the ECO) (open); route 14 extracted -1.095 ns slow before its ECO, -0.239 ns slow and -0.006 ns fast after it, on the elastic buffers' clock gate enables (open) | inishmore_ra route 8 (antenna routing held to 5 passes), inishmore_ra route 14 |
 | Capture rate | at least 1.0 record per cycle per site | 1.000 | bench workload |
 | Allocation of a full 512-entry list | at most 18,000 cycles | 11,487 | bench workload |
 | Partition cells | estimate 17,000 (ceiling 34,000) | 24,122 synthesized, 32,982 final | ra_site sign-off 7 |
@@ -80,7 +81,7 @@ CI at both levels.
 | Partition utilization, aspect | 52%, 1.5:1 | 53.0%, 1.500 (core 1,769.28 x 1,179.36 um) | ra_site sign-off 8 |
 | Die area | partition at most 2,141,000 um2, top at most 9,370,000 um2 | partition 2,102,273 um2; top 9,207,949 um2 (3,672.96 x 2,506.98 um) | ra_site sign-off 8, inishmore_ra route 14 floorplan |
 | Top global route | no overflow before detailed routing | 611 (TopMetal1 309, Metal5 213) (open) | inishmore_ra route 14 |
-| Top back end, clock tree to GDS, 8 threads | under 3 hours, 0 router markers | detailed routing 67 minutes with 1 marker after pass 12; clock tree to global route 4 minutes; ECO, antenna and GDS not yet run to the end (open) | inishmore_ra route 14 |
+| Top back end, clock tree to GDS, 8 threads | under 3 hours, 0 router markers | detailed routing 67 minutes with 1 marker after pass 12; clock tree to global route 4 minutes; ECO 29 minutes, 0 markers; antenna and GDS not yet run to the end (open) | inishmore_ra route 14 |
 | Top die, channels between partitions | 50 um at most | 3,672.96 x 2,506.98 um, cross 49.92 x 49.98 um; every floorplan target passes | check-floorplan-targets on inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Clock insertion | at most 5.1 ns | 4.892 ns slow, 2.129 ns fast (flat check) | inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Tap arrivals | within 150 ps | 0.276 ns slow (open), 0.144 ns fast (flat check); 0.191 ns slow after the ECO's trim | inishmore_ra route 8 (antenna routing held to 5 passes) |
