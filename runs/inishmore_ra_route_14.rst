@@ -110,5 +110,6 @@ that its enables drive.
 Still open from this run: the hold cells grew from 2,956 to 4,554 um2, which moved slow setup at global route down
 to +0.027 ns; the 59 antenna nets go to the antenna stage; the global route's overflow of 611 is not zero, so the
 issue's rule of no overflow before detailed routing is not met, even though the router finished. The top's whole
-back end, from the tree to GDS, has not run to the end on this layout: the antenna stage was still running when
-this record was written.
+back end, from the tree to GDS, has not run to the end on this layout. The antenna stage's first round (59 nets)
+routed clean (1,438 205 197 33 3 3 0 markers after passes 0-6) and left 1 net over the ratio; its second round was
+at 22 markers in pass 3 when the session ended, so finish, GDS, timing and sign-off of the top did not run.

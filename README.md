@@ -59,8 +59,9 @@ global route still overflowed by 611, and 59 nets were over the antenna ratio af
 (`runs/inishmore_ra_route_14.rst`). Its extraction read slow setup -1.095 ns before the ECO, on the elastic
 buffers' clock gate enables, which reach the gate copies at distant taps through chains of wire buffers, and the
 ECO's sizing left -0.239 ns (TNS -0.898 ns) and fast hold -0.006 ns on the extracted layout after its routing,
-which finished clean in a 29-minute stage. The antenna stage, the GDS and the timing stage had not finished when
-these figures were written, so the top still has no sign-off run on the current flow.
+which finished clean in a 29-minute stage. The antenna stage's first round routed clean and left one net over the ratio;
+its second round, the GDS and the timing stage had not finished when these figures were written, so the top still
+has no sign-off run on the current flow.
 
 Every routing stage has a time-out that fails it. The flat check measures hold at the typical corner too and lists
 the insertion of every clock sink. Its -0.163 ns setup miss on route 8 is the elastic path above, with 0.86 ns of
