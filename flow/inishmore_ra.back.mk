@@ -8,7 +8,7 @@ FLOW_SDC = $(LEVEL_DIR)/flow.sdc
 EXTRACT_CORNERS = slow typ fast
 TIMING_CORNERS = slow typ fast
 
-.PHONY: cts repair grt congestion route antenna eco finish gds timing views final
+.PHONY: cts repair grt congestion route antenna eco finish gds image timing views final
 
 # Trunk, H-tree, local trees on the tap nets and their balancing delay
 cts: $(BACK_FROM)
@@ -71,6 +71,11 @@ gds: finish
 	  flow/image.py $(MACRO_GDS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- sh -c '$(PYTHON_EXE) flow/gds_top.py \
 	  $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.gds && $(PYTHON_EXE) flow/image.py $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.png'
 
+# Whole-die picture from the merged GDS, the partitions' contents included: the routing metals over the macros
+image: gds
+	@$(STAGE) image "" "$(LEVEL_DIR)/die.png" $(LEVEL_DIR)/final.gds flow/image_gds.py \
+	  -- $(PYTHON_EXE) flow/image_gds.py $(LEVEL_DIR)/final.gds $(LEVEL_DIR)/die.png
+
 # Extraction for every corner; tap arrivals and slack at each, one session a corner
 timing: finish
 	@$(STAGE) timing "EXTRACT_CORNERS TIMING_CORNERS $(filter RCX_% HTREE_%,$(.VARIABLES))" \
@@ -90,4 +95,4 @@ views: abstract
 	@for corner in $(EXTRACT_CORNERS); do cp $(LEVEL_DIR)/final_$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef; done
 	@cp constraints/$(DESIGN).*.sdc $(VIEWS)/
 
-final: gds timing views congestion
+final: gds image timing views congestion

@@ -112,4 +112,63 @@ to +0.027 ns; the 59 antenna nets go to the antenna stage; the global route's ov
 issue's rule of no overflow before detailed routing is not met, even though the router finished. The top's whole
 back end, from the tree to GDS, has not run to the end on this layout. The antenna stage's first round (59 nets)
 routed clean (1,438 205 197 33 3 3 0 markers after passes 0-6) and left 1 net over the ratio; its second round was
-at 22 markers in pass 3 when the session ended, so finish, GDS, timing and sign-off of the top did not run.
+at 22 markers in pass 3 when the session ended, so finish, GDS, timing and sign-off of the top did not run then.
+
+Antenna stage, finish and sign-off
+----------------------------------
+
+The antenna stage was run again on the same ECO database. Its first attempt stopped at its time-out of 3,600 s in
+the second round's pass 5, with 22 markers, all within 3 um of (1615.5, 1246.5) in the horizontal arm; a 4-thread
+timing session ran beside it. The stage then locked every placed cell while the diodes were legalised
+(flow/antenna_top.tcl, commit d60fd70), and the second attempt finished in 3,286 s:
+
+.. code-block:: text
+
+   after detailed routing   59 nets over the antenna ratio
+   round 1                  72 diodes, 0 other cells moved; 1,438 205 197 33 3 3 0 markers after passes 0-6;
+                            1 net left (net2993 to u_ingress/push_data[121]_reg/D, Metal3 cumulative 203.89
+                            against 200)
+   round 2                  2 diodes, 0 other cells moved; 185 72 68 22 22 0 markers after passes 0-5
+   after round 2            0 nets over the ratio, 0 markers
+
+The marker counts of both attempts are the same pass by pass, so locking the cells did not change the router's
+work; the first attempt ran out of time with one pass left. At 3,286 s against 3,600 the stage's time-out has
+little room.
+
+Stage times of the whole back end at 8 threads, from the tree to GDS: cts 114 s, repair 33 s, grt 67 s, route
+4,038 s, ECO 1,728 s, antenna 3,286 s, finish 2 s, GDS 9 s, timing 21 s: 9,298 s (2 h 35 min), under the
+3-hour target, with 0 router markers on the final layout. The global route's overflow of 611 stays against the rule
+of none.
+
+The flow's own timing on the final layout (flow/taps_top.tcl, kit cell views 0.1.4):
+
+.. code-block:: text
+
+   slow   setup -0.243 ns (TNS -0.938 ns), hold +0.141 ns
+   typ    setup  0.000 ns, hold +0.030 ns
+   fast   setup  0.000 ns, hold +0.011 ns
+   taps   spread 0.327 ns slow, 0.291 ns typ, 0.231 ns fast (limit 0.150)
+   slow   insertion 4.475 ns (limit 5.100), skew over all sinks 0.593 ns (limit 0.700)
+
+Sign-off of the final layout (``signoff run signoff/inishmore_ra.toml --only lock,placement,macros,grid,routing,
+antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions``, run
+"inishmore_ra route 14 sign-off", from the checkout with the lock compared; drc in a run of its own):
+
+.. code-block:: text
+
+   PASS  lock placement grid antenna parasitics electrical macros corners clocks exceptions sdc power
+         constrained
+   PASS  routing, ir, lvs: each failed only because its pending row had nothing left under it
+   OPEN  slack: setup -0.117 ns at slow in func and mbist, 5 of 2,130 endpoints, 0.262 ns in all:
+         result_ready to u_mbist/state[1], [0], [2], [3] (-0.117, -0.069, -0.038, -0.015 ns) and
+         u_elastic2/full_reg to the u_elastic3/g_entry[1] clock gate (-0.024 ns); hold +0.025 ns
+   ir    VDD 0.38% (4.61 mV), VSS 0.35% (4.17 mV), against the top's 1%
+   power 104.59 mW; die 9,208,000 um2; top cell area 114,160 um2
+
+The worst path runs from the result_ready port at the south edge, through the result stage's handshake logic, to
+the BIST controller's state registers in the vertical arm's south half, through four placement buffers along the
+arm (u_result at 378 to 968 um, u_mbist at 764 to 934 um from the south edge). The elastic buffers' gate enables,
+the worst paths before the ECO, now pass by +0.079 ns or more except the one above.
+
+runs/inishmore_ra_route_14.png is the whole die drawn from the merged GDS (the ``image`` stage, flow/image_gds.py):
+the routing metals of the top and of the four partitions, over the SRAMs.

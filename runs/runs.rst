@@ -333,6 +333,24 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 611
      - 14,866 4,640 4,049 680 388 260 219 214 149 103 44 1 1 after passes 0-12
      - 108,164, hold cells 4.2%; both stretches held; 59 antenna nets
+   * - inishmore_ra route 14, antenna stage to GDS
+     - d60fd70 on route 14's ECO database
+     - final layout: antenna 3,286 s (first attempt stopped at its 3,600 s time-out), finish, GDS, timing; back end 9,298 s
+     - -0.243 (extracted, flow views)
+     - -0.938
+     - +0.011 (fast), +0.030 (typ)
+     - 611
+     - 0 markers, 0 antenna nets (185 72 68 22 22 0 after passes 0-5 of round 2)
+     - tap spread 0.327 slow; insertion 4.475; skew 0.593; picture inishmore_ra_route_14.png
+   * - inishmore_ra route 14 sign-off
+     - d60fd70, checkout, all checks but the function and logic groups and drc
+     - sign-off: 13 checks pass, routing, ir and lvs pass (pending rows to remove), slack open
+     - -0.117 (func and mbist, slow)
+     - -0.262
+     - +0.025
+     -
+     - drc in a run of its own
+     - 114,160 top cells; 104.59 mW; IR VDD 0.38%, VSS 0.35%
    * - inishmore_ra route 8, detailed routing replayed
      - route 8's global-route database, scratch run at 7 threads
      - detailed routing, passes 0-3

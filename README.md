@@ -28,11 +28,16 @@ check read N/A. Run "ra_site sign-off 8" repeated the whole sign-off on the same
 older revision of them, whose slow cells are about 2% faster, so the flow's own figures are the pessimistic ones
 (`runs/ra_site_signoff_7.rst`).
 
-The top `inishmore_ra` has no complete layout of the current flow. Its latest complete one is run "inishmore_ra
-route 8" (flow of commit d18cb40, antenna routing held to 5 passes), whose whole sign-off run failed with 22 checks
-passing: setup -0.032 ns on `u_elastic3/full_reg` to `u_elastic0/rec_data[19]_reg`, fast hold -0.118 ns on a scan
-path, VSS IR drop 3.32% (a Metal2 strap under the arm's VSS TopMetal1 strap, fixed in the grid since), and 134
-router markers that routing, LVS and DRC report.
+The top `inishmore_ra` has a complete layout of the current flow: route 14 (flow of commit a252728, antenna stage of
+commit d60fd70), 0 router markers, 0 antenna nets, back end 9,298 s at 8 threads. Its sign-off run "inishmore_ra
+route 14 sign-off" (checkout, commit d60fd70; every check but the function and logic groups, drc in a run of its own)
+passes placement, grid, routing, antenna, power, IR (VDD 0.38%, VSS 0.35%), LVS, DRC, electrical, clocks and the
+constraint checks. Slack is open: setup -0.117 ns at the slow corner (5 endpoints), from the result_ready port at the
+south edge to the BIST controller's state registers; hold passes (+0.025 ns). The function and logic checks, the
+project's own checks (flat timing, IR sum, current density, scan) and a whole `make signoff` have not run on this
+layout yet (`runs/inishmore_ra_route_14.rst`). Route 8's figures below are kept where route 14 has none.
+
+![Whole die, from the merged GDS](runs/inishmore_ra_route_14.png)
 
 The top's routing problem is the horizontal arm, 50 um wide, which about 200 to 240 signal nets cross at every
 point of its west half (`flow/arm_cut.tcl`) beside rows that repair leaves 55 to 75% full. Two causes were found
@@ -53,15 +58,10 @@ Placement regions that would have put the ingress and elastic buffers at the cen
 cross has no room for them there at a density that routes (`runs/inishmore_ra_place_trials.rst`). Route 8's own
 global-route database, routed again, repeated its markers exactly (670 after pass 3), so the tool has not changed.
 
-Route 14 (commit a252728) finished detailed routing in 67 minutes at 8 threads with one marker left, a TopMetal2
-spacing marker beside the arm's VSS strap, on route 8's course (680 markers after pass 3, 1 after pass 12). Its
-global route still overflowed by 611, and 59 nets were over the antenna ratio after routing, for the antenna stage
-(`runs/inishmore_ra_route_14.rst`). Its extraction read slow setup -1.095 ns before the ECO, on the elastic
-buffers' clock gate enables, which reach the gate copies at distant taps through chains of wire buffers, and the
-ECO's sizing left -0.239 ns (TNS -0.898 ns) and fast hold -0.006 ns on the extracted layout after its routing,
-which finished clean in a 29-minute stage. The antenna stage's first round routed clean and left one net over the ratio;
-its second round, the GDS and the timing stage had not finished when these figures were written, so the top still
-has no sign-off run on the current flow.
+Route 14 (commit a252728) finished detailed routing in 67 minutes at 8 threads with one marker left, which the ECO's
+routing cleared. Its global route still overflowed by 611. The ECO's clock trim and sizing took extracted slow setup
+from -1.095 ns to -0.239 ns (flow views); the antenna stage's two rounds (74 diodes, every other cell locked) ended
+with 0 antenna nets in 3,286 s, against a time-out of 3,600 s.
 
 Every routing stage has a time-out that fails it. The flat check measures hold at the typical corner too and lists
 the insertion of every clock sink. Its -0.163 ns setup miss on route 8 is the elastic path above, with 0.86 ns of
@@ -74,7 +74,7 @@ CI at both levels.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock, partition, every mode, slow and fast, extracted | no negative slack | setup 0 slow with latches (flops +0.402 ns, outputs +0.306 ns), hold +0.068 ns fast | ra_site sign-off 7 (commit e1966e4) and 8 (commit 34fb402) |
-| Clock, top | no negative slack | setup -0.032 ns slow (1 endpoint), hold -0.118 ns fast (21 endpoints, on unfinished wires; +0.057 ns after the ECO) (open); route 14 extracted -1.095 ns slow before its ECO, -0.239 ns slow and -0.006 ns fast after it, on the elastic buffers' clock gate enables (open) | inishmore_ra route 8 (antenna routing held to 5 passes), inishmore_ra route 14 |
+| Clock, top | no negative slack | setup -0.117 ns slow, func and mbist (5 endpoints, result_ready to u_mbist/state) (open); hold +0.025 ns | inishmore_ra route 14 sign-off (commit d60fd70) |
 | Capture rate | at least 1.0 record per cycle per site | 1.000 | bench workload |
 | Allocation of a full 512-entry list | at most 18,000 cycles | 11,487 | bench workload |
 | Partition cells | estimate 17,000 (ceiling 34,000) | 24,122 synthesized, 32,982 final | ra_site sign-off 7 |
@@ -82,15 +82,15 @@ CI at both levels.
 | Partition utilization, aspect | 52%, 1.5:1 | 53.0%, 1.500 (core 1,769.28 x 1,179.36 um) | ra_site sign-off 8 |
 | Die area | partition at most 2,141,000 um2, top at most 9,370,000 um2 | partition 2,102,273 um2; top 9,207,949 um2 (3,672.96 x 2,506.98 um) | ra_site sign-off 8, inishmore_ra route 14 floorplan |
 | Top global route | no overflow before detailed routing | 611 (TopMetal1 309, Metal5 213) (open) | inishmore_ra route 14 |
-| Top back end, clock tree to GDS, 8 threads | under 3 hours, 0 router markers | detailed routing 67 minutes with 1 marker after pass 12; clock tree to global route 4 minutes; ECO 29 minutes, 0 markers; antenna and GDS not yet run to the end (open) | inishmore_ra route 14 |
+| Top back end, clock tree to GDS, 8 threads | under 3 hours, 0 router markers | 9,298 s (2 h 35 min), 0 markers: tree to global route 214 s, detailed routing 4,038 s, ECO 1,728 s, antenna 3,286 s | inishmore_ra route 14 (commits a252728, d60fd70) |
 | Top die, channels between partitions | 50 um at most | 3,672.96 x 2,506.98 um, cross 49.92 x 49.98 um; every floorplan target passes | check-floorplan-targets on inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Clock insertion | at most 5.1 ns | 4.892 ns slow, 2.129 ns fast (flat check) | inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Tap arrivals | within 150 ps | 0.276 ns slow (open), 0.144 ns fast (flat check); 0.191 ns slow after the ECO's trim | inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 0.836 ns slow (open), 0.429 ns fast; inside a partition 0.545 ns slow (open), 0.242 ns fast (flat check); the partition alone 0.430 ns (sign-off), 0.452 ns (flow, slow) | inishmore_ra route 8 (antenna routing held to 5 passes); ra_site sign-off 8 |
 | Hold buffers | under 10% of cell area | partition 3.64%, top 6.43% (flat check) | inishmore_ra route 8 (antenna routing held to 5 passes) |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.060% VDD, 0.055% VSS; top 0.218% VDD, 3.316% VSS; both levels 0.278% VDD, 3.371% VSS (open; cause fixed in route 9's grid, not yet measured) | ra_site sign-off 5, inishmore_ra route 8 (antenna routing held to 5 passes), check-ir |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.060% VDD, 0.055% VSS; top 0.38% VDD, 0.35% VSS (sign-off); the sum by check-ir not yet run on route 14 | ra_site sign-off 5, inishmore_ra route 14 sign-off |
 | DC current density of the grid | technology LEF's limits | both levels pass (top worst VSS Metal2 0.889 mA/um against 2.0) | check-em on inishmore_ra route 8 (antenna routing held to 5 passes) |
-| DRC, LVS | clean | partition clean; top DRC 6 spacing markers, LVS 8 shorts, all at the router's markers (open) | ra_site sign-off 5, inishmore_ra route 8 (antenna routing held to 5 passes) |
+| DRC, LVS | clean | partition clean; top clean (DRC, LVS, routing, antenna) | ra_site sign-off 5, inishmore_ra route 14 sign-off (commit d60fd70) |
 | Scan shift through every chain | every bit out | all four flat chains (4,493 to 4,498 flops) pass on both levels' final netlists | check-scan on inishmore_ra route 8 (antenna routing held to 5 passes) |
 | Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; pass; 27 of 30 and 20 of 20 partition, 30 of 30 and 19 of 20 top | `make test` |
 
