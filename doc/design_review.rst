@@ -5,7 +5,9 @@ The plan was reviewed before design work, by working concrete cases through it, 
 written. Each row is a fault that a case showed, with the change now in the plan and the interface and the test or
 run that covers it. Rows 13 to 17 come from the second review, and some of them replace a fix of the first. Rows 18
 and 19 were found by reasoning about the design afterwards, row 19 while reading the scan timing of the first routed
-top.
+top. Rows 20 and 21 come from the sign-off timing of the top's route 14, and their fixes were reviewed against the
+requirements and the plan by working cases through the old and new logic cycle by cycle, before the top was built
+again.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +147,20 @@ top.
        shift), so the chains shift correctly. Changing the latch's phase changes the partition's scan_out budget
        and needs the partition signed off again.
      - sign-off slack in mode shift at both levels; make check-scan
+   * - 20
+     - ``result_ready`` changes 3.9 ns after the clock at the south edge. It reached the BIST controller's state
+       register through the result unit's load logic and ``report_taken``, 800 um up the vertical arm, and missed
+       setup by 0.117 ns at the slow corner.
+     - serious
+     - ``report_taken`` comes from a register, a cycle after the first report word is loaded. The controller stays
+       in REPORT for that cycle, when the result unit reads ``report_valid`` nowhere, so no port changes.
+     - bench runs bist and bist_fault; port traces of all bench runs compared with the old RTL; sign-off slack
+   * - 21
+     - An elastic buffer's full flag went to the ingress at the centre and decided the move into all four
+       buffers, whose entry clock gates sit along the other arms. The hop from one arm through the centre to
+       another missed setup by 0.024 ns after the ECO (0.032 ns on an earlier layout).
+     - minor
+     - The move reads no full flag. ``fail_ready`` takes a beat only while every buffer has room for it and the
+       beat ahead of it, so a beat in the input register always finds room. The buffers' full flags are removed.
+     - the buffers' no_overflow assertion in every bench run (seen to fire with the credit limit raised to 4);
+       port traces of all bench runs compared with the old RTL; sign-off slack

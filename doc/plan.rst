@@ -84,6 +84,9 @@ lanes that carry something (a record with ``valid`` or ``last`` high, or a geome
 empty lane costs a site no cycle. ``fail_ready`` comes from a register that is set only while every elastic buffer
 has room for the beats that can still be in flight behind it (the input register, the decode register and the beat
 taken in the same cycle). Four entries are enough for that round trip while the partition takes one entry a cycle.
+Because that credit already guarantees room, the move from the input register into the buffers reads no flag of
+theirs and is decided from the ingress's own registers. No path then runs from one arm's buffer through the centre to
+another arm's buffer in one cycle.
 Note that the stream is shared. A site that is busy allocating holds ``fail_ready`` low for all four sites once its
 buffer fills.
 
@@ -97,8 +100,10 @@ report.
 
 ``ra_result`` takes site 0's link. It knows the length of each packet from the header's spares field (one header,
 the spare words and a pad word when the sum is odd). It pairs words only within a packet and can insert the two-word
-BIST report between packets. Its output register is followed by a two-entry skid buffer, so ``result_ready`` goes
-straight into a register.
+BIST report between packets. Its output register is loaded when it is empty or being taken, so ``result_ready``
+reaches only the unit's own load logic and clock gates. The unit tells ``ra_mbist`` that the report was taken from
+a register, a cycle after the first report word was loaded, so the port's 3.9 ns budget does not have to reach the
+BIST controller's state register.
 
 Partition
 ---------

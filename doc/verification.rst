@@ -154,7 +154,11 @@ running out of one dimension, and the test-mode reset bypass with reset pulses s
 Four survivors can't change a port. A skid buffer's port register and the partition's copy of ``bist_en`` reload
 from reset values at every edge of a reset that lasts at least three edges, a collar's guard around ``BIST_EN``
 repeats what the BIST controller already keeps, and one load condition of the signature unit is overwritten before
-it is read. Coverage is held to 90% of lines and branches at both levels and runs in CI.
+it is read. A fifth survivor, drawn in the top's run after the report hand-off and the ingress's move were changed,
+can't change a port either. With the allocator's stack full, a push that also shifts the entries at and above
+``depth - 1`` only moves entries that the same push overwrites or that lie beyond the stack's depth, and those are
+written again before any region reads them. Coverage is held to 90% of lines and branches at both levels and runs
+in CI.
 
 Scan and four-state simulation
 ------------------------------

@@ -22,7 +22,6 @@ module inishmore_ra (
   logic [127:0] push_data;
   logic [11:0]  level_next;
   logic [3:0]   buffer_empty;
-  logic [3:0]   buffer_full;
   logic         bist_start;
   logic [3:0]   region_open;
   logic         report_valid;
@@ -69,7 +68,6 @@ module inishmore_ra (
     .push_cfg    (push_cfg),
     .push_data   (push_data),
     .level_next  (level_next),
-    .buffer_full (buffer_full),
     .bist_start  (bist_start),
     .region_open (region_open),
     .report_sent (report_sent)
@@ -84,7 +82,6 @@ module inishmore_ra (
     .push_data  (push_data[0 +: 32]),
     .level_next (level_next[0 +: 3]),
     .empty      (buffer_empty[0]),
-    .full       (buffer_full[0]),
     .rec_valid  (rec_valid[0]),
     .rec_ready  (rec_ready[0]),
     .rec_cfg    (rec_cfg[0]),
@@ -100,7 +97,6 @@ module inishmore_ra (
     .push_data  (push_data[32 +: 32]),
     .level_next (level_next[3 +: 3]),
     .empty      (buffer_empty[1]),
-    .full       (buffer_full[1]),
     .rec_valid  (rec_valid[1]),
     .rec_ready  (rec_ready[1]),
     .rec_cfg    (rec_cfg[1]),
@@ -116,7 +112,6 @@ module inishmore_ra (
     .push_data  (push_data[64 +: 32]),
     .level_next (level_next[6 +: 3]),
     .empty      (buffer_empty[2]),
-    .full       (buffer_full[2]),
     .rec_valid  (rec_valid[2]),
     .rec_ready  (rec_ready[2]),
     .rec_cfg    (rec_cfg[2]),
@@ -132,7 +127,6 @@ module inishmore_ra (
     .push_data  (push_data[96 +: 32]),
     .level_next (level_next[9 +: 3]),
     .empty      (buffer_empty[3]),
-    .full       (buffer_full[3]),
     .rec_valid  (rec_valid[3]),
     .rec_ready  (rec_ready[3]),
     .rec_cfg    (rec_cfg[3]),

@@ -9,7 +9,6 @@ module ra_elastic (
   input  logic [31:0] push_data,
   output logic [2:0]  level_next,
   output logic        empty,
-  output logic        full,
   output logic        rec_valid,
   input  logic        rec_ready,
   output logic        rec_cfg,
@@ -40,12 +39,10 @@ module ra_elastic (
       level     <= 3'd0;
       rec_valid <= 1'b0;
       empty     <= 1'b1;
-      full      <= 1'b0;
     end else begin
       level     <= level_next;
       rec_valid <= level_next != 3'd0;
       empty     <= level_next == 3'd0;
-      full      <= level_next == 3'(DEPTH);
     end
   end
 

@@ -15,7 +15,6 @@ module ra_ingress (
   output logic         push_cfg,
   output logic [127:0] push_data,
   input  logic [11:0]  level_next,
-  input  logic [3:0]   buffer_full,
   output logic         bist_start,
   output logic [3:0]   region_open,
   input  logic         report_sent
@@ -104,7 +103,10 @@ module ra_ingress (
   assign push_cfg  = bank_header;
   assign push_data = bank_data;
 
-  assign move = bank_full & ~lock & ~|buffer_full;
+  // No full flag is read here. fail_ready took the beat only with room for it and the beat ahead of it, and no
+  // other beat is pushed while it waits, so every buffer is below full. The buffers' no_overflow assertion checks
+  // it, and the move is decided from our own registers.
+  assign move = bank_full & ~lock;
 
   // BIST lock and ready
   assign lock_next  = (lock & ~report_sent) | (move & is_start);

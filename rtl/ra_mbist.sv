@@ -176,6 +176,7 @@ module ra_mbist (
           end
         end
 
+        // report_taken comes the cycle after the result unit loaded the first report word
         REPORT: begin
           if (report_taken) begin
             state <= SENDING;

@@ -182,7 +182,15 @@ module ra_result (
     end
   end
 
-  assign report_taken = load_first;
+  // Registered, so that result_ready reaches no register outside this unit. report_valid is still high in the
+  // next cycle, when we are in REPORT_SECOND and read it nowhere.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_taken <= 1'b0;
+    end else begin
+      report_taken <= load_first;
+    end
+  end
 
   // output register
   ra_clock_gate u_out_gate (
