@@ -71,10 +71,12 @@ gds: finish
 	  flow/image.py $(MACRO_GDS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) -- sh -c '$(PYTHON_EXE) flow/gds_top.py \
 	  $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.gds && $(PYTHON_EXE) flow/image.py $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.png'
 
-# Whole-die picture from the merged GDS, the partitions' contents included: the routing metals over the macros
+# Whole-die picture from the merged GDS, the partitions' contents included: the routing metals over the macros.
+# A second picture shows the cross's centre with its cells.
 image: gds
-	@$(STAGE) image "" "$(LEVEL_DIR)/die.png" $(LEVEL_DIR)/final.gds flow/image_gds.py \
-	  -- $(PYTHON_EXE) flow/image_gds.py $(LEVEL_DIR)/final.gds $(LEVEL_DIR)/die.png
+	@$(STAGE) image "IMAGE_CENTRE" "$(LEVEL_DIR)/die.png $(LEVEL_DIR)/centre.png" $(LEVEL_DIR)/final.gds flow/image_gds.py \
+	  -- sh -c '$(PYTHON_EXE) flow/image_gds.py $(LEVEL_DIR)/final.gds $(LEVEL_DIR)/die.png && \
+	  $(PYTHON_EXE) flow/image_gds.py $(LEVEL_DIR)/final.gds $(LEVEL_DIR)/centre.png $(IMAGE_CENTRE)'
 
 # Extraction for every corner; tap arrivals and slack at each, one session a corner
 timing: finish

@@ -46,7 +46,19 @@ module ra_sram_1p512x32 (
     rdata <= dout;
   end
 
-  // Checked out of reset only: before the first reset the enables hold their power-up state
-  read_write_exclusive : assert property (@(posedge clk) disable iff (!rst_n) !(read && write));
+  // Checked once reset has been seen low at a clock edge. Before that the enables hold their power-up state. A reset
+  // that is low from power-up gives the partition's reset register no negedge in simulation, so the register
+  // clears only at the first clock edge.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  read_write_exclusive : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(read && write));
+`endif
 
 endmodule

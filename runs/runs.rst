@@ -360,6 +360,33 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      -
      - 18,490 5,689 4,829 670, as in route 8
      - 391 markers at 1,400 to 1,600 um, none in the first 400 um
+   * - inishmore_ra route 15 bench
+     - 29e048a (report_taken registered, move without full flags)
+     - sign-off groups lock, design, bench, coverage, mutants on the RTL
+     -
+     -
+     -
+     -
+     -
+     - all pass; port traces of the 12 bench runs identical to the RTL before the change
+   * - ra_site sign-off 9
+     - 29e048a, both levels built again on a new machine, ra_site-final at 6 threads (21 minutes)
+     - SIGNOFF PASS, 30 checks, lock compared
+     - 0 (latches)
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 547,767, 32,982 cells, 23.99 mW: the figures of sign-off 8 again
+   * - CI trial
+     - 29e048a, clean worktree, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     - passed in 771 s
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,

@@ -180,3 +180,6 @@ RCX_FAST_FACTOR = 0.88
 # Views of the routed top, from its extracted parasitics
 ABSTRACT_DB = final
 ABSTRACT_AFTER = timing
+
+# Pictures: the cross's centre, x0 y0 x1 y1 in um
+IMAGE_CENTRE = 1686 1178 1986 1328
