@@ -48,3 +48,91 @@ Neither change may alter a port. Both were checked as follows.
    PASS  coverage     3 of 3 items passed, 75 s
    PASS  mutants      2 of 2 items passed, 577 s
    figures: bench_capture_rate=1 bench_alloc_cycles=11487
+
+Partition
+---------
+
+The machine was new, so ``make ra_site-final`` built the partition from the checkout at 6 threads in 21 minutes
+(synthesis 16 s, placement 60 s, tree 49 s, global route 106 s, detailed routing 558 s, ECO 303 s, timing 88 s).
+Its sign-off ("ra_site sign-off 9", commit 29e048a, 27 minutes at ``-j 4``) gave SIGNOFF PASS with 30 checks and the
+figures of "ra_site sign-off 8" to the last digit (547,767 um2 of cells, 23.99 mW, fast hold +0.0679 ns), so the
+flow repeats on a new machine.
+
+Top back end
+------------
+
+Stage times at 8 threads, from the tree to GDS: cts 65 s, repair 17 s, global route 26 s, detailed routing 3,368 s,
+ECO 963 s, antenna 194 s, finish 1 s, GDS 4 s, timing 10 s. That is 4,648 s (1 h 17 min) against route 14's 9,298 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Route 14
+     - Route 15
+   * - slow setup at global route (flow views)
+     - +0.027 ns
+     - +0.429 ns
+   * - global-route overflow
+     - 611
+     - 569 (TopMetal1 343, Metal5 137, Metal4 85)
+   * - markers after detailed routing passes 0 to 4
+     - 14,866 4,640 4,049 680 388
+     - 13,589 4,034 3,723 420 79, then 13 1 1 0 in passes 5 to 8
+   * - slow setup before the ECO, extracted
+     - -1.095 ns
+     - +0.082 ns (TNS -0.250 ns in latches' borrowing)
+   * - tap spread before and after the ECO's trim, slow
+     - 0.327 ns after
+     - 0.349 ns before, 0.107 ns after (39 tap buffer steps)
+   * - slow setup after the ECO, extracted
+     - -0.239 ns
+     - +0.401 ns
+   * - fast hold after the ECO, extracted
+     - -0.006 ns
+     - +0.009 ns
+   * - antenna stage
+     - 3,286 s, two rounds, 74 diodes
+     - 194 s, one round, 77 diodes on 55 nets, 0 nets left
+
+The final timing stage (``flow/taps_top.tcl``) read tap arrivals of 2.119 to 2.267 ns at the slow corner (spread
+0.148 ns), 1.351 to 1.500 ns typical (0.149 ns) and 0.857 to 0.985 ns fast (0.128 ns), against 0.150 ns. Insertion
+was 4.307 ns slow and skew over all sinks 0.551 ns slow, through the partition's Liberty view.
+
+The congestion stage failed once because the new machine had no ``xvfb-run``. Debian's xvfb was installed and the
+stage ran: 247 gcells over capacity in the global route, most of them on TopMetal1 in the vertical arm
+(``inishmore_ra_route_15_congestion.png``).
+
+Sign-off
+--------
+
+"inishmore_ra route 15 sign-off" ran every check from the checkout (commit 29e048a with the image stage's edits
+uncommitted) at ``-j 8``: 28 passed, and it failed as follows.
+
+::
+
+   FAIL  slack        60 of 61 items passed, 41 s
+           fail pending/*: nothing fails under the pending row inishmore_ra:slack: remove the row
+   FAIL  gatesim      12 of 24 items passed, 190 s
+           fail final/test=workload: fails from seed1: %Error: ra_sram_1p512x32.sv:50: Assertion failed in
+           inishmore_ra_tb.dut.u_u_site1.u_sram_fail_list.read_write_exclusive
+   SIGNOFF FAIL inishmore_ra (not signed off): 28 passed; failed: gatesim, slack; open: record
+
+Setup and hold pass in every mode and corner: hold +0.0217 ns fast, +0.0801 ns typical; setup 0 ns on the scan
+lock-up latch's borrowing and +1.117 ns on the worst output. The only failure of slack was the stale pending row.
+IR drop was VDD 0.414% (4.97 mV) and VSS 0.380% (4.56 mV), power 104.72 mW, 113,527 um2 of top cells.
+
+The gate-level runs of the final netlist failed with random initial values from seed 1 in all 12 runs, and passed
+with seeds 2 and 3 and with all ones. A trace of the first edge showed the cause. The bench holds ``rst_n`` low
+from 0.87 ns, and the top's synchronizer clears at once, so the partitions' ``rst_n`` is low from power-up. The
+partition, which gate-level simulation at the top runs from its RTL, clears its reset register on a negedge of
+``rst_n``. With seed 1 that pin was low from time 0, so no negedge came, and the register kept its random 1 until the
+first clock edge cleared it. At that edge the fail list's SRAM wrapper saw its ``rst_n`` high and random read and
+write enables, and its assertion fired. On silicon the clear is level-sensitive, so this is a fault of the
+assertion's reset condition, not of the design. The SRAM wrappers' assertions now wait until reset has been seen
+low at a clock edge (commit f059cd4). The failing gate-level run passes with that change. With the fail list's read
+enable fed ``read | write``, the assertion still fires in the workload run.
+
+The partition's RTL change moved source lines, so its synthesized netlist changed in its source attributes, and
+both levels were built again as route 16.

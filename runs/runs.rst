@@ -387,6 +387,51 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      -
      -
      - passed in 771 s
+   * - inishmore_ra route 15
+     - 29e048a, both levels built on a new machine
+     - GDS; back end 4,648 s at 8 threads
+     - +0.401 (after the ECO, flow views)
+     - 0
+     - +0.009 (fast, flow)
+     - 569
+     - 0 markers; antenna 194 s, 77 diodes, 0 nets left
+     - tap spread 0.148 slow, 0.128 fast; insertion 4.307; skew 0.551
+   * - inishmore_ra route 15 sign-off
+     - 29e048a, checkout, every check
+     - SIGNOFF FAIL: gatesim (an SRAM wrapper's assertion before the first reset edge, seed 1) and the stale slack row
+     - 0 (latches), +1.117 (outputs)
+     - 0
+     - +0.0217 (fast)
+     -
+     - 0
+     - 113,527 top cells; 104.72 mW; IR VDD 0.414%, VSS 0.380%
+   * - ra_site sign-off 10
+     - f059cd4, the partition built again (route 16)
+     - SIGNOFF PASS, 29 checks, recorded
+     - 0 (latches)
+     - 0
+     - +0.0666 (fast)
+     - 0
+     - 0
+     - 548,362, 33,001 cells, 23.89 mW; skew 0.395 ns
+   * - inishmore_ra route 16
+     - f059cd4
+     - GDS; back end 1,487 s at 8 threads
+     - -0.109 (final timing, flow views)
+     - -0.109
+     - +0.016 (fast, flow)
+     - 344
+     - 0 markers; antenna 108 s, 61 diodes
+     - tap spread 0.178 slow after a trim that ran out of steps; insertion 4.561; skew 0.671
+   * - inishmore_ra route 16 sign-off
+     - f059cd4, checkout, every check
+     - SIGNOFF FAIL on the stale slack row only; 29 checks pass, gatesim among them
+     - 0 (latches)
+     - 0
+     - +0.0573 (fast)
+     -
+     - 0
+     - 113,683 top cells; 104.29 mW; IR VDD 0.416%, VSS 0.375%
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
@@ -395,4 +440,5 @@ again), ``inishmore_ra_route_8.rst`` (the end of route 7, route 8, route 9's sta
 (route 9's congestion and the global-route trials), ``ra_site_clock_trim.rst``, ``ra_site_signoff_6.rst`` (and
 the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread trials), ``inishmore_ra_route_11.rst``,
 ``ra_site_signoff_7.rst``, ``inishmore_ra_place_trials.rst``, ``inishmore_ra_route_12.rst``,
-``inishmore_ra_route_13.rst`` (with route 8's replay), ``inishmore_ra_route_14.rst``. The recorded figures of the signed-off partition are in ``signoff.csv``.
+``inishmore_ra_route_13.rst`` (with route 8's replay), ``inishmore_ra_route_14.rst``, ``inishmore_ra_route_15.rst``,
+``inishmore_ra_route_16.rst`` (routes 16 and 17). The recorded figures of the signed-off partition are in ``signoff.csv``.
