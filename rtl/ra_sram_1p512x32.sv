@@ -48,8 +48,11 @@ module ra_sram_1p512x32 (
 
   // Checked once reset has been seen low at a clock edge. Before that the enables hold their power-up state. A reset
   // that is low from power-up gives the partition's reset register no negedge in simulation, so the register
-  // clears only at the first clock edge.
-`ifndef SYNTHESIS
+  // clears only at the first clock edge. Synthesis drops every assertion, and it reads them in their first form so
+  // that the partition's netlist stays the one that was laid out and signed off.
+`ifdef SYNTHESIS
+  read_write_exclusive : assert property (@(posedge clk) disable iff (!rst_n) !(read && write));
+`else
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
