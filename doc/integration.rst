@@ -73,10 +73,9 @@ Clock and reset
 pin, a trunk of placed buffers runs north in the west margin on TopMetal1 and east along the horizontal arm on
 TopMetal2 to the centre of the cross, where an H-tree drives the four partition clock pins and the roots of the top
 logic's local trees. The specification allows up to 5.1 ns of insertion from the pin to any register or macro. The
-flat check on run "inishmore_ra route 8" measured 4.892 ns at the slow corner and 2.129 ns at the fast corner, on a
-layout whose routing near the centre of the cross is unfinished. The Liberty view carries that latency, and the
-chip's clock tree should be balanced against it so that the front end's and the consumer's registers see the same
-edge as the block's port registers.
+flat check on run "inishmore_ra route 17" measured 4.417 ns at the slow corner and 1.872 ns at the fast
+corner. The Liberty view carries that latency, and the chip's clock tree should be balanced against it so that the
+front end's and the consumer's registers see the same edge as the block's port registers.
 
 ``rst_n`` is asynchronous and active low. Its assertion clears the block at once, however short it is. Its release
 is synchronized by two ``clk`` edges at the top and one more register in each partition, so ``clk`` must be running
@@ -126,8 +125,8 @@ The minimum delay is 0 ns on every synchronous port. The block therefore meets h
 changes no earlier than the mean clock arrival at its port registers. Every port of the block is registered, so no
 path runs through it from an input to an output.
 
-Note that the top is not signed off, so the block's timing against these budgets has not been confirmed on a
-finished layout (see Sign-off status).
+Sign-off timed every port against these budgets on the layout of run "inishmore_ra route 17", in every mode at the
+slow, typical and fast corners (see Sign-off status).
 
 Modes and scan test
 -------------------
@@ -156,8 +155,8 @@ be held high while shifting.
 The block has four chains. Chain k runs from ``scan_in[k]`` through the top's own segment k and then through chain
 k of sites 3, 2, 1 and 0 to ``scan_out[k]``. Each segment ends in a lock-up latch, because every hop crosses from one
 clock tap to another. The reset-generating flops are not on the chains, and the clock gates take ``scan_en`` on
-their test enable. The check-scan run on the final netlists of run "inishmore_ra route 8" shifted every bit through
-all four chains, which hold 4,493 to 4,498 flops, so one load takes about 180 us at 25 MHz. In the RTL,
+their test enable. The check-scan run on the final netlists of run "inishmore_ra route 17" shifted every bit through
+all four chains, which hold 4,492 to 4,497 flops, so one load takes about 180 us at 25 MHz. In the RTL,
 ``scan_out`` is driven low, since the chains exist only in the netlist.
 
 Front end contract
@@ -226,35 +225,29 @@ paths. None of them is committed.
 Sign-off status
 ---------------
 
-The partition ``ra_site`` is signed off. Its sign-off run "ra_site sign-off 5" gave SIGNOFF PASS, and a rebuild from
-a clean checkout passed again with the same figures.
-
-The top ``inishmore_ra`` is not signed off, so the block as a whole is not signed off. Its latest complete layout is
-run "inishmore_ra route 8", whose last routing stage was held to 5 passes. That run passed 22 sign-off checks and
-missed the following:
+Both levels are signed off on the layout of run "inishmore_ra route 17", which was built from an empty build
+folder. The partition passed its whole sign-off as run "ra_site sign-off 11" (SIGNOFF PASS, 29 checks, recorded).
+The top passed its whole sign-off as run "inishmore_ra route 17 sign-off" (SIGNOFF PASS, recorded), with the
+partitions timed through their Liberty views and checked for LVS as black boxes that passed at their own level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 35 65
 
    * - Check
-     - Result in run "inishmore_ra route 8"
-   * - setup, slow corner
-     - -0.032 ns on 1 endpoint, an internal path from ``u_elastic3`` to ``u_elastic0``
-   * - hold, fast corner
-     - -0.118 ns on a scan path (+0.057 ns on the finished wires before the last routing stage)
+     - Result on route 17
+   * - setup and hold, every mode, slow, typical and fast
+     - met at both levels; the top's worst hold +0.0217 ns fast (sign-off), the flat check's +0.007 ns fast
    * - static IR drop
-     - ``VSS`` 3.32% on the top grid against 1.0% (``VDD`` 0.22% passes)
-   * - routing, DRC, LVS
-     - 134 router markers near the lower partitions' pins at the centre of the cross, reported as 35 routing
-       shorts, 6 DRC spacing markers and 8 LVS shorts
-   * - clock, flat check
-     - tap spread 0.276 ns against 0.150 ns and skew over all sinks 0.836 ns against 0.7 ns, at the slow corner
+     - ``VDD`` 0.474% and ``VSS`` 0.435% summed over both levels, against 3%
+   * - DRC, LVS, antenna, routing
+     - clean at both levels
+   * - clock
+     - insertion 4.417 ns, skew over all sinks 0.629 ns, partition taps within 0.034 ns (flat check, slow)
+   * - scan
+     - every bit shifted through all four chains (check-scan)
 
-The top's views of this run therefore carry unfinished wires and shorts. They serve the chip's floorplan, supply
-and timing planning, but not a tape-out. The ``VSS`` drop comes from a grid strap that had no via stacks to the
-rails. The current grid script corrects that, but its drop has not been measured yet. The README gives the current status and the full table of targets
-against measured results.
+The views of this run serve tape-out. What is still open is listed in the README.
 
 Known limits
 ------------

@@ -140,6 +140,12 @@ three random starts and from all ones, which also fills the macros. The design m
 word that it has not written since reset. The count memories are cleared after reset, the build writes every map
 word, and a scan reads only the part of the list that the region has written.
 
+At the top the partitions run from their RTL. A reset that is low from power-up gives their reset registers no
+negedge in simulation, so they clear only at the first clock edge, while silicon clears them at once. The SRAM
+wrappers' read and write assertions therefore start only once reset has been seen low at a clock edge. Before that
+change, one random start fired them at the first edge in every run of the top's final netlist (run "inishmore_ra
+route 15 sign-off").
+
 Coverage and mutants
 --------------------
 

@@ -102,7 +102,7 @@ was 4.307 ns slow and skew over all sinks 0.551 ns slow, through the partition's
 
 The congestion stage failed once because the new machine had no ``xvfb-run``. Debian's xvfb was installed and the
 stage ran: 247 gcells over capacity in the global route, most of them on TopMetal1 in the vertical arm
-(``inishmore_ra_route_15_congestion.png``).
+(``inishmore_ra_route_17_congestion.png``).
 
 Sign-off
 --------

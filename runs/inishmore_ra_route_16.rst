@@ -63,3 +63,50 @@ in their first form and simulation reads the form with ``reset_seen`` (commit 2c
 partition's synthesized netlist is byte for byte route 15's, which a synthesis into a scratch folder showed before
 the run. Route 17 is the build of that commit from an empty build folder in a fresh worktree: the partition, the top
 and their sign-offs.
+
+Route 17 gave route 15's layout again, marker for marker in detailed routing and figure for figure after the ECO
+(slow setup +0.401 ns, fast hold +0.009 ns, tap spread 0.107 ns after the trim, 77 antenna diodes), with the pictures
+byte for byte those of route 15. Its stage times at 8 threads were cts 67 s, repair 17 s, global route 24 s,
+detailed routing 3,443 s, ECO 922 s, antenna 170 s, finish 1 s, GDS 4 s and timing 9 s, 4,661 s in all. The
+partition's build took 21 minutes at 6 threads beside it.
+
+.. list-table:: Sign-off and own checks of route 17
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Run
+     - Result
+   * - ra_site sign-off 11
+     - SIGNOFF PASS, 29 checks, recorded; 547,767 um2, 23.99 mW, fast hold +0.0679 ns, skew 0.430 ns
+   * - inishmore_ra route 17 sign-off, first run
+     - 30 checks passed, recorded; failed only on the pending row ``inishmore_ra:record``, which had nothing
+       under it once the run recorded; the row was removed
+   * - inishmore_ra route 17 sign-off, second run
+     - SIGNOFF PASS, 31 checks
+   * - make check-flat-timing
+     - every line passes: setup met, hold +0.133 ns slow, +0.044 ns typical, +0.007 ns fast; insertion 4.417 ns;
+       skew 0.629 ns over all sinks and 0.452 ns inside a partition; partition taps within 0.034 ns; hold cells
+       6.88% (top) and 3.69% (partition)
+   * - make check-ir
+     - VDD 0.060% + 0.414% = 0.474%, VSS 0.055% + 0.380% = 0.435%, against 3%
+   * - make check-em
+     - both levels within the technology LEF's limits
+   * - make check-scan
+     - pass, all four chains (4,492 to 4,497 flops), 1,714 s with the other checks
+   * - make check-floorplan-targets, check-xprop
+     - pass
+
+::
+
+   PASS slow: insertion 4.417 ns at u_site1/u_must_repair/column_lines[17]_reg/CLK, at most 5.1
+   PASS slow: skew over all sinks 0.629 ns (u_elastic0/entry[62]_reg/CLK to u_site1/u_must_repair/column_lines[17]_reg/CLK), at most 0.7
+   PASS slow: skew inside u_site0 0.452 ns over 4301 sinks, at most 0.50
+   PASS slow: tap spread 0.034 ns, at most 0.150
+   PASS inishmore_ra: 484 hold cells, 7873 of 114484 um2 (6.88%), under 10%
+   PASS VDD: 0.060 + 0.414 = 0.474% of the supply, at most 3.0
+   PASS VSS: 0.055 + 0.380 = 0.435% of the supply, at most 3.0
+
+The stages and sign-offs were run as separate commands, the partition's sign-off beside the top's back end, so
+``make signoff`` itself did not run. Its time from an empty build folder is about 21 minutes for the partition,
+78 for the top's front and back end, 25 for the partition's sign-off, 11 for the top's, and 12 for the flat check
+and 25 for the scan check, which it runs one after another.

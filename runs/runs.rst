@@ -432,6 +432,51 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      -
      - 0
      - 113,683 top cells; 104.29 mW; IR VDD 0.416%, VSS 0.375%
+   * - ra_site sign-off 11
+     - 2c7a487 (e276eb1 on main), route 17's partition, from an empty build folder
+     - SIGNOFF PASS, 29 checks, recorded
+     - 0 (latches)
+     - 0
+     - +0.0679 (fast)
+     - 0
+     - 0
+     - 547,767, 32,982 cells, 23.99 mW; skew 0.430 ns: sign-off 9's figures again
+   * - inishmore_ra route 17
+     - 2c7a487, fresh worktree and empty build folder
+     - GDS; back end 4,661 s at 8 threads (route 3,443 s, ECO 922 s, antenna 170 s)
+     - +0.401 (after the ECO, flow views)
+     - 0
+     - +0.009 (fast, flow)
+     - 569
+     - 0 markers; 13,589 4,034 3,723 420 79 13 1 1 0, as route 15
+     - tap spread 0.148 slow; insertion 4.307; skew 0.551 (flow views); route 15 repeated exactly
+   * - inishmore_ra route 17 sign-off
+     - e276eb1, checkout, every check, recorded; run again after the stale record row was removed
+     - SIGNOFF PASS, 31 checks
+     - 0 (latches), +1.117 (outputs)
+     - 0
+     - +0.0217 (fast)
+     -
+     - 0
+     - 113,527 top cells; 104.72 mW; IR VDD 0.414%, VSS 0.380%
+   * - own checks on route 17
+     - e276eb1
+     - flat timing (691 s), IR sum, current density, floorplan targets, xprop: pass; scan pass, all four chains (4,492 to 4,497 flops), 1,714 s with the other checks
+     - 0 (flat, latches)
+     - 0
+     - +0.007 (flat, fast)
+     -
+     -
+     - insertion 4.417; skew 0.629; partition skew 0.452; hold cells 6.88% and 3.69%; IR 0.474% and 0.435%
+   * - CI trial
+     - e276eb1, clean worktree, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     - passed in 755 s
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,

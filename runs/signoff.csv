@@ -1,15 +1,30 @@
 name,figure,value
+inishmore_ra,bench_alloc_cycles,11487
+inishmore_ra,bench_capture_rate,1
+inishmore_ra,cell_area_um2,113527
+inishmore_ra,core_area_um2,8.70714e+06
+inishmore_ra,die_area_um2,9.20804e+06
+inishmore_ra,excepted_endpoints,1824
+inishmore_ra,exceptions,12
+inishmore_ra,hold_slack_ns,0.021654
+inishmore_ra,max_delays_ns,23
+inishmore_ra,period_ns,8.7
+inishmore_ra,power_mw,104.724
+inishmore_ra,setup_slack_ns,0
+inishmore_ra,synth_cells,3189
+inishmore_ra,timed_endpoints,9196
+inishmore_ra,wire_length_um,829695
 ra_site,bench_alloc_cycles,11487
 ra_site,bench_capture_rate,1
-ra_site,cell_area_um2,548362
+ra_site,cell_area_um2,547767
 ra_site,core_area_um2,2.08662e+06
 ra_site,die_area_um2,2.10227e+06
 ra_site,excepted_endpoints,0
 ra_site,exceptions,6
-ra_site,hold_slack_ns,0.06663
+ra_site,hold_slack_ns,0.067899
 ra_site,period_ns,8.7
-ra_site,power_mw,23.8903
+ra_site,power_mw,23.9864
 ra_site,setup_slack_ns,0
-ra_site,synth_cells,24115
+ra_site,synth_cells,24122
 ra_site,timed_endpoints,29646
-ra_site,wire_length_um,1.66736e+06
+ra_site,wire_length_um,1.66708e+06
