@@ -225,17 +225,19 @@ paths. None of them is committed.
 Sign-off status
 ---------------
 
-Both levels are signed off on the layout of run "inishmore_ra route 17", which was built from an empty build
-folder. The partition passed its whole sign-off as run "ra_site sign-off 11" (SIGNOFF PASS, 29 checks, recorded).
-The top passed its whole sign-off as run "inishmore_ra route 17 sign-off" (SIGNOFF PASS, recorded), with the
-partitions timed through their Liberty views and checked for LVS as black boxes that passed at their own level.
+The views to integrate are those of release 1.0 (commit cc7d6f1, tag ``v1.0``). One ``make signoff`` from a clean
+checkout built both levels and passed the whole sign-off of each (SIGNOFF PASS, 30 checks for the partition and 31
+for the top) and every check of the project's own, and the sign-off of each level passed again with the release
+bars. Its layout is that of run "inishmore_ra route 17", to the byte in both final DEFs. The top is signed off with
+the partitions timed through their Liberty views and checked for DRC and LVS as black boxes that passed at their
+own level.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - Check
-     - Result on route 17
+     - Result, release 1.0
    * - setup and hold, every mode, slow, typical and fast
      - met at both levels; the top's worst hold +0.0217 ns fast (sign-off), the flat check's +0.007 ns fast
    * - static IR drop
@@ -247,7 +249,7 @@ partitions timed through their Liberty views and checked for LVS as black boxes 
    * - scan
      - every bit shifted through all four chains (check-scan)
 
-The views of this run serve tape-out. What is still open is listed in the README.
+The views of this release serve tape-out. What is still open is listed in the README.
 
 Known limits
 ------------

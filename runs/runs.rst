@@ -477,6 +477,51 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      -
      -
      - passed in 755 s
+   * - release 1.0: ``make signoff``
+     - cc7d6f1, clean clone, empty build folder, 6 and 8 threads
+     - GDS, SIGNOFF PASS at both levels (30 and 31 checks), every own check passes; 9,608 s; top back end 4,157 s
+     - 0 (latches), +1.117 (outputs)
+     - 0
+     - +0.0217 (fast, sign-off), +0.007 (flat)
+     - 569
+     - 0 markers; route 3,028 s in 9 passes, as route 17
+     - final DEFs identical to route 17's; figures equal the record
+   * - release 1.0: ``signoff run --release``, both levels
+     - cc7d6f1, the release's build folder
+     - SIGNOFF PASS, 30 and 31 checks
+     - 0 (latches)
+     - 0
+     - +0.0679 partition, +0.0217 top (fast)
+     -
+     - 0
+     - mutants by the own bench: 27 of 30 partition, 29 of 30 top
+   * - inishmore_ra route 18
+     - 3a3de20 (clock-net fix)
+     - stopped in the first detailed-routing pass (70%, 1,027 violations)
+     - +0.417 (global route)
+     - 0
+     - +0.058 (fast, global route)
+     - 147
+     - not finished
+     - superseded by route 19, which carried all three changes
+   * - inishmore_ra route 19
+     - d4a1da6 (clock-net fix, partition taps, spacing rule), ``make signoff``
+     - stopped in detailed routing, pass 10
+     - +0.349 (global route)
+     - 0
+     - +0.086 (fast, global route)
+     - 55
+     - 84 violations after passes 8 and 9
+     - the router kept the spacing rule that the global router had dropped on five west-arm nets
+   * - inishmore_ra route 20
+     - 4b71dc8 (clock-net fix, partition taps), ``make signoff SIGNOFF_FLAGS=--release``
+     - GDS; top back end 1,270 s; top sign-off FAIL (setup, record), partition SIGNOFF PASS
+     - -0.005 (sign-off), -0.165 (flow views)
+     - -0.005
+     - +0.0686 (fast, sign-off)
+     - 142
+     - 0 markers; route 739 s in 10 passes
+     - tap spread 0.486 before and 0.201 after the trim; skew 0.806; insertion 4.558 (flow, slow)
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
@@ -486,4 +531,5 @@ again), ``inishmore_ra_route_8.rst`` (the end of route 7, route 8, route 9's sta
 the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread trials), ``inishmore_ra_route_11.rst``,
 ``ra_site_signoff_7.rst``, ``inishmore_ra_place_trials.rst``, ``inishmore_ra_route_12.rst``,
 ``inishmore_ra_route_13.rst`` (with route 8's replay), ``inishmore_ra_route_14.rst``, ``inishmore_ra_route_15.rst``,
-``inishmore_ra_route_16.rst`` (routes 16 and 17). The recorded figures of the signed-off partition are in ``signoff.csv``.
+``inishmore_ra_route_16.rst`` (routes 16 and 17), ``release_1_0.rst``, ``inishmore_ra_route_18.rst`` (routes 18 to 21
+and their global-route and clock-tree trials). The recorded figures of the signed-off partition are in ``signoff.csv``.

@@ -16,17 +16,15 @@ the verification plan and the design review table. Run records are in `runs/`.
 
 ## Status
 
-Both levels pass the whole sign-off on the layout of run "inishmore_ra route 17" (commit e276eb1), and the
-project's own checks pass on it. Route 17 was built from an empty build folder in a fresh checkout: the partition
-at 6 threads, the top's back end at 8 threads, then the sign-off of each level and the own checks, run as separate
-commands rather than as one `make signoff` (`runs/inishmore_ra_route_16.rst`). Release 1.0 has not been made.
+Release 1.0 is commit cc7d6f1, tagged `v1.0` (record `runs/release_1_0.rst`). One `make signoff` from a clean
+clone with an empty build folder gave SIGNOFF PASS at both levels and passed every one of the project's own checks
+in 2 h 40 min, and `signoff run --release` then passed at both levels. Its layout is that of run
+"inishmore_ra route 17" (commit e276eb1), repeated to the byte in both levels' final DEFs, so the figures below are
+the release's.
 
-- The partition `ra_site` passed as run "ra_site sign-off 11" (SIGNOFF PASS, 29 checks, recorded in
-  `runs/signoff.csv`), with the figures of sign-offs 8 and 9 to the last digit.
-- The top `inishmore_ra` passed as run "inishmore_ra route 17 sign-off" (SIGNOFF PASS, 31 checks). Its first run recorded the
-  figures and failed only on the stale pending row `inishmore_ra:record`, so the row was removed and the sign-off
-  was run again.
-- Route 17 repeats route 15 exactly. Route 15's sign-off failed in gate-level simulation, where an SRAM wrapper's
+- The partition `ra_site` passed with 30 checks, with the recorded figures of "ra_site sign-off 11".
+- The top `inishmore_ra` passed with 31 checks, with the recorded figures of "inishmore_ra route 17 sign-off".
+- Route 17 repeats route 15. Route 15's sign-off failed in gate-level simulation, where an SRAM wrapper's
   assertion fired at the first clock edge before a reset that was held from power-up had reached the partition's
   reset register in simulation. The assertions now start once reset has been seen low at an edge
   (`runs/inishmore_ra_route_15.rst`).
@@ -37,10 +35,14 @@ commands rather than as one `make signoff` (`runs/inishmore_ra_route_16.rst`). R
 Open, with cause (rows in `signoff/pending`):
 
 - Global-route overflow is 569 against none (TopMetal1 343 in the vertical arm, Metal5 137, Metal4 85). Detailed
-  routing still ends with 0 markers after 9 passes in 57 minutes. Routes 12 to 17 gave 344 to 1,657, none 0.
+  routing still ends with 0 markers, after 9 passes in 50 minutes. The cause is found: the global router holds
+  every net of the clock network, the local trees' 358 nets too, to the clock layers Metal5 to TopMetal2, and
+  their runs up the vertical arm can only use TopMetal1 there. Reading the constraints after the first global route
+  brings the overflow to 142 to 147 and detailed routing down to 739 s (route 20). That fix is not in release 1.0
+  (`runs/inishmore_ra_route_18.rst`).
 - The H-tree is not routed ahead of the signal nets with a non-default rule. The taps meet 150 ps only after the
-  post-route trim (0.349 ns before it on route 17).
-- Release 1.0 (`make signoff` from a clean checkout and `signoff run --release` at each level) has not been run.
+  post-route trim (0.349 ns before it). A double-spacing rule stalled detailed routing (route 19), and partition
+  taps at the H-tree's last level left the taps 0.201 ns apart after the trim (route 20).
 
 RTL freeze is at commit e276eb1, the last change to `rtl/`. Coverage (90% of lines and branches) and mutants run in
 CI at both levels; the last CI trial, on commit e276eb1 with an empty HOME, passed in 755 s.
@@ -58,8 +60,9 @@ CI at both levels; the last CI trial, on commit e276eb1 with an empty HOME, pass
 | Partition utilization, aspect | 52%, 1.5:1 | 53.0%, 1.500 (core 1,769.28 x 1,179.36 um) | ra_site sign-off 11 |
 | Die area | partition at most 2,141,000 um2, top at most 9,370,000 um2 | partition 2,102,273 um2; top 9,207,949 um2 (3,672.96 x 2,506.98 um) | sign-off goals, route 17 |
 | Top die, channels between partitions | 50 um at most | cross 49.92 x 49.98 um; every floorplan target passes | check-floorplan-targets on route 17 |
-| Top global route | no overflow before detailed routing | 569 (open) | inishmore_ra route 17 |
-| Top back end, clock tree to GDS, 8 threads | under 3 hours, 0 router markers | 4,661 s (1 h 18 min), 0 markers: detailed routing 3,443 s, ECO 922 s, antenna 170 s | inishmore_ra route 17 |
+| Top global route | no overflow before detailed routing | 569 (open) | route 17, release 1.0 |
+| Top back end, clock tree to GDS, 8 threads | under 3 hours, 0 router markers | 4,157 s (1 h 9 min), 0 markers: detailed routing 3,028 s, ECO 837 s, antenna 154 s | release 1.0 |
+| `make signoff` from a clean checkout | under 5 hours | 9,608 s (2 h 40 min), SIGNOFF PASS at both levels, every own check passes | release 1.0 |
 | Clock insertion | at most 5.1 ns | 4.417 ns slow, 1.872 ns fast (flat check) | route 17 |
 | Tap arrivals | within 150 ps | all 15 taps 0.148 ns slow, 0.128 ns fast (flow); partition pins 0.034 ns slow (flat) | route 17 |
 | Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 0.629 ns slow, 0.324 ns fast; inside a partition 0.452 ns slow (flat check) | route 17 |
@@ -70,7 +73,8 @@ CI at both levels; the last CI trial, on commit e276eb1 with an empty HOME, pass
 | Scan shift through every chain | every bit out | all four flat chains (4,492 to 4,497 flops) pass on both levels' final netlists | check-scan on route 17 |
 | Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; lines and branches 99.8% and 99.8% partition, 99.8% and 99.5% top; 27 of 30 and 20 of 20 partition, 29 of 30 and 19 of 20 top | route 17 sign-offs, `make test` |
 
-The clock figures marked flat come from `make check-flat-timing` (both levels' final netlists and extracted
+Every figure of the table was measured on route 17's layout and again, to the same digits, by release 1.0 (commit
+cc7d6f1), except the back-end and `make signoff` times, which are the release's. The clock figures marked flat come from `make check-flat-timing` (both levels' final netlists and extracted
 parasitics, `runs/inishmore_ra_route_17_flat.txt`), which refuses a layout whose flow stages have changed since.
 The flow's own tap report is `runs/inishmore_ra_route_17_taps.txt`. The SRAM figures rest on the kit's Liberty views.
 
