@@ -129,7 +129,9 @@ None of these changes is in release 1.0 (commit cc7d6f1), whose layout is route 
      - clock-net fix and partition taps, no spacing rule (4b71dc8), ``make signoff SIGNOFF_FLAGS=--release``
      - overflow 142; detailed routing 739 s with 0 markers (route 17: 3,028 s); top back end 1,270 s. Taps missed:
        0.486 ns before the trim and 0.201 ns after it (flow, slow), skew over all sinks 0.806 ns, and the top's
-       sign-off failed on setup (-0.005 ns into the ``u_elastic0/g_entry[3]`` gate copy at ``west11``)
+       sign-off failed on setup (-0.005 ns into the ``u_elastic0/g_entry[3]`` gate copy at ``west11``). The flat
+       check failed too: setup -0.165 ns slow, hold -0.038 ns fast, skew over all sinks 0.767 ns, partition taps
+       0.177 ns apart. Scan and IR passed (IR 0.479% and 0.440%). ``make signoff`` failed after 6,170 s
    * - route 21
      - clock-net fix alone (c2c5d63), ``make signoff SIGNOFF_FLAGS=--release``
      - see below

@@ -521,7 +521,7 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - +0.0686 (fast, sign-off)
      - 142
      - 0 markers; route 739 s in 10 passes
-     - tap spread 0.486 before and 0.201 after the trim; skew 0.806; insertion 4.558 (flow, slow)
+     - tap spread 0.486 before and 0.201 after the trim (flow); flat check failed: setup -0.165, hold -0.038 fast, skew 0.767, partition taps 0.177
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
