@@ -134,7 +134,13 @@ None of these changes is in release 1.0 (commit cc7d6f1), whose layout is route 
        0.177 ns apart. Scan and IR passed (IR 0.479% and 0.440%). ``make signoff`` failed after 6,170 s
    * - route 21
      - clock-net fix alone (c2c5d63), ``make signoff SIGNOFF_FLAGS=--release``
-     - see below
+     - overflow 147; detailed routing 1,698 s with 0 markers after 9 passes; top back end 1,968 s. Taps 0.347 ns
+       before the trim and 0.187 ns after it (flow, slow); skew over all sinks 0.665 ns; insertion 4.380 ns. Top
+       sign-off: every check passed but ``record`` (1,820 excepted endpoints against route 17's recorded 1,824),
+       hold +0.0662 ns fast, power 104.82 mW; partition SIGNOFF PASS. The flat check failed on one
+       path only, setup -0.093 ns slow from ``u_ingress/consumed_reg`` into the ``u_elastic0/g_entry[3]`` gate copy
+       at ``west11`` (the path class of routes 16 and 20); hold +0.026 ns fast, skew 0.671 ns, partition taps
+       0.070 ns, scan and IR (0.489% and 0.436%) passed. ``make signoff`` failed after 7,145 s
 
 Route 20's congestion map (``inishmore_ra_route_20_congestion.png``, by ``flow/congestion_map.py``) shows what
 is left: gcells over capacity on Metal4 and TopMetal1 in the vertical arm near the centre, on Metal5 at the west
@@ -151,6 +157,12 @@ Route 19's last shorts sat in three spots: beside the trunk along the west arm (
 Metal4 and Metal5), near x 1,070 um in the same arm, and at the centre. The global router had dropped the spacing
 rule from the west arm's trunk and H-tree nets (``GRT-0273``) while the detailed router held it, so the guides there
 were planned for default spacing. The rule was taken off again (commit d30c3a6).
+
+Route 21 has route 17's tree with the local trees free of the clock layers. Its routing was 44% shorter, but the
+taps came out of detailed routing as far apart as route 17's (0.347 ns against 0.349 ns) and the trim ran out of
+steps at 0.199 ns by its own estimate: ``clk_htree_south00``, the earliest tap at 2.009 ns, kept its
+``sg13g2_buf_16``. So the clock-net fix alone does not hold the taps, and it stays off the release flow until the
+trim can slow a leaf that its slew cap keeps large, for example with a delay cell below it.
 
 Route 20 shows the limit of the tap change. Its routing gained the most from the clock-net fix. But each partition
 tap buffer now drives the partition's clock pin (0.1775 pF) over 80 to 100 um of wire itself, so the trim could not

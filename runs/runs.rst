@@ -522,6 +522,24 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 142
      - 0 markers; route 739 s in 10 passes
      - tap spread 0.486 before and 0.201 after the trim (flow); flat check failed: setup -0.165, hold -0.038 fast, skew 0.767, partition taps 0.177
+   * - inishmore_ra route 21
+     - c2c5d63 (clock-net fix), ``make signoff SIGNOFF_FLAGS=--release``
+     - GDS; top back end 1,968 s; top sign-off FAIL on ``record`` only, partition SIGNOFF PASS
+     - 0 (sign-off), -0.093 (flow views)
+     - 0
+     - +0.0662 (fast, sign-off)
+     - 147
+     - 0 markers; route 1,698 s in 9 passes
+     - tap spread 0.347 before and 0.187 after the trim; skew 0.665; insertion 4.380 (flow, slow); flat check failed on setup only (-0.093 into the ``west11`` gate copy), skew 0.671, hold +0.026 fast
+   * - CI trial
+     - 2985ea6, clean clone, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     - passed in 730 s
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,

@@ -38,11 +38,12 @@ Open, with cause (rows in `signoff/pending`):
   routing still ends with 0 markers, after 9 passes in 50 minutes. The cause is found: the global router holds
   every net of the clock network, the local trees' 358 nets too, to the clock layers Metal5 to TopMetal2, and
   their runs up the vertical arm can only use TopMetal1 there. Reading the constraints after the first global route
-  brings the overflow to 142 to 147 and detailed routing down to 739 s (route 20). That fix is not in release 1.0
-  (`runs/inishmore_ra_route_18.rst`).
-- The H-tree is not routed ahead of the signal nets with a non-default rule. The taps meet 150 ps only after the
-  post-route trim (0.349 ns before it). A double-spacing rule stalled detailed routing (route 19), and partition
-  taps at the H-tree's last level left the taps 0.201 ns apart after the trim (route 20).
+  brings the overflow to 142 to 147 and detailed routing down to 739 to 1,698 s (routes 20 and 21). Neither layout
+  held the taps within 150 ps after the trim, so that fix is not in release 1.0 (`runs/inishmore_ra_route_18.rst`).
+- The H-tree is not routed ahead of the signal nets with a non-default rule, since OpenROAD's routers route all
+  nets together. The taps meet 150 ps only after the post-route trim (0.349 ns before it). A double-spacing rule
+  stalled detailed routing (route 19), partition taps at the H-tree's last level left the taps 0.201 ns apart after
+  the trim (route 20), and with the local trees off the clock layers the trim ran out at 0.187 ns (route 21).
 
 RTL freeze is at commit e276eb1, the last change to `rtl/`. Coverage (90% of lines and branches) and mutants run in
 CI at both levels; the last CI trial, on commit e276eb1 with an empty HOME, passed in 755 s.
