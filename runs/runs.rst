@@ -540,6 +540,15 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      -
      -
      - passed in 730 s
+   * - CI trial
+     - 9c14d73, clean clone, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     - passed in 699 s
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,

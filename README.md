@@ -46,7 +46,8 @@ Open, with cause (rows in `signoff/pending`):
   the trim (route 20), and with the local trees off the clock layers the trim ran out at 0.187 ns (route 21).
 
 RTL freeze is at commit e276eb1, the last change to `rtl/`. Coverage (90% of lines and branches) and mutants run in
-CI at both levels; the last CI trial, on commit e276eb1 with an empty HOME, passed in 755 s.
+CI at both levels; CI trials in clean clones with an empty HOME passed on commits 2985ea6 (730 s) and 9c14d73
+(699 s). Later commits change the README and records only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
