@@ -27,10 +27,12 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set reference [at_mean_arrival clk]
 
-# Scan pins: half the shift period outside
+# scan_in: half the shift period outside
 set_input_delay {*}$reference -max [expr {$period / 2}] [get_ports {scan_in[*]}]
 set_input_delay {*}$reference -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$reference -max [expr {$period / 2}] [get_ports {scan_out[*]}]
+# scan_out comes from site 0's lock-up latch, which opens at the falling edge: the block keeps 3.0 ns after
+# that edge (1.5 ns inside the site and its wire to the pin), and the outside the rest of the period.
+set_output_delay {*}$reference -max [expr {$period / 2 - 0.25 - 3.0}] [get_ports {scan_out[*]}]
 set_output_delay {*}$reference -min 0.0 [get_ports {scan_out[*]}]
 
 # Stream ports, idle in shift but still on timed paths: the same half period

@@ -23,7 +23,7 @@ set_case_analysis 0 [get_ports test_mode]
 # Port budgets
 #
 # Every partition input goes straight into a register and every output comes straight from one. The top
-# drives the inputs from registers in the cross, or from the next site's output registers (link and scan),
+# drives the inputs from registers in the cross, or from the next site's output registers (link),
 # whose clock taps arrive within 150 ps of ours. A path from one register to another across the boundary
 # therefore has three parts: the inside of the launching block, the net in the cross, and the inside of the
 # capturing block. We give each inside 3.0 ns, enough for clock-to-output or setup and a buffered wire
@@ -38,8 +38,8 @@ set inside 3.0
 set outside [expr {$period - 0.25 - $inside}]
 
 set inputs [get_ports {rst_n site_id[*] rec_valid rec_cfg rec_data[*] link_in_valid link_in_data[*] link_out_ready
-  bist_en bist_port bist_op[*] bist_addr[*] bist_data scan_in[*]}]
-set outputs [get_ports {rec_ready link_in_ready link_out_valid link_out_data[*] bist_fail[*] idle scan_out[*]}]
+  bist_en bist_port bist_op[*] bist_addr[*] bist_data}]
+set outputs [get_ports {rec_ready link_in_ready link_out_valid link_out_data[*] bist_fail[*] idle}]
 
 # The timing view for the top is written without a clock driver, since the top's tree drives clk and a
 # driver here would be counted into every arc of the view.
@@ -47,7 +47,9 @@ if {![info exists ::timing_view] || !$::timing_view} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
 }
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {scan_in[*]}]
 set_load 0.010 $outputs
+set_load 0.010 [get_ports {scan_out[*]}]
 
 source /opt/signoff/sdc.tcl
 set reference [at_mean_arrival clk]
@@ -55,3 +57,16 @@ set_input_delay {*}$reference -max $outside $inputs
 set_input_delay {*}$reference -min 0.35 $inputs
 set_output_delay {*}$reference -max $outside $outputs
 set_output_delay {*}$reference -min 0.0 $outputs
+
+# Scan ports. Each chain ends in a lock-up latch that opens at the falling edge, so scan_out changes half a
+# period after the clock: it gets 1.5 ns inside after that edge (the latch's gate-to-output and its buffered
+# wire to the pin), and the outside keeps the rest of the period. The next site's scan_in then has 1.8 ns
+# inside for its buffered wire and the first flop's setup, which leaves the top
+# PERIOD - 0.25 - (PERIOD / 2 + 1.5) - 1.8 ns for its net in the cross (0.80 ns at 8.70 ns, 16.45 ns in shift).
+# Hold needs nothing beyond the pin: the latch holds its bit for the half period before the falling edge.
+set scan_out_inside 1.5
+set scan_in_inside 1.8
+set_input_delay {*}$reference -max [expr {$period - 0.25 - $scan_in_inside}] [get_ports {scan_in[*]}]
+set_input_delay {*}$reference -min 0.35 [get_ports {scan_in[*]}]
+set_output_delay {*}$reference -max [expr {$period / 2 - 0.25 - $scan_out_inside}] [get_ports {scan_out[*]}]
+set_output_delay {*}$reference -min 0.0 [get_ports {scan_out[*]}]

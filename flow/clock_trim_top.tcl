@@ -1,6 +1,7 @@
 # Clock trim of the routed top, on its extracted parasitics at the slow corner, mostly by cell swaps:
 # 1. taps: an H-tree buffer whose taps all arrive early takes a smaller size, one step at a time, highest buffers
-#    first, while none of its taps passes the latest tap;
+#    first, while none of its taps passes the latest tap; a tap still early then gets a copy of its buffer below
+#    it, and the sizing steps go on;
 # 2. local trees: each branch's balancing delay cells (clk_balance_*) step between the delay cells and buffers of
 #    HTREE_DELAY_CELLS until the branch's mean register arrival is nearest to the partitions' register window;
 # 3. a gated clock net with a few registers that all arrive early gets one delay cell (a new cell and net).
@@ -193,6 +194,56 @@ proc clock_trim {report} {
     [trim_spread] $::trim_slew_limit]
   for {set step 0} {$step < $::env(ECO_TRIM_STEPS) && [trim_taps_step $tolerance $sizes $report]} {incr step} {}
   puts $report [format "clock trim: tap spread %.3f ns after %d tap buffer steps" [trim_spread] $step]
+
+  # A tap that is still early sits below a buffer that the slew cap keeps large, since it drives the tap's whole
+  # load (a partition's clock pin is 0.18 pF). A copy of that buffer goes below it and takes the load, so the tap
+  # gains one stage, and the buffer above, which now drives one input, can be sized down by the steps that follow.
+  set block [ord::get_db_block]
+  set latest 0
+  dict for {buffer pin} [trim_taps] {
+    set latest [expr {max($latest, [trim_arrival $pin])}]
+  }
+  set below_count 0
+  dict for {buffer pin} [trim_taps] {
+    set before [trim_arrival $pin]
+    if {$before >= $latest - $tolerance || [string match *_below $buffer]} {
+      continue
+    }
+    set inst [$block findInst $buffer]
+    set output [$inst findITerm X]
+    set tap_net [$output getNet]
+    set below [odb::dbInst_create $block [$inst getMaster] ${buffer}_below]
+    set feed [odb::dbNet_create $block ${buffer}_below_clk]
+    $output disconnect
+    $output connect $feed
+    [$below findITerm A] connect $feed
+    [$below findITerm X] connect $tap_net
+    lassign [$inst getLocation] x y
+    $below setLocation $x $y
+    $below setOrient [$inst getOrient]
+    $below setPlacementStatus PLACED
+    set tap [expr {[string match */X $pin] ? "${buffer}_below/X" : $pin}]
+    set after [trim_arrival $tap]
+    if {$after > $latest} {
+      [$below findITerm X] disconnect
+      [$below findITerm A] disconnect
+      $output disconnect
+      $output connect $tap_net
+      odb::dbInst_destroy $below
+      odb::dbNet_destroy $feed
+      puts $report [format "  %s: a buffer below would bring the tap to %.3f ns, past the latest %.3f ns" $buffer \
+        $after $latest]
+      continue
+    }
+    incr below_count
+    puts $report [format "  %s: %s below it, tap %.3f -> %.3f ns" $buffer [[$inst getMaster] getName] $before $after]
+  }
+  if {$below_count > 0} {
+    for {set more 0} {$step + $more < $::env(ECO_TRIM_STEPS) && [trim_taps_step $tolerance $sizes $report]} \
+      {incr more} {}
+    puts $report [format "clock trim: tap spread %.3f ns after %d buffers below early taps and %d more steps" \
+      [trim_spread] $below_count $more]
+  }
   dict for {buffer pin} [trim_taps] {
     puts $report [format "  tap %-26s %.3f ns, %s" $pin [trim_arrival $pin] \
       [get_property [get_cells $buffer] ref_name]]

@@ -7,21 +7,13 @@ set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
 
 # The tree builder would give the SRAMs a tree of their own, balanced apart from the registers. Take their
 # clock pins off the net now and hang them on the register tree afterwards, at a chosen lead. The lock-up
-# latches' clock inverters are no sinks to the tree builder and are hung the same way, so that each latch is
-# clocked with the registers.
+# latches are ordinary sinks of the tree.
 set late_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] eq $clock_net} {
         lappend late_pins [list $iterm $::env(CTS_MACRO_LEAD)]
-        $iterm disconnect
-      }
-    }
-  } elseif {[string match $::env(CTS_LOCKUP_CLOCKS) [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend late_pins [list $iterm $::env(CTS_LOCKUP_LEAD)]
         $iterm disconnect
       }
     }

@@ -97,4 +97,5 @@ views: abstract
 	@for corner in $(EXTRACT_CORNERS); do cp $(LEVEL_DIR)/final_$$corner.spef $(VIEWS)/$(DESIGN)_$$corner.spef; done
 	@cp constraints/$(DESIGN).*.sdc $(VIEWS)/
 
-final: gds image timing views congestion
+# The congestion map needs a display and is a diagnostic: make inishmore_ra-congestion
+final: gds image timing views

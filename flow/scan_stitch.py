@@ -19,8 +19,6 @@ lockup_master = db.findMaster(os.environ["SCAN_LOCKUP_CELL"])
 tiehi_name, tiehi_pin = env_list("TIEHI_CELL")
 tielo_name = env_list("TIELO_CELL")[0]
 tiehi_master = db.findMaster(tiehi_name)
-inverter_name, inverter_input, inverter_output = env_list("SCAN_LOCKUP_INVERTER")
-inverter_master = db.findMaster(inverter_name)
 
 
 def port(name, index):
@@ -169,19 +167,17 @@ for index, segment in enumerate(segments):
         previous = output_net(inst.findITerm("Q"), f"{inst.getName()}_scan_q")
         elements.append((inst.getName(), "flop", inst.getMaster().getName()))
 
-    # Lock-up latch, open while the clock is high and holding through the low phase. It passes the chain's
-    # data in the same half cycle as the last flop, so scan_out keeps the partition's output budget, and holds
-    # it while the next segment's clock may still be rising. Its GATE_N takes an inverted clock.
+    # Lock-up latch, open while the clock is low and holding through the high phase. The last flop's data,
+    # launched at a rising edge, waits at the latch until the falling edge and then passes, so the next segment's
+    # first flop captures it at the following rising edge with half a cycle of hold margin, however late its
+    # clock comes within that half cycle. scan_out therefore changes after the falling edge, and its budget
+    # counts from there. GATE_N takes the last flop's own clock net, so that the latch sits on the same branch.
     latch = odb.dbInst_create(block, lockup_master, f"scan_lockup_{index}")
-    inverter = odb.dbInst_create(block, inverter_master, f"scan_lockup_{index}_clock")
     tie = odb.dbInst_create(block, tiehi_master, f"scan_lockup_{index}_tie")
     anchor = segment[-1]
-    for inst in (latch, inverter, tie):
+    for inst in (latch, tie):
         place_beside(inst, anchor)
-    inverter.findITerm(inverter_input).connect(anchor.findITerm("CLK").getNet())
-    clock_n = odb.dbNet_create(block, f"scan_lockup_{index}_clock_n")
-    inverter.findITerm(inverter_output).connect(clock_n)
-    latch.findITerm("GATE_N").connect(clock_n)
+    latch.findITerm("GATE_N").connect(anchor.findITerm("CLK").getNet())
     latch.findITerm("D").connect(previous)
     tied = odb.dbNet_create(block, f"scan_lockup_{index}_reset_b")
     tie.findITerm(tiehi_pin).connect(tied)
@@ -210,7 +206,7 @@ for inst in flops:
     if matches(inst.getName(), env_list("SCAN_EXCLUDE")):
         sys.exit(f"scan_stitch: {inst.getName()} is kept off the chains but is a scan flop")
 
-# Legalize the latches, inverters and ties, which stand on their flops
+# Legalize the latches and ties, which stand on their flops
 design.evalTclString(f"set_placement_padding -global -left {os.environ['PLACE_PAD']} -right {os.environ['PLACE_PAD']}")
 design.evalTclString("detailed_placement")
 design.evalTclString("check_placement")

@@ -8,6 +8,20 @@ synth = "build/inishmore_ra/synth.v"
 odb = "build/inishmore_ra/final.odb"
 gds = "build/inishmore_ra/final.gds"
 
+# scan_out leaves site 0's lock-up latch, which opens at the falling edge: the block keeps 3.0 ns after that edge
+# (the plan's scan budgets)
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 1.10]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 16.75]
+load_ff = 10
+
 # Ports that the specification gives no budget: clock, reset and test
 [[timing.port]]
 name = "*"

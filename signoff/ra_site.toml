@@ -8,7 +8,33 @@ synth = "build/ra_site/synth.v"
 odb = "build/ra_site/final.odb"
 gds = "build/ra_site/final.gds"
 
-# Partition port budgets, ours: derived in the plan from the top's registers in the cross
+# Partition port budgets, ours: derived in the plan from the top's registers in the cross. The scan ports come
+# first: scan_out leaves a lock-up latch that opens at the falling edge, so it keeps 1.5 ns inside after that
+# edge, and scan_in has 1.8 ns inside (the plan's scan budgets)
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.35, 6.65]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 2.60]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.35, 37.95]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 18.25]
+load_ff = 10
+
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]

@@ -155,7 +155,7 @@ ROUTE_END_ITERATION = 12
 # buf_1 between buf_2 and the delay cells: route 8's trim stopped at a tap spread of 0.191 ns with its earliest tap on
 # a buf_2, whose next step, a delay cell, overshot the latest tap
 ECO_TAP_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
-ECO_TAP_TOLERANCE = 0.07
+ECO_TAP_TOLERANCE = 0.05
 # The slowest edge (ns, slow corner) that a trimmed H-tree buffer may drive, if the tree's own worst is lower: the
 # specification's 150 ps of clock slew is at the typical corner, where the edges are about a quarter faster
 ECO_TAP_MAX_SLEW = 0.16
@@ -167,7 +167,9 @@ ECO_EARLY_MARGIN = 0.3
 # Route 7's ECO read +0.103 ns after its sizing, the resized cells' nets estimated, and -0.053 ns once they were
 # routed and extracted: the sizing aims this far (ns) above zero
 ECO_SETUP_MARGIN = 0.2
-ECO_HOLD_MARGIN = 0.03
+# Release 1.0's flat check read fast hold 0.015 ns below the top's own sign-off (+0.007 against +0.022 ns), and the
+# flat target is +0.020 ns
+ECO_HOLD_MARGIN = 0.05
 # The global router's cell (um, GCELLGRID in its log), for the guides of the ECO's new nets
 ECO_GCELL = 7.2
 # Detailed routing passes at most in the ECO. Its passes also work on what the main routing left near the arm's

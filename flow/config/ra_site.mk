@@ -83,9 +83,6 @@ CTS_MAX_FANOUT = 8
 # at 0.20 ns.
 CTS_MACRO_LEAD = 0.20
 CTS_MACRO_REACH = 400
-# Lock-up latches' clock inverters, hung one inverter delay ahead of the registers
-CTS_LOCKUP_CLOCKS = scan_lockup_*_clock
-CTS_LOCKUP_LEAD = 0.08
 
 # Timing repair, at the slow and fast corners together
 # Setup margin over the routed estimate: the gating checks of the allocator's queue gates came out of
