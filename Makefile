@@ -43,10 +43,12 @@ views:
 	$(MAKE) inishmore_ra-gds
 
 # Every level from a clean checkout to GDS, the whole sign-off of each level and the project's own checks. Each
-# step runs even when an earlier one fails, and the target fails at the end if any did.
+# step runs even when an earlier one fails, and the target fails at the end if any did. A release passes
+# SIGNOFF_FLAGS=--release, so that both sign-offs apply the release bars.
+SIGNOFF_FLAGS =
 signoff: ra_site-final inishmore_ra-final
 	@status=0; \
-	$(SIGNOFF) run signoff/ra_site.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/inishmore_ra.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/ra_site.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/inishmore_ra.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
