@@ -186,12 +186,12 @@ proc trim_chains {} {
   return $chains
 }
 
-proc clock_trim {report} {
+proc trim_tap_spread {report parasitics} {
   set sizes $::env(ECO_TAP_SIZES)
   set tolerance $::env(ECO_TAP_TOLERANCE)
   set ::trim_slew_limit [trim_worst_slew]
-  puts $report [format "clock trim: tap spread %.3f ns before (slow, extracted); H-tree slew kept under %.3f ns" \
-    [trim_spread] $::trim_slew_limit]
+  puts $report [format "clock trim: tap spread %.3f ns before (slow, %s); H-tree slew kept under %.3f ns" \
+    [trim_spread] $parasitics $::trim_slew_limit]
   for {set step 0} {$step < $::env(ECO_TRIM_STEPS) && [trim_taps_step $tolerance $sizes $report]} {incr step} {}
   puts $report [format "clock trim: tap spread %.3f ns after %d tap buffer steps" [trim_spread] $step]
 
@@ -244,6 +244,10 @@ proc clock_trim {report} {
     puts $report [format "clock trim: tap spread %.3f ns after %d buffers below early taps and %d more steps" \
       [trim_spread] $below_count $more]
   }
+}
+
+proc clock_trim {report} {
+  trim_tap_spread $report extracted
   dict for {buffer pin} [trim_taps] {
     puts $report [format "  tap %-26s %.3f ns, %s" $pin [trim_arrival $pin] \
       [get_property [get_cells $buffer] ref_name]]

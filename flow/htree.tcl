@@ -321,6 +321,11 @@ clock_tree_synthesis -clk_nets [join [concat $clock_nets $gated_nets]] -buf_list
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Taps matched on the placement estimate with the post-route trim's own steps, before the balancing delay reads
+# the partition taps: their branches are short, and they came out of routing up to 0.35 ns ahead of the arms' taps
+source flow/clock_trim_top.tcl
+trim_tap_spread stdout "placement estimate"
+
 # Balancing delay: each local tree is delayed until its registers' mean arrival lands in the middle of the
 # partitions' register window, which is the partition tap's arrival plus the view's internal latency.
 proc clock_tree_path {lib_file type} {

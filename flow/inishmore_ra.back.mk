@@ -12,8 +12,8 @@ TIMING_CORNERS = slow typ fast
 
 # Trunk, H-tree, local trees on the tap nets and their balancing delay
 cts: $(BACK_FROM)
-	@$(STAGE) cts "BACK_FROM ROUTE_MIN_LAYER ROUTE_MAX_LAYER DONT_USE_CELLS PLACE_PAD PLACE_MAX_DISPLACEMENT $(filter HTREE_% CTS_%,$(.VARIABLES))" \
-	  "$(LEVEL_DIR)/cts.odb" $(LEVEL_DIR)/$(BACK_FROM).odb flow/htree.tcl $(BACK_SESSION) \
+	@$(STAGE) cts "BACK_FROM ROUTE_MIN_LAYER ROUTE_MAX_LAYER DONT_USE_CELLS PLACE_PAD PLACE_MAX_DISPLACEMENT $(filter HTREE_% CTS_% ECO_TAP_% ECO_TRIM_%,$(.VARIABLES))" \
+	  "$(LEVEL_DIR)/cts.odb" $(LEVEL_DIR)/$(BACK_FROM).odb flow/htree.tcl flow/clock_trim_top.tcl $(BACK_SESSION) \
 	  -- sh -c 'sed "/set_case_analysis .*scan_en/d" $(SDC_FUNC) > $(FLOW_SDC) && $(OPENROAD) flow/htree.tcl'
 
 repair: cts
