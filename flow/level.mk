@@ -40,7 +40,7 @@ place: pdn
 
 # Chains by placement, after the flops have found their places
 stitch: place
-	@$(STAGE) stitch "SCAN_ENABLE SCAN_EXCLUDE SCAN_CHAINS SCAN_IN SCAN_OUT SCAN_LOCKUP_CELL SCAN_BAND TIEHI_CELL \
+	@$(STAGE) stitch "SCAN_ENABLE SCAN_EXCLUDE SCAN_CHAINS SCAN_IN SCAN_OUT SCAN_LOCKUP_CELL SCAN_CLOCK_PORT SCAN_BAND TIEHI_CELL \
 	  TIELO_CELL PLACE_PAD" "$(LEVEL_DIR)/stitch.odb $(LEVEL_DIR)/scan_chains.txt" $(LEVEL_DIR)/place.odb \
 	  flow/scan_stitch.py flow/odb_util.py -- $(OPENROAD_PYTHON) flow/scan_stitch.py
 

@@ -15,6 +15,7 @@ chains = int(os.environ["SCAN_CHAINS"])
 scan_in = os.environ["SCAN_IN"]
 scan_out = os.environ["SCAN_OUT"]
 enable = block.findBTerm(os.environ["SCAN_ENABLE"]).getNet()
+clock_net = block.findBTerm(os.environ["SCAN_CLOCK_PORT"]).getNet()
 lockup_master = db.findMaster(os.environ["SCAN_LOCKUP_CELL"])
 tiehi_name, tiehi_pin = env_list("TIEHI_CELL")
 tielo_name = env_list("TIELO_CELL")[0]
@@ -53,10 +54,11 @@ def center(inst):
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
-def place_beside(inst, near):
-    x, y = near.getLocation()
+def place_at(inst, x, y):
+    master = inst.getMaster()
+    x = min(max(x - master.getWidth() // 2, core.xMin()), core.xMax() - master.getWidth())
+    y = min(max(y - master.getHeight() // 2, core.yMin()), core.yMax() - master.getHeight())
     inst.setLocation(x, y)
-    inst.setOrient(near.getOrient())
     inst.setPlacementStatus("PLACED")
 
 
@@ -171,13 +173,16 @@ for index, segment in enumerate(segments):
     # launched at a rising edge, waits at the latch until the falling edge and then passes, so the next segment's
     # first flop captures it at the following rising edge with half a cycle of hold margin, however late its
     # clock comes within that half cycle. scan_out therefore changes after the falling edge, and its budget
-    # counts from there. GATE_N takes the last flop's own clock net, so that the latch sits on the same branch.
+    # counts from there. The latch stands at the segment's exit (the next site's scan_in pin, or the scan_out
+    # port), so that the long wire from the last flop comes before D, which has the whole period: beside the
+    # flop, dllrq_1 drove 0.23 pF to the port and missed the 1.5 ns budget. Away from the flop's gated branch,
+    # it takes the ungated clock.
     latch = odb.dbInst_create(block, lockup_master, f"scan_lockup_{index}")
     tie = odb.dbInst_create(block, tiehi_master, f"scan_lockup_{index}_tie")
-    anchor = segment[-1]
+    exit_box = heads[index].getBBox() if order else port(scan_out, index).getBBox()
     for inst in (latch, tie):
-        place_beside(inst, anchor)
-    latch.findITerm("GATE_N").connect(anchor.findITerm("CLK").getNet())
+        place_at(inst, (exit_box.xMin() + exit_box.xMax()) // 2, (exit_box.yMin() + exit_box.yMax()) // 2)
+    latch.findITerm("GATE_N").connect(clock_net)
     latch.findITerm("D").connect(previous)
     tied = odb.dbNet_create(block, f"scan_lockup_{index}_reset_b")
     tie.findITerm(tiehi_pin).connect(tied)

@@ -20,6 +20,7 @@ SCAN_CHAINS = 4
 SCAN_IN = scan_in
 SCAN_OUT = scan_out
 SCAN_LOCKUP_CELL = sg13g2_dllrq_1
+SCAN_CLOCK_PORT = clk
 SCAN_BAND = 20
 
 # Tracks: 0.48 um across and 0.42 um along on Metal1 to Metal5, the cells' own grid
