@@ -44,7 +44,7 @@ set_output_delay {*}$reference -min 0.0 [get_ports {result_valid result_data[*]}
 set_input_delay {*}$reference -max [expr {$period / 2}] [get_ports {scan_in[*]}]
 set_input_delay {*}$reference -min 0.0 [get_ports {scan_in[*]}]
 # scan_out comes from site 0's lock-up latch, which opens at the falling edge: the block keeps 3.0 ns after
-# that edge (1.5 ns inside the site and its wire to the pin), and the outside the rest of the period.
+# that edge (0.8 ns inside the site and its wire to the pin), and the outside the rest of the period.
 set_output_delay {*}$reference -max [expr {$period / 2 - 0.25 - 3.0}] [get_ports {scan_out[*]}]
 set_output_delay {*}$reference -min 0.0 [get_ports {scan_out[*]}]
 

@@ -58,14 +58,14 @@ set_input_delay {*}$reference -min 0.35 $inputs
 set_output_delay {*}$reference -max $outside $outputs
 set_output_delay {*}$reference -min 0.0 $outputs
 
-# Scan ports. Each chain ends in a lock-up latch that opens at the falling edge, so scan_out changes half a
-# period after the clock: it gets 1.5 ns inside after that edge (the latch's gate-to-output and its buffered
-# wire to the pin), and the outside keeps the rest of the period. The next site's scan_in then has 1.8 ns
-# inside for its buffered wire and the first flop's setup, which leaves the top
-# PERIOD - 0.25 - (PERIOD / 2 + 1.5) - 1.8 ns for its net in the cross (0.80 ns at 8.70 ns, 16.45 ns in shift).
+# Scan ports. Each chain ends in a lock-up latch at its scan_out pin that opens at the falling edge, so
+# scan_out changes half a period after the clock: it gets 0.8 ns inside after that edge, for the latch's
+# gate-to-output and the port buffer. A chain's first flop can lie across the partition from its scan_in pin,
+# so scan_in gets 2.5 ns inside for that wire and the flop's setup. The top keeps
+# PERIOD - 0.25 - (PERIOD / 2 + 0.8) - 2.5 ns for its net in the cross (0.80 ns at 8.70 ns, 16.45 ns in shift).
 # Hold needs nothing beyond the pin: the latch holds its bit for the half period before the falling edge.
-set scan_out_inside 1.5
-set scan_in_inside 1.8
+set scan_out_inside 0.8
+set scan_in_inside 2.5
 set_input_delay {*}$reference -max [expr {$period - 0.25 - $scan_in_inside}] [get_ports {scan_in[*]}]
 set_input_delay {*}$reference -min 0.35 [get_ports {scan_in[*]}]
 set_output_delay {*}$reference -max [expr {$period / 2 - 0.25 - $scan_out_inside}] [get_ports {scan_out[*]}]

@@ -7,7 +7,9 @@ run that covers it. Rows 13 to 17 come from the second review, and some of them 
 and 19 were found by reasoning about the design afterwards, row 19 while reading the scan timing of the first routed
 top. Rows 20 and 21 come from the sign-off timing of the top's route 14, and their fixes were reviewed against the
 requirements and the plan by working cases through the old and new logic cycle by cycle, before the top was built
-again.
+again. Rows 22 and 23 come from a review of release 1.1's changes (the lock-up latch phase, the scan budgets, the
+top's clock trim and hold margin) against the requirements and the plan, by timing release 1.0's layout with the
+new latch phase and constraints.
 
 .. list-table::
    :header-rows: 1
@@ -143,10 +145,10 @@ again.
        it gives no more hold margin than a plain hop; a lock-up latch open while the clock is low would add half a
        cycle.
      - minor
-     - None in this pass. Shift-mode hold is met by hold repair at both levels (sign-off's slack check in mode
-       shift), so the chains shift correctly. Changing the latch's phase changes the partition's scan_out budget
-       and needs the partition signed off again.
-     - sign-off slack in mode shift at both levels; make check-scan
+     - Release 1.1: the latch's GATE_N takes the clock itself, so it is open while the clock is low and every hop
+       has half a cycle of hold margin. ``scan_out`` then changes after the falling edge, and the plan derives
+       the scan budgets from that edge (Scan budgets).
+     - sign-off slack in every mode at both levels; make check-scan; the flat report's scan hops
    * - 20
      - ``result_ready`` changes 3.9 ns after the clock at the south edge. It reached the BIST controller's state
        register through the result unit's load logic and ``report_taken``, 800 um up the vertical arm, and missed
@@ -164,3 +166,21 @@ again.
        beat ahead of it, so a beat in the input register always finds room. The buffers' full flags are removed.
      - the buffers' no_overflow assertion in every bench run (seen to fire with the credit limit raised to 4);
        port traces of all bench runs compared with the old RTL; sign-off slack
+   * - 22
+     - With the new phase, a latch placed beside its segment's last flop drove the long wire to its scan_out pin
+       itself. ``scan_lockup_1`` stood about 1,600 um from ``scan_out[1]`` and drove 0.226 pF at a 1.43 ns slew,
+       so the path needed 1.644 ns after the falling edge against the 1.5 ns budget (-0.144 ns, slow, every mode).
+       The partition build of the same change read -0.847 ns there at the tree stage, with the repair's margin.
+     - minor
+     - The latch stands at its segment's exit, beside the next site's ``scan_in`` pin or the ``scan_out`` port, on
+       the ungated clock. The long wire then comes before D, which has the whole period, and ``scan_out`` needs
+       0.42 ns after the falling edge. The wire moves to the chain's first flop instead, so the plan now gives
+       ``scan_out`` 0.8 ns and ``scan_in`` 2.5 ns inside (Scan budgets).
+     - partition sign-off slack on ``scan_out`` in every mode; make check-scan
+   * - 23
+     - The integration notes still gave ``scan_out`` 20 ns outside in shift. With the new phase the top's budget is
+       16.75 ns in shift and 1.10 ns in ``func`` and ``mbist``, so a chip that spent the documented 20 ns would see
+       the data up to 3.25 ns late.
+     - minor
+     - The integration notes give the new budgets and say that ``scan_out`` changes after the falling edge.
+     - top sign-off's port budgets (sdc and constrained checks)

@@ -112,10 +112,18 @@ chip has the rest of the period for its own register and the wire across the die
      - ``func``, ``mbist``
      - 3.9 ns output
      - 10 fF load
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``
      - ``shift``
-     - 20 ns input, 20 ns output
-     -
+     - 20 ns input
+     - driven by ``sg13g2_buf_4`` or weaker
+   * - ``scan_out``
+     - ``shift``
+     - 16.75 ns output
+     - changes after the falling edge, 10 fF load
+   * - ``scan_out``
+     - ``func``, ``mbist``
+     - 1.10 ns output
+     - changes after the falling edge, 10 fF load
    * - ``rst_n``
      - all
      - asynchronous
@@ -154,7 +162,9 @@ be held high while shifting.
 
 The block has four chains. Chain k runs from ``scan_in[k]`` through the top's own segment k and then through chain
 k of sites 3, 2, 1 and 0 to ``scan_out[k]``. Each segment ends in a lock-up latch, because every hop crosses from one
-clock tap to another. The reset-generating flops are not on the chains, and the clock gates take ``scan_en`` on
+clock tap to another. The latch is transparent while the clock is low, so each hop has half a cycle of hold margin,
+and ``scan_out`` changes half a period after the rising edge. A tester that strobes ``scan_out`` just before the
+next rising edge sees the same shift order as with flops alone. The reset-generating flops are not on the chains, and the clock gates take ``scan_en`` on
 their test enable. The check-scan run on the final netlists of run "inishmore_ra route 17" shifted every bit through
 all four chains, which hold 4,492 to 4,497 flops, so one load takes about 180 us at 25 MHz. In the RTL,
 ``scan_out`` is driven low, since the chains exist only in the netlist.

@@ -905,7 +905,7 @@ across the partition, and leave the rest of the period to the top.
      - 5.45 ns
      - 0.0 ns
      - 3.0 ns
-   * - inputs and outputs in ``shift``
+   * - inputs and outputs in ``shift``, scan ports aside
      - 36.75 ns
      - 0.35 ns, 0.0 ns
      - 3.0 ns
@@ -920,6 +920,53 @@ The 0.35 ns minimum means that the top must not change an input earlier than 0.3
 the partition's registers. The link from site 3 to site 2 needs about 0.32 ns at the fast corner, since the
 launching tap may lead by 150 ps and the register launches only 0.15 ns after its clock. The partition cannot add
 that delay, because its pins go straight into registers. The top's hold repair therefore places it on the nets in
-the cross, which covers the link and scan hops whose ends sit on different taps. About 340 nets cross between the
+the cross, which covers the link hops whose ends sit on different taps. About 340 nets cross between the
 levels, and at the full two delay cells each the padding would be about 11,000 um2, or 7% of the top's cells against
 the 10% limit (*estimate*, an upper bound).
+
+Scan budgets
+------------
+
+Each chain segment ends in a lock-up latch (``sg13g2_dllrq_1``) whose ``GATE_N`` takes the clock, so it is
+transparent while the clock is low. The last flop launches its bit at a rising edge, the latch passes it at the
+falling edge, and the next segment's first flop takes it at the next rising edge. A hop therefore has half a period
+of hold margin whatever the skew between the taps, and needs no hold padding in the cross. In return, ``scan_out``
+changes half a period after the clock, and its budget counts from the falling edge.
+
+The latch stands at the segment's exit, beside the next site's ``scan_in`` pin or the ``scan_out`` port, and takes
+the ungated clock there. The wire from the last flop, which can be anywhere in the partition, comes before D and
+has until the falling edge. Inside the partition we give ``scan_out`` 0.8 ns after the falling edge, for the
+latch's gate-to-output delay and the port buffer. A chain's first flop can lie across the partition from its
+``scan_in`` pin, since the chains are runs of one serpentine over the whole partition, so ``scan_in`` gets 2.5 ns
+for that wire and the flop's setup (2.17 ns on the tree stage's estimate for chain 0 of the first build). For a
+period T the budgets are then as below, and a hop between two sites leaves the top T - 0.25 - (T / 2 + 0.8) - 2.5
+ns for its net in the cross: 0.80 ns in ``func`` and ``mbist`` and 16.45 ns in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Port
+     - ``func``, ``mbist`` (8.70 ns)
+     - ``shift`` (40 ns)
+     - Formula, max
+   * - partition ``scan_out``, max and min outside
+     - 3.30 ns, 0.0 ns
+     - 18.95 ns, 0.0 ns
+     - T / 2 - 0.25 - 0.8
+   * - partition ``scan_in``, max and min outside
+     - 5.95 ns, 0.35 ns
+     - 37.25 ns, 0.35 ns
+     - T - 0.25 - 2.5
+   * - top ``scan_out``, max and min outside
+     - 1.10 ns, 0.0 ns
+     - 16.75 ns, 0.0 ns
+     - T / 2 - 0.25 - 3.0
+   * - top ``scan_in``, max and min outside
+     - 4.35 ns, 0.0 ns
+     - 20.0 ns, 0.0 ns
+     - T / 2
+
+The top keeps 3.0 ns after the falling edge for ``scan_out``: 0.8 ns inside site 0 and the net from site 0's pin
+to the south edge. In ``func`` and ``mbist`` the scan data path is not used, since ``scan_en`` is low, but the
+sign-off still times it into the flops' ``SCD`` pins, so these budgets hold in every mode.

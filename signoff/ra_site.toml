@@ -9,30 +9,30 @@ odb = "build/ra_site/final.odb"
 gds = "build/ra_site/final.gds"
 
 # Partition port budgets, ours: derived in the plan from the top's registers in the cross. The scan ports come
-# first: scan_out leaves a lock-up latch that opens at the falling edge, so it keeps 1.5 ns inside after that
-# edge, and scan_in has 1.8 ns inside (the plan's scan budgets)
+# first: scan_out leaves a lock-up latch that opens at the falling edge, so it keeps 0.8 ns inside after that
+# edge, and scan_in has 2.5 ns inside (the plan's scan budgets)
 [[timing.port]]
 name = "scan_in*"
 modes = ["func", "mbist"]
-input_ns = [0.35, 6.65]
+input_ns = [0.35, 5.95]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "mbist"]
-output_ns = [0.0, 2.60]
+output_ns = [0.0, 3.30]
 load_ff = 10
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.35, 37.95]
+input_ns = [0.35, 37.25]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.0, 18.25]
+output_ns = [0.0, 18.95]
 load_ff = 10
 
 [[timing.port]]
