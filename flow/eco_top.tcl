@@ -40,6 +40,9 @@ proc cell_count {} {
 
 if {$::env(ECO_STEP) eq "extract"} {
   write_extracted
+  # Kept for the tap report of the routed tree before the trim
+  file copy -force $::env(LEVEL_DIR)/eco_slow.spef $::env(LEVEL_DIR)/route_slow.spef
+  file copy -force $::env(LEVEL_DIR)/eco_fast.spef $::env(LEVEL_DIR)/route_fast.spef
 } elseif {$::env(ECO_STEP) eq "repair"} {
   set report [open $::env(LEVEL_DIR)/eco.rpt w]
   read_extracted

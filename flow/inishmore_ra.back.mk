@@ -47,7 +47,8 @@ route: grt
 # Timing ECO on the extracted layout: clock trim, resizing for setup, delay cells for hold, routing of what changed
 eco: route
 	@$(STAGE) eco "FILL_CELLS ROUTE_MIN_LAYER ROUTE_MAX_LAYER ROUTE_END_ITERATION PLACE_MAX_DISPLACEMENT DONT_USE_CELLS \
-	  $(filter ECO_% RCX_% GRT_% HTREE_% REPAIR_HOLD_%,$(.VARIABLES))" "$(LEVEL_DIR)/eco.odb $(LEVEL_DIR)/eco.rpt $(LEVEL_DIR)/eco.guide" \
+	  $(filter ECO_% RCX_% GRT_% HTREE_% REPAIR_HOLD_%,$(.VARIABLES))" "$(LEVEL_DIR)/eco.odb $(LEVEL_DIR)/eco.rpt $(LEVEL_DIR)/eco.guide \
+	  $(LEVEL_DIR)/route_slow.spef $(LEVEL_DIR)/route_fast.spef" \
 	  $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/grt.guide flow/eco_top.tcl flow/clock_trim_top.tcl $(RCX_RULES) $(BACK_SESSION) \
 	  -- sh -c 'ECO_STEP=extract $(OPENROAD) flow/eco_top.tcl && ECO_STEP=repair $(OPENROAD) flow/eco_top.tcl && \
 	  ECO_STEP=route $(OPENROAD) flow/eco_top.tcl'
@@ -78,17 +79,23 @@ image: gds
 	  -- sh -c '$(PYTHON_EXE) flow/image_gds.py $(LEVEL_DIR)/final.gds $(LEVEL_DIR)/die.png && \
 	  $(PYTHON_EXE) flow/image_gds.py $(LEVEL_DIR)/final.gds $(LEVEL_DIR)/centre.png $(IMAGE_CENTRE)'
 
-# Extraction for every corner; tap arrivals and slack at each, one session a corner
+# Extraction for every corner; tap arrivals and slack at each, one session a corner. The taps of the routed tree
+# before the post-route trim come first, from the ECO's extraction of the routed database.
 timing: finish
 	@$(STAGE) timing "EXTRACT_CORNERS TIMING_CORNERS $(filter RCX_% HTREE_%,$(.VARIABLES))" \
-	  "$(LEVEL_DIR)/taps.rpt $(LEVEL_DIR)/final_timing.rpt $(foreach corner,$(EXTRACT_CORNERS),$(LEVEL_DIR)/final_$(corner).spef)" \
-	  $(LEVEL_DIR)/final.odb flow/extract_top.tcl flow/taps_top.tcl $(RCX_RULES) \
-	  $(SDC_FUNC) $(BACK_LIBS) $(LIB_TYP) $(MACRO_LIBS_TYP) -- sh -c 'rm -f $(LEVEL_DIR)/taps.rpt $(LEVEL_DIR)/final_timing.rpt && \
+	  "$(LEVEL_DIR)/taps_route.rpt $(LEVEL_DIR)/taps.rpt $(LEVEL_DIR)/final_timing.rpt $(foreach corner,$(EXTRACT_CORNERS),$(LEVEL_DIR)/final_$(corner).spef)" \
+	  $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route_slow.spef $(LEVEL_DIR)/route_fast.spef \
+	  flow/extract_top.tcl flow/taps_top.tcl $(RCX_RULES) \
+	  $(SDC_FUNC) $(BACK_LIBS) $(LIB_TYP) $(MACRO_LIBS_TYP) -- sh -c 'rm -f $(LEVEL_DIR)/taps_route.rpt $(LEVEL_DIR)/taps.rpt \
+	  $(LEVEL_DIR)/final_timing.rpt $(LEVEL_DIR)/route_timing.rpt && \
+	  for corner in slow fast; do CORNER=$$corner TAPS_DB=$(LEVEL_DIR)/route.odb \
+	  TAPS_SPEF=$(LEVEL_DIR)/route_$$corner.spef TAPS_REPORT=$(LEVEL_DIR)/taps_route.rpt \
+	  TAPS_TIMING=$(LEVEL_DIR)/route_timing.rpt $(OPENROAD) flow/taps_top.tcl || exit 1; done && \
 	  $(OPENROAD) flow/extract_top.tcl && \
 	  for corner in $(TIMING_CORNERS); do CORNER=$$corner TAPS_DB=$(LEVEL_DIR)/final.odb \
 	  TAPS_SPEF=$(LEVEL_DIR)/final_$$corner.spef TAPS_REPORT=$(LEVEL_DIR)/taps.rpt \
 	  TAPS_TIMING=$(LEVEL_DIR)/final_timing.rpt $(OPENROAD) flow/taps_top.tcl || exit 1; done'
-	@cat $(LEVEL_DIR)/taps.rpt $(LEVEL_DIR)/final_timing.rpt
+	@cat $(LEVEL_DIR)/taps_route.rpt $(LEVEL_DIR)/taps.rpt $(LEVEL_DIR)/final_timing.rpt
 
 # Hand-off views beside the abstract and timing models: netlist, parasitics and constraints
 views: abstract
