@@ -56,6 +56,8 @@ SRAMS ?= RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPS
 
 # The specification's clock targets
 FLAT_LIMITS = INSERTION_MAX=5.1 TAP_SPREAD_MAX=0.150 SKEW_MAX=0.7 SITE_SKEW_MAX=0.50 HOLD_AREA_MAX_PCT=10
+# Flat hold slack (ns) at least this in every mode and corner
+FLAT_HOLD_FLOOR_NS = 0.020
 # Cells that hold repair inserts (repair_timing names them hold*) and the delay cells that pad the SRAM inputs
 FLAT_HOLD = HOLD_NAMES='hold*' HOLD_CELLS='sg13g2_dlygate*'
 
@@ -108,7 +110,7 @@ $(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_spef,$(corner))))
 $(FLAT_DIR)/%.txt: $(FLAT_CORNERS:%=$(FLAT_DIR)/flat_%.spef) checks/flat_timing.tcl
 	-MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) LIBS="$(FLAT_LIBS_$(lastword $(subst _, ,$*)))" \
 	  SITE_NETLIST=$(FLAT_SITE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) SPEF=$(FLAT_DIR)/flat_$(lastword $(subst _, ,$*)).spef CLOCK_TREE_BUILT=$(FLAT_TREE) OUT=$@ \
-	  $(FLAT_LIMITS) $(FLAT_HOLD) sta -no_splash -exit checks/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
+	  $(FLAT_LIMITS) $(FLAT_HOLD) FLAT_HOLD_FLOOR_NS=$(FLAT_HOLD_FLOOR_NS) sta -no_splash -exit checks/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1
 
 .PHONY: check-flat-timing check-flat-timing-bad flat-timing-reports
 # The flow's stages that made the inputs, asked only whether they are current: a netlist or SPEF older than its
@@ -131,15 +133,19 @@ flat-timing-reports: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNER
 	@grep '^FAIL\|^[A-Z][a-z]' $(CHECKS_OUT)/flat_timing_$(FLAT_STAGE).txt
 	@! grep -q '^FAIL' $(CHECKS_OUT)/flat_timing_$(FLAT_STAGE).txt
 
-# One session on the placed databases, functional at the slow corner, with the partitions' SPEF left out
+# One session on the placed databases, functional at the slow corner, with the partitions' SPEF left out and a
+# hold floor that no layout meets
 FLAT_BAD = tests/cases/flat_timing_no_partition_spef.mk
+FLAT_BAD_HOLD_FLOOR_NS = 10
 check-flat-timing-bad:
 	@rm -rf $(CHECKS_OUT)/bad/flat
 	@mkdir -p $(CHECKS_OUT)/bad
 	@if $(MAKE) -s -f checks/checks.mk -f $(FLAT_BAD) check-flat-timing FLAT_SITE=place FLAT_TOP=place FLAT_MODES=func FLAT_CORNERS=slow \
-	  CHECKS_OUT=$(CHECKS_OUT)/bad > $(CHECKS_OUT)/bad/flat_timing.log 2>&1; then echo "$(FLAT_BAD): not rejected"; exit 1; fi; \
+	  FLAT_HOLD_FLOOR_NS=$(FLAT_BAD_HOLD_FLOOR_NS) CHECKS_OUT=$(CHECKS_OUT)/bad > $(CHECKS_OUT)/bad/flat_timing.log 2>&1; \
+	  then echo "$(FLAT_BAD): not rejected"; exit 1; fi; \
 	  grep -q '^FAIL func slow: [1-9][0-9]* drivers without parasitics' $(CHECKS_OUT)/bad/flat_timing_place_place.txt \
-	  && echo "$(FLAT_BAD): rejected as expected: $$(grep -m1 '^FAIL' $(CHECKS_OUT)/bad/flat_timing_place_place.txt | cut -c1-160)" \
+	  && grep -q '^FAIL func slow hold: WNS [-0-9.]* ns, at least $(FLAT_BAD_HOLD_FLOOR_NS)$$' $(CHECKS_OUT)/bad/flat_timing_place_place.txt \
+	  && echo "$(FLAT_BAD): rejected as expected: $$(grep '^FAIL' $(CHECKS_OUT)/bad/flat_timing_place_place.txt | cut -c1-160)" \
 	  || { echo "$(FLAT_BAD): failed for another reason, see $(CHECKS_OUT)/bad/flat_timing.log"; exit 1; }
 
 # Scan shift through every chain of the flat netlists, with cell models written from the kit's Liberty. Shifted

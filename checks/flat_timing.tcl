@@ -61,6 +61,86 @@ foreach {side name} {max setup min hold} {
   }
 }
 
+# Slack, startpoint and endpoint of the worst path that find_timing_paths gives. Its paths must be read at once,
+# since the next search frees them.
+proc worst_path {args} {
+  set worst {}
+  foreach path [find_timing_paths {*}$args] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  return $worst
+}
+
+proc path_line {text worst} {
+  if {$worst eq ""} {
+    return "     $text: no path"
+  }
+  return [format "     %s: %.3f ns, %s -> %s" $text {*}$worst]
+}
+
+# Hold floor, above the hold check's zero
+set hold [sta::worst_slack -min]
+judge [expr {$hold >= $::env(FLAT_HOLD_FLOOR_NS)}] [format "%s %s hold: WNS %.3f ns, at least %s" $mode $corner $hold \
+  $::env(FLAT_HOLD_FLOOR_NS)]
+
+# Latches: slack at their data inputs and the time that they borrow, which only the full report gives
+set latch_pins {}
+set borrowing {}
+set borrow_max 0.0
+set borrow_pin none
+foreach pin [all_registers -level_sensitive -data_pins] {
+  set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+  if {$path eq "" || [$path check_role] ne "latch setup"} {
+    continue
+  }
+  lappend latch_pins $pin
+  with_output_to_variable text [list report_checks -path_delay max -to $pin -format full -digits 3]
+  if {[regexp {(\S+)\s+\S+\s+time borrowed from endpoint} $text -> borrow] && $borrow > 0} {
+    lappend borrowing [get_full_name [get_cells -of_objects $pin]]
+    if {$borrow > $borrow_max} {
+      set borrow_max $borrow
+      set borrow_pin [get_full_name $pin]
+    }
+  }
+}
+set latch_setup {}
+set latch_hold {}
+if {$latch_pins ne ""} {
+  set latch_setup [worst_path -path_delay max -to $latch_pins -group_path_count 1]
+  set latch_hold [worst_path -path_delay min -to $latch_pins -group_path_count 1]
+}
+puts $report [path_line "$mode $corner setup latches" $latch_setup]
+puts $report [format "     %s %s latches borrowing: %d of %d, at most %.3f ns at %s" $mode $corner [llength $borrowing] \
+  [llength $latch_pins] $borrow_max $borrow_pin]
+puts $report [path_line "$mode $corner hold latches" $latch_hold]
+
+# Flops and SRAM inputs. A latch that borrows passes the borrowed time on to the paths that start at it, so those
+# paths are left out: the others start at an input or at a register's or SRAM's clock pin.
+set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+set ends [concat [all_registers -edge_triggered -data_pins] [get_pins -of_objects $srams -filter "direction == input"]]
+set starts {}
+if {$borrowing ne ""} {
+  set starts [all_inputs]
+  foreach pin [get_pins -hierarchical -filter "is_register_clock == 1" *] {
+    if {[lsearch -exact $borrowing [get_full_name [get_cells -of_objects $pin]]] < 0} {
+      lappend starts $pin
+    }
+  }
+  set starts [list -from $starts]
+}
+puts $report [path_line "$mode $corner setup flops and SRAMs" \
+  [worst_path -path_delay max {*}$starts -to $ends -group_path_count 1]]
+puts $report [path_line "$mode $corner hold flops and SRAMs" [worst_path -path_delay min -to $ends -group_path_count 1]]
+
+# Clock gate enables, apart from the flops
+set gates [get_pins -of_objects [get_cells -hierarchical -filter "is_clock_gate == 1"] -filter "direction == input"]
+puts $report [path_line "$mode $corner setup clock gates" \
+  [worst_path -path_delay max {*}$starts -to $gates -group_path_count 1]]
+puts $report [path_line "$mode $corner hold clock gates" [worst_path -path_delay min -to $gates -group_path_count 1]]
+
 # Worst paths across the partition boundary, through each copy's pins
 foreach {side name} {max setup min hold} {
   foreach site $sites {

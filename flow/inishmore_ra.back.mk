@@ -6,7 +6,9 @@ BACK_SESSION = flow/session_top.tcl flow/rc.tcl $(SDC_FUNC) $(BACK_LIBS)
 # hops between partitions get hold repair too; sign-off fixes scan_en in each mode
 FLOW_SDC = $(LEVEL_DIR)/flow.sdc
 EXTRACT_CORNERS = slow typ fast
+TIMING_MODES = func mbist shift
 TIMING_CORNERS = slow typ fast
+SCAN_LOCKUP_PREFIX = scan_lockup_
 
 .PHONY: cts repair grt congestion route antenna eco finish gds image timing views final
 
@@ -79,14 +81,17 @@ image: gds
 	  -- sh -c '$(PYTHON_EXE) flow/image_gds.py $(LEVEL_DIR)/final.gds $(LEVEL_DIR)/die.png && \
 	  $(PYTHON_EXE) flow/image_gds.py $(LEVEL_DIR)/final.gds $(LEVEL_DIR)/centre.png $(IMAGE_CENTRE)'
 
-# Extraction for every corner; tap arrivals and slack at each, one session a corner. The taps of the routed tree
-# before the post-route trim come first, from the ECO's extraction of the routed database.
+# Extraction for every corner; tap arrivals and slack at each, one session a corner, then a timing summary for
+# each mode and corner. The taps of the routed tree before the post-route trim come first, from the ECO's
+# extraction of the routed database.
+TIMING_SUMMARIES = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),final_summary_$(mode)_$(corner).txt))
 timing: finish
-	@$(STAGE) timing "EXTRACT_CORNERS TIMING_CORNERS $(filter RCX_% HTREE_%,$(.VARIABLES))" \
-	  "$(LEVEL_DIR)/taps_route.rpt $(LEVEL_DIR)/taps.rpt $(LEVEL_DIR)/final_timing.rpt $(foreach corner,$(EXTRACT_CORNERS),$(LEVEL_DIR)/final_$(corner).spef)" \
-	  $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route_slow.spef $(LEVEL_DIR)/route_fast.spef \
-	  flow/extract_top.tcl flow/taps_top.tcl $(RCX_RULES) \
-	  $(SDC_FUNC) $(BACK_LIBS) $(LIB_TYP) $(MACRO_LIBS_TYP) -- sh -c 'rm -f $(LEVEL_DIR)/taps_route.rpt $(LEVEL_DIR)/taps.rpt \
+	@$(STAGE) timing "EXTRACT_CORNERS TIMING_MODES TIMING_CORNERS SCAN_LOCKUP_CELL SCAN_LOCKUP_PREFIX $(filter RCX_% HTREE_%,$(.VARIABLES))" \
+	  "$(LEVEL_DIR)/taps_route.rpt $(LEVEL_DIR)/taps.rpt $(LEVEL_DIR)/final_timing.rpt $(foreach corner,$(EXTRACT_CORNERS),$(LEVEL_DIR)/final_$(corner).spef) \
+	  $(TIMING_SUMMARIES:%=$(LEVEL_DIR)/%)" $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route_slow.spef $(LEVEL_DIR)/route_fast.spef \
+	  flow/extract_top.tcl flow/taps_top.tcl flow/final_timing.tcl $(RCX_RULES) \
+	  $(foreach mode,$(TIMING_MODES),constraints/$(DESIGN).$(mode).sdc) $(BACK_LIBS) $(LIB_TYP) $(MACRO_LIBS_TYP) \
+	  -- sh -c 'rm -f $(LEVEL_DIR)/taps_route.rpt $(LEVEL_DIR)/taps.rpt \
 	  $(LEVEL_DIR)/final_timing.rpt $(LEVEL_DIR)/route_timing.rpt && \
 	  for corner in slow fast; do CORNER=$$corner TAPS_DB=$(LEVEL_DIR)/route.odb \
 	  TAPS_SPEF=$(LEVEL_DIR)/route_$$corner.spef TAPS_REPORT=$(LEVEL_DIR)/taps_route.rpt \
@@ -94,8 +99,11 @@ timing: finish
 	  $(OPENROAD) flow/extract_top.tcl && \
 	  for corner in $(TIMING_CORNERS); do CORNER=$$corner TAPS_DB=$(LEVEL_DIR)/final.odb \
 	  TAPS_SPEF=$(LEVEL_DIR)/final_$$corner.spef TAPS_REPORT=$(LEVEL_DIR)/taps.rpt \
-	  TAPS_TIMING=$(LEVEL_DIR)/final_timing.rpt $(OPENROAD) flow/taps_top.tcl || exit 1; done'
+	  TAPS_TIMING=$(LEVEL_DIR)/final_timing.rpt $(OPENROAD) flow/taps_top.tcl || exit 1; done && \
+	  for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner $(OPENROAD) flow/final_timing.tcl || exit 1; done; done'
 	@cat $(LEVEL_DIR)/taps_route.rpt $(LEVEL_DIR)/taps.rpt $(LEVEL_DIR)/final_timing.rpt
+	@cd $(LEVEL_DIR) && grep -H . $(TIMING_SUMMARIES)
 
 # Hand-off views beside the abstract and timing models: netlist, parasitics and constraints
 views: abstract

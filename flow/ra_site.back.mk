@@ -1,6 +1,6 @@
 # Back end of the partition, from the stitched placement to GDS and the views for the top
 FLOW_SDC = $(LEVEL_DIR)/flow.sdc
-TIMING_MODES = func shift
+TIMING_MODES = func mbist shift
 TIMING_CORNERS = slow typ fast
 EXTRACT_SLOW_FACTOR = 1.12
 EXTRACT_FAST_FACTOR = 0.88
@@ -64,7 +64,7 @@ timing: finish
 
 # Hand-off views beside the abstract and timing models: netlist, parasitics and constraints
 VIEW_COPIES = $(VIEWS)/$(DESIGN).v $(foreach corner,$(TIMING_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
-  $(foreach mode,$(TIMING_MODES) mbist,$(VIEWS)/$(DESIGN).$(mode).sdc)
+  $(foreach mode,$(TIMING_MODES),$(VIEWS)/$(DESIGN).$(mode).sdc)
 views: abstract
 	@$(STAGE) views "TIMING_CORNERS" "$(VIEW_COPIES)" $(LEVEL_DIR)/final.v \
 	  $(foreach corner,$(TIMING_CORNERS),$(LEVEL_DIR)/final_$(corner).spef) $(wildcard constraints/$(DESIGN).*.sdc) \
