@@ -236,7 +236,6 @@ set violations [regexp -all -line {^\s*violation type} [read $drc]]
 close $drc
 puts $report "antenna rounds $round, nets over the antenna ratio [check_antennas], router violations $violations"
 check_placement -verbose
-write_db $::env(LEVEL_DIR)/eco.odb
 
 write_extracted eco_after
 read_extracted eco_after
@@ -244,4 +243,35 @@ foreach corner {slow fast} {
   puts $report "after: [slack_line $corner] (extracted)"
 }
 puts $report "clock after: [skew_line [clock_sinks]] (extracted)"
+
+# Nets that extraction leaves in pieces are routed again. The router can land a via inside another path's
+# segment, which DRC, LVS and the router take for a joint but the extractor does not: u_rec_in/net5017 had two of
+# its nine pins cut off from the driver, and sign-off's parasitics check failed on it. The timer cannot read a
+# second extraction in this session, so the finish stage's extraction and sign-off judge the new routes.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set split {}
+set listing 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> partially]} {
+    set listing [expr {$partially ne ""}]
+  } elseif {$listing && [regexp {^ (\S+)$} $line -> name]} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net ne ""} {
+      lappend split [sta::sta_to_db_net $net]
+    }
+  }
+}
+set split [lsort -unique $split]
+foreach net $split {
+  puts $report "split in extraction, routed again: [$net getName]"
+  odb::dbWire_destroy [$net getWire]
+}
+if {[llength $split] > 0} {
+  detailed_route -output_drc $::env(LEVEL_DIR)/eco_drc.rpt -verbose 1
+  set drc [open $::env(LEVEL_DIR)/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $drc]]
+  close $drc
+  puts $report "after routing the split nets: router violations $violations, nets over the antenna ratio [check_antennas]"
+}
+write_db $::env(LEVEL_DIR)/eco.odb
 close $report

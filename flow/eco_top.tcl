@@ -1,11 +1,18 @@
-# Post-route ECO of the top, on its extracted parasitics at both corners, in three sessions (ECO_STEP):
+# Post-route ECO of the top, on its extracted parasitics at both corners, in sessions by step (ECO_STEP):
 # - extract: the routed top's parasitics, scaled to the slow and fast corners;
 # - repair: the clock trimmed (clock_trim_top.tcl), setup by resizing only, hold by delay cells
 #   beside the registers; the cells are legalised;
 # - route: fill again, and the detailed router, which keeps the other routed wires, routes the nets of the new,
 #   resized and moved cells again, on the global route's guides and, for the new nets, guides around their pins.
 # Slack before and after goes to eco.rpt.
-set ::stage_input [expr {$::env(ECO_STEP) eq "route" ? "eco_repair" : "route"}]
+# A second round (ECO_ROUND 2) starts from the first one's routed database and guides, and sizes on its extraction:
+# in route 22 the first round's estimates missed a clock gate's enable by 0.27 ns once routed.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$::env(ECO_STEP) eq "route"} {
+  set ::stage_input eco_repair
+} else {
+  set ::stage_input [expr {$round == 1 ? "route" : "eco"}]
+}
 source flow/session_top.tcl
 clock_tree_built
 set block [ord::get_db_block]
@@ -44,10 +51,10 @@ if {$::env(ECO_STEP) eq "extract"} {
   file copy -force $::env(LEVEL_DIR)/eco_slow.spef $::env(LEVEL_DIR)/route_slow.spef
   file copy -force $::env(LEVEL_DIR)/eco_fast.spef $::env(LEVEL_DIR)/route_fast.spef
 } elseif {$::env(ECO_STEP) eq "repair"} {
-  set report [open $::env(LEVEL_DIR)/eco.rpt w]
+  set report [open $::env(LEVEL_DIR)/eco.rpt [expr {$round == 1 ? "w" : "a"}]]
   read_extracted
   foreach corner {slow fast} {
-    puts $report "before the ECO: [slack_line $corner] (extracted)"
+    puts $report "before ECO round $round: [slack_line $corner] (extracted)"
   }
   # The global router must follow the resized cells, since its callbacks are live once the database has guides
   # (sizing without it crashed in GlobalRouter::addDirtyNet). Its incremental run is never ended here: the guides
@@ -68,8 +75,10 @@ if {$::env(ECO_STEP) eq "extract"} {
     dict set old_nets [$net getName] [lsort $pins]
   }
   # Clock first, since its arrivals move every slack
-  source flow/clock_trim_top.tcl
-  clock_trim $report
+  if {$round == 1} {
+    source flow/clock_trim_top.tcl
+    clock_trim $report
+  }
   # Setup by sizing only: a new buffer would need a new path through the full arm. Hold by delay cells beside the
   # registers; their short new nets, and the clock trim's, get guides of their own below.
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap" -repair_tns 100
@@ -142,7 +151,10 @@ if {$::env(ECO_STEP) eq "extract"} {
   dict for {name layers} $own {
     dict set skip [string map {\\ ""} $name] 1
   }
-  set in [open $::env(LEVEL_DIR)/grt.guide]
+  if {$round > 1} {
+    file copy -force $::env(LEVEL_DIR)/eco.guide $::env(LEVEL_DIR)/eco_round[expr {$round - 1}].guide
+  }
+  set in [open $::env(LEVEL_DIR)/[expr {$round == 1 ? "grt.guide" : "eco_round[expr {$round - 1}].guide"}]]
   set out [open $::env(LEVEL_DIR)/eco.guide w]
   set copy 1
   set expect_name 1
@@ -224,7 +236,7 @@ if {$::env(ECO_STEP) eq "extract"} {
   read_extracted
   set report [open $::env(LEVEL_DIR)/eco.rpt a]
   foreach corner {slow fast} {
-    puts $report "after the ECO: [slack_line $corner] (extracted)"
+    puts $report "after ECO round $round: [slack_line $corner] (extracted)"
   }
   close $report
 }

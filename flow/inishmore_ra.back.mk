@@ -53,7 +53,8 @@ eco: route
 	  $(LEVEL_DIR)/route_slow.spef $(LEVEL_DIR)/route_fast.spef" \
 	  $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/grt.guide flow/eco_top.tcl flow/clock_trim_top.tcl $(RCX_RULES) $(BACK_SESSION) \
 	  -- sh -c 'ECO_STEP=extract $(OPENROAD) flow/eco_top.tcl && ECO_STEP=repair $(OPENROAD) flow/eco_top.tcl && \
-	  ECO_STEP=route $(OPENROAD) flow/eco_top.tcl'
+	  ECO_STEP=route $(OPENROAD) flow/eco_top.tcl && ECO_ROUND=2 ECO_STEP=repair $(OPENROAD) flow/eco_top.tcl && \
+	  ECO_ROUND=2 ECO_STEP=route $(OPENROAD) flow/eco_top.tcl'
 	@cat $(LEVEL_DIR)/eco.rpt
 
 # Diodes where the global route's jumpers and the ECO left antenna violations (the ECO's reroutes and smaller clock

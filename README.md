@@ -83,8 +83,9 @@ The flow's own tap report is `runs/inishmore_ra_route_17_taps.txt`. The SRAM fig
 ## Building and testing
 
 The project needs the installed `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang,
-Verilator, KLayout, Python 3 with pytest, Xvfb (`xvfb-run`, for the top's congestion map, which OpenROAD's GUI
-draws) and the IHP SG13G2 kit in `$PDK_ROOT`. `build/` may be a link to a folder elsewhere; every stage reruns
+Verilator, KLayout, Python 3 with pytest and the IHP SG13G2 kit in `$PDK_ROOT`. The top's congestion map, which
+OpenROAD's GUI draws, is a diagnostic of its own (`make inishmore_ra-congestion`) and needs Xvfb (`xvfb-run`); no
+other target needs a display. `build/` may be a link to a folder elsewhere; every stage reruns
 only when the content of its inputs changes.
 
 The test command, which CI runs:
