@@ -202,9 +202,19 @@ foreach inst $tree {
   }
 }
 
-# Partition branches: the H-tree cells above a partition clock pin
+# Partition branches: the H-tree cells above a partition clock pin that drive nothing else. A cell that the branch
+# shares with local taps stays in the H-tree.
 set partition_cell [dict create]
 set partition_taps {}
+proc partition_only {inst} {
+  foreach iterm [loads_of [output_net $inst]] {
+    set load [$iterm getInst]
+    if {![[$load getMaster] isBlock] && ![is_diode $load] && ![dict exists $::partition_cell [$load getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
 foreach inst $tree {
   set net [output_net $inst]
   if {$net eq "NULL"} {
@@ -215,7 +225,7 @@ foreach inst $tree {
       continue
     }
     lappend partition_taps [list $inst "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    for {set cell $inst} {$cell ne "NULL" && [tree_group [$cell getName]] eq "htree"} \
+    for {set cell $inst} {$cell ne "NULL" && [tree_group [$cell getName]] eq "htree" && [partition_only $cell]} \
       {set cell [driver_of [input_net $cell]]} {
       dict set partition_cell [$cell getName] 1
       if {[input_net $cell] eq "NULL"} {

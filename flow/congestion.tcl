@@ -1,8 +1,9 @@
 # Global-route congestion of each layer, dumped from the GUI's heat map, which the GUI fills only after a global
-# route in the same session: the routed database is routed again with the stage's settings
+# route in the same session: the routed database is routed again with the stage's settings, and like the grt
+# stage without the constraints, so that only the trunk and the H-tree are clock nets
 set ::stage_input grt
+set ::constraints_after_route 1
 source flow/session_top.tcl
-clock_tree_built
 
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment

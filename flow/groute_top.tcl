@@ -1,7 +1,6 @@
 set ::stage_input repair
+set ::constraints_after_route 1
 source flow/session_top.tcl
-clock_tree_built
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -53,7 +52,7 @@ detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 check_placement -verbose
 
 # Only the trunk and the H-tree keep the CLOCK type, which holds them to the top metals; the local trees and
-# the taps route like signals
+# the taps route like signals, since the constraints are not yet read (flow/session_top.tcl)
 set trunk_nets 0
 proc tree_cell {iterm} {
   set name [[$iterm getInst] getName]
@@ -85,6 +84,8 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion -verbose \
   -critical_nets_percentage $::env(GRT_CRITICAL_NETS_PERCENT) \
   -congestion_report_file $::env(LEVEL_DIR)/grt_congestion.rpt
+clock_tree_built
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # Repair on the global routes: setup reads worse here than on the placement estimate, and the local trees' wires

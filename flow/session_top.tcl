@@ -9,7 +9,13 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $lib
   }
 }
-read_sdc $::env(FLOW_SDC)
+# A stage that routes globally first reads the constraints only after that route (clock_tree_built): the global
+# router takes every net of the timer's clock network for a clock and holds it to the clock layers, so with the
+# constraints read the local trees' 358 nets were held to Metal5 to TopMetal2 too. Their runs up the vertical arm,
+# whose only vertical layer there is TopMetal1, gave 343 of route 17's 569 overflow.
+if {![info exists ::constraints_after_route]} {
+  read_sdc $::env(FLOW_SDC)
+}
 source flow/rc.tcl
 
 # The trunk and the H-tree are the only nets typed CLOCK, which keeps them on the top metals
