@@ -75,6 +75,8 @@ if {$::env(ECO_STEP) eq "extract"} {
     dict set old_nets [$net getName] [lsort $pins]
   }
   # Clock first, since its arrivals move every slack
+  # The second round leaves the clock as the first one routed it: a second trim on route 22's routed trim moved
+  # the clocks again and left hold at -0.149 ns once routed
   if {$round == 1} {
     source flow/clock_trim_top.tcl
     clock_trim $report
@@ -196,12 +198,9 @@ if {$::env(ECO_STEP) eq "extract"} {
     set y1 [expr {int($y1 / $gcell) * $gcell}]
     set x2 [expr {(int($x2 / $gcell) + 1) * $gcell}]
     set y2 [expr {(int($y2 / $gcell) + 1) * $gcell}]
-    # The guide file keeps a name that has escapes as it is, and escapes a bus bit's brackets
-    if {[string first "\\" $name] >= 0} {
-      puts $out $name
-    } else {
-      puts $out [string map {\[ \\\[ \] \\\]} $name]
-    }
+    # Names as the global router writes them, the database's own (scan_in[1], escaped as a bus bit, was refused
+    # with GRT-0234)
+    puts $out $name
     puts $out "("
     foreach layer $layers {
       puts $out "$x1 $y1 $x2 $y2 $layer"
