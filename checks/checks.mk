@@ -134,7 +134,7 @@ flat-timing-reports: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNER
 	@! grep -q '^FAIL' $(CHECKS_OUT)/flat_timing_$(FLAT_STAGE).txt
 
 # One session on the placed databases, functional at the slow corner, with the partitions' SPEF left out and a
-# hold floor that no layout meets
+# hold floor that no layout meets; the placed netlists have no lock-up latches yet, so no scan hop is read
 FLAT_BAD = tests/cases/flat_timing_no_partition_spef.mk
 FLAT_BAD_HOLD_FLOOR_NS = 10
 check-flat-timing-bad:
@@ -145,6 +145,7 @@ check-flat-timing-bad:
 	  then echo "$(FLAT_BAD): not rejected"; exit 1; fi; \
 	  grep -q '^FAIL func slow: [1-9][0-9]* drivers without parasitics' $(CHECKS_OUT)/bad/flat_timing_place_place.txt \
 	  && grep -q '^FAIL func slow hold: WNS [-0-9.]* ns, at least $(FLAT_BAD_HOLD_FLOOR_NS)$$' $(CHECKS_OUT)/bad/flat_timing_place_place.txt \
+	  && grep -q '^FAIL func slow: 0 scan hops read' $(CHECKS_OUT)/bad/flat_timing_place_place.txt \
 	  && echo "$(FLAT_BAD): rejected as expected: $$(grep '^FAIL' $(CHECKS_OUT)/bad/flat_timing_place_place.txt | cut -c1-160)" \
 	  || { echo "$(FLAT_BAD): failed for another reason, see $(CHECKS_OUT)/bad/flat_timing.log"; exit 1; }
 

@@ -117,6 +117,20 @@ puts $report [format "     %s %s latches borrowing: %d of %d, at most %.3f ns at
   [llength $latch_pins] $borrow_max $borrow_pin]
 puts $report [path_line "$mode $corner hold latches" $latch_hold]
 
+# Scan hops: each lock-up latch ends a chain segment, and its Q feeds the next segment's first flop (the hops
+# between partitions, and from the top's segments into site 3) or a scan_out port. The hold slack of each hop is
+# printed; hold is judged above with every other path.
+set hops 0
+foreach cell [get_cells -hierarchical *scan_lockup_*] {
+  set q [get_pins -quiet [get_full_name $cell]/Q]
+  if {$q eq ""} {
+    continue
+  }
+  incr hops
+  puts $report [path_line "$mode $corner hold scan hop" [worst_path -path_delay min -through $q -group_path_count 1]]
+}
+judge [expr {$hops > 0}] [format "%s %s: %d scan hops read" $mode $corner $hops]
+
 # Flops and SRAM inputs. A latch that borrows passes the borrowed time on to the paths that start at it, so those
 # paths are left out: the others start at an input or at a register's or SRAM's clock pin.
 set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]

@@ -531,6 +531,51 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 147
      - 0 markers; route 1,698 s in 9 passes
      - tap spread 0.347 before and 0.187 after the trim; skew 0.665; insertion 4.380 (flow, slow); flat check failed on setup only (-0.093 into the ``west11`` gate copy), skew 0.671, hold +0.026 fast
+   * - ra_site sign-off 12
+     - 46515a4 to 49fc05b (lock-up latch at the segment's exit, scan budgets 0.8 and 2.5 ns)
+     - ``signoff run signoff/ra_site.toml``: SIGNOFF FAIL on ``parasitics`` only
+     - 0 (latches)
+     - 0
+     -
+     -
+     - 0
+     - one net, ``u_rec_in/net5017``, came out of extraction in two pieces (a via inside another path's segment)
+   * - ra_site sign-off 13
+     - facc435 (the ECO routes again the nets that extraction splits)
+     - ``signoff run signoff/ra_site.toml --record``: SIGNOFF PASS, 29 checks
+     - +0.2134 (sign-off); flops and SRAM pins +0.569 (flow, func slow)
+     - 0
+     - +0.0645 (fast, sign-off); flops and SRAM pins +0.031 (flow, fast)
+     -
+     - 0
+     - 548,725; power 23.895 mW; no latch borrows; latch setup slack +2.512 ns (flow); LEF and Liberty byte for byte those of sign-off 12
+   * - inishmore_ra global-route trials
+     - 49c97eb (clock-net fix), on the partition views of sign-off 12
+     - first global route of the stage only
+     -
+     -
+     -
+     - 124; 124 with 20 congestion iterations; 0 with 40
+     -
+     - with 40 iterations a local-tree net took a detour: wirelength +8%, hold -4.302 ns; the setting stays at 10
+   * - inishmore_ra route 22
+     - 49c97eb (clock-net fix, CTS-stage tap matching, lock-up latches at the segment exits)
+     - GDS; route 1,757 s
+     - -0.261 (flow, ECO round 1 routed; gate enable of a ``u_elastic0/g_entry[3]`` copy)
+     -
+     - +0.037 (fast, flow)
+     - 87 (Metal5 55, Metal4 19, TopMetal1 11, TopMetal2 2)
+     - 0 markers
+     - taps 0.320 slow and 0.176 fast before the trim (routed, extracted), 0.154 slow, 0.081 typical and 0.080 fast after it; insertion 4.443, skew 0.644 (flow, slow); hold cells 2.9% of the top's area at the repair stage
+   * - inishmore_ra route 22b
+     - 0e30d64 (ECO round 2: sizing and hold on round 1's extraction), on route 22's routing and sign-off 13's partition
+     - GDS (``make inishmore_ra-final`` exit 0; antenna 320 s); not signed off
+     - +0.619 (flow, slow, flops and SRAM pins)
+     - 0
+     - +0.166 slow, +0.052 fast (flow)
+     - 87 (route 22's)
+     - 0 markers
+     - the build folder was lost with its machine; release 1.1's ``make signoff`` builds the same commit again from a clean clone
    * - CI trial
      - 2985ea6, clean clone, empty HOME
      - ``.ci/run``
