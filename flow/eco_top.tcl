@@ -79,6 +79,7 @@ if {$::env(ECO_STEP) eq "extract"} {
   # the clocks again and left hold at -0.149 ns once routed
   if {$round == 1} {
     source flow/clock_trim_top.tcl
+    source flow/clock_trim_eco.tcl
     clock_trim $report
   }
   # Setup by sizing only: a new buffer would need a new path through the full arm. Hold by delay cells beside the

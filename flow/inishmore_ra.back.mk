@@ -51,7 +51,7 @@ eco: route
 	@$(STAGE) eco "FILL_CELLS ROUTE_MIN_LAYER ROUTE_MAX_LAYER ROUTE_END_ITERATION PLACE_MAX_DISPLACEMENT DONT_USE_CELLS \
 	  $(filter ECO_% RCX_% GRT_% HTREE_% REPAIR_HOLD_%,$(.VARIABLES))" "$(LEVEL_DIR)/eco.odb $(LEVEL_DIR)/eco.rpt $(LEVEL_DIR)/eco.guide \
 	  $(LEVEL_DIR)/route_slow.spef $(LEVEL_DIR)/route_fast.spef" \
-	  $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/grt.guide flow/eco_top.tcl flow/clock_trim_top.tcl $(RCX_RULES) $(BACK_SESSION) \
+	  $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/grt.guide flow/eco_top.tcl flow/clock_trim_top.tcl flow/clock_trim_eco.tcl $(RCX_RULES) $(BACK_SESSION) \
 	  -- sh -c 'ECO_STEP=extract $(OPENROAD) flow/eco_top.tcl && ECO_STEP=repair $(OPENROAD) flow/eco_top.tcl && \
 	  ECO_STEP=route $(OPENROAD) flow/eco_top.tcl && ECO_ROUND=2 ECO_STEP=repair $(OPENROAD) flow/eco_top.tcl && \
 	  ECO_ROUND=2 ECO_STEP=route $(OPENROAD) flow/eco_top.tcl'
