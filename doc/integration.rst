@@ -133,7 +133,7 @@ The minimum delay is 0 ns on every synchronous port. The block therefore meets h
 changes no earlier than the mean clock arrival at its port registers. Every port of the block is registered, so no
 path runs through it from an input to an output.
 
-Sign-off timed every port against these budgets on the layout of run "inishmore_ra route 17", in every mode at the
+Sign-off timed every port against these budgets on the layout of run "inishmore_ra route 24", in every mode at the
 slow, typical and fast corners (see Sign-off status).
 
 Modes and scan test
@@ -260,6 +260,14 @@ own level.
      - every bit shifted through all four chains (check-scan)
 
 The views of this release serve tape-out. What is still open is listed in the README.
+
+Release 1.0's views come with the notes of its tag. These notes describe the main branch, release 1.1 once
+tagged: its lock-up latches are open while the clock is low, so ``scan_out`` changes after the falling edge and
+the scan budgets of Port timing apply, which differ from release 1.0's. On the main branch's layout (run
+"inishmore_ra route 24", commit ed1ef18, on the partition of "ra_site sign-off 14") both levels pass sign-off; the
+top's worst hold is +0.0569 ns fast at sign-off and +0.033 ns in the flat check, the 15 taps arrive within
+0.125 ns at the slow corner, and skew over all sinks is 0.637 ns. The one clean ``make signoff`` with the release
+bars that makes it release 1.1 has not run yet.
 
 Known limits
 ------------

@@ -595,6 +595,69 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      -
      - passed in 699 s
 
+   * - CI trial
+     - 0e30d64, clean clone, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     - passed in 1,405 s, beside the route 23 build
+   * - inishmore_ra route 23
+     - 0e30d64, clean clone, empty build folder, ``make signoff SIGNOFF_FLAGS="--release --record"``
+     - GDS at both levels in 2 h 25 min; the sign-off step refused the flag pair (a release may not write the record), and the checks were stopped
+     - +0.186 (flow, clock gate), +0.723 (flow, flops and SRAM pins)
+     - 0
+     - +0.147 slow, -0.006 fast (flow, ``fail_data[1]`` input)
+     - 87 (Metal5 55, Metal4 19, TopMetal1 11, TopMetal2 2)
+     - 0 markers; route 3,527 s (one pass 37 min on one thread), antenna 1,411 s
+     - taps 0.320 slow and 0.176 fast before the trim, 0.185 slow, 0.128 typical, 0.115 fast final (flow); the same figures as route 22b at every shared stage
+   * - ra_site sign-off 14
+     - 0e30d64, route 23's build folder
+     - ``signoff run signoff/ra_site.toml``: SIGNOFF PASS, 30 checks
+     - +0.2134
+     - 0
+     - +0.0645 (fast)
+     -
+     - 0
+     - the record of sign-off 13 to 2%; 23.895 mW
+   * - inishmore_ra route 23 sign-off
+     - 0e30d64, route 23's build folder
+     - ``signoff run signoff/inishmore_ra.toml --record``: SIGNOFF PASS, 30 checks
+     - +0.318 (no latch borrows)
+     - 0
+     - +0.0541 (fast)
+     - 87
+     - 0
+     - 104.47 mW, IR 0.395%, skew 0.605 ns; mutants 29 of 30; flat check passes (hold +0.033 fast, skew 0.687 slow, partition pins 0.085 slow); IR sum 0.475%, current density, scan shift and four-state checks pass
+   * - release 1.1 bars on route 23
+     - 81f21f8, route 23's build folder
+     - ``signoff run signoff/NAME.toml --release``: SIGNOFF PASS at both levels, 30 and 31 checks
+     - +0.2134 partition, +0.318 top
+     - 0
+     - +0.0645 partition, +0.0541 top (fast)
+     -
+     - 0
+     - record compared to 2% at both levels; mutants by the own bench 90% partition, 96.7% top
+   * - inishmore_ra route 24
+     - ed1ef18 (trim keeps local taps at ``buf_2`` and reads them after the balancing cells), on route 23's build folder from the ECO on
+     - GDS; eco 482 s, antenna 123 s
+     - +0.132 (flat, clock gate), +0.603 (flat, flops and SRAM pins)
+     - 0
+     - +0.052 fast (flow), +0.033 fast (flat)
+     - 87 (route 23's)
+     - 0 markers
+     - taps 0.125 slow, 0.101 typical, 0.106 fast (flow); partition pins 0.031 slow, skew 0.637 slow, insertion 4.444 (flat); hold cells 7.04%
+   * - inishmore_ra route 24 sign-off
+     - ed1ef18, with ra_site sign-off 14's release run
+     - ``signoff run signoff/inishmore_ra.toml --record``: SIGNOFF PASS, 30 checks
+     - +0.2781
+     - 0
+     - +0.0569 (fast), +0.128 (typical)
+     - 87
+     - 0
+     - 104.47 mW, IR 0.395%, skew 0.606 ns; flat check, IR sum (0.474%, 0.423%), current density and floorplan checks pass
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
 ``inishmore_ra_route_2.rst``, ``inishmore_ra_route_5.rst`` (routes 5 and 6), ``inishmore_ra_route_7.rst`` (route 7, route 6 built
@@ -604,4 +667,4 @@ the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread 
 ``ra_site_signoff_7.rst``, ``inishmore_ra_place_trials.rst``, ``inishmore_ra_route_12.rst``,
 ``inishmore_ra_route_13.rst`` (with route 8's replay), ``inishmore_ra_route_14.rst``, ``inishmore_ra_route_15.rst``,
 ``inishmore_ra_route_16.rst`` (routes 16 and 17), ``release_1_0.rst``, ``inishmore_ra_route_18.rst`` (routes 18 to 21
-and their global-route and clock-tree trials). The recorded figures of the signed-off partition are in ``signoff.csv``.
+and their global-route and clock-tree trials), ``inishmore_ra_route_22.rst`` (routes 22 to 24, sign-offs 12 to 14). The recorded figures of both signed-off levels are in ``signoff.csv``.

@@ -1,19 +1,19 @@
 name,figure,value
 inishmore_ra,bench_alloc_cycles,11487
 inishmore_ra,bench_capture_rate,1
-inishmore_ra,cell_area_um2,114189
+inishmore_ra,cell_area_um2,114213
 inishmore_ra,core_area_um2,8.70714e+06
 inishmore_ra,die_area_um2,9.20804e+06
 inishmore_ra,excepted_endpoints,1820
 inishmore_ra,exceptions,12
-inishmore_ra,hold_slack_ns,0.054136
+inishmore_ra,hold_slack_ns,0.056881
 inishmore_ra,max_delays_ns,23
 inishmore_ra,period_ns,8.7
 inishmore_ra,power_mw,104.466
-inishmore_ra,setup_slack_ns,0.317999
+inishmore_ra,setup_slack_ns,0.2781
 inishmore_ra,synth_cells,3189
 inishmore_ra,timed_endpoints,9203
-inishmore_ra,wire_length_um,837316
+inishmore_ra,wire_length_um,837658
 ra_site,bench_alloc_cycles,11487
 ra_site,bench_capture_rate,1
 ra_site,cell_area_um2,548725
