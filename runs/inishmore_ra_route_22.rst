@@ -214,7 +214,8 @@ cross in ``runs/inishmore_ra_route_24_centre.png``.
 Sign-off of route 24, with the partition of ra_site sign-off 14 (its release run): inishmore_ra SIGNOFF PASS,
 30 checks, recorded with ``--record``: setup +0.2781 ns, hold +0.056881 ns fast and +0.128 ns typical, 104.47 mW,
 IR drop 0.395%, clock skew 0.606 ns, cell area 114,213 um2, wire 837,658 um, 0 DRC violations. Own checks on
-route 24: flat timing, IR sum (VDD 0.474%, VSS 0.423%), current density and floorplan targets pass.
+route 24: flat timing, IR sum (VDD 0.474%, VSS 0.423%), current density, floorplan targets and scan shift (all four
+flat chains, 67 minutes in Icarus) pass.
 
 Release bars on route 23 (commit 81f21f8, whose record holds route 23's top figures): ``signoff run --release``
 passed at both levels, 30 checks for the partition and 31 for the top.

@@ -657,7 +657,16 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - +0.0569 (fast), +0.128 (typical)
      - 87
      - 0
-     - 104.47 mW, IR 0.395%, skew 0.606 ns; flat check, IR sum (0.474%, 0.423%), current density and floorplan checks pass
+     - 104.47 mW, IR 0.395%, skew 0.606 ns; flat check, IR sum (0.474%, 0.423%), current density, floorplan and scan shift checks pass
+   * - CI trial
+     - be5daa1, clean clone, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     - passed in 1,398 s
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
 ``inishmore_ra_route_2.rst``, ``inishmore_ra_route_5.rst`` (routes 5 and 6), ``inishmore_ra_route_7.rst`` (route 7, route 6 built

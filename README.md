@@ -60,7 +60,7 @@ Open, with cause (rows in `signoff/pending` where the specification sets the tar
 
 RTL freeze is at commit e276eb1, the last change to `rtl/`. Coverage (90% of lines and branches) and mutants run in
 CI at both levels; CI trials in clean clones with an empty HOME passed on commits 2985ea6 (730 s), 9c14d73
-(699 s) and 0e30d64 (1,405 s, beside a flow run).
+(699 s), 0e30d64 (1,405 s, beside a flow run) and be5daa1 (1,398 s).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -85,7 +85,7 @@ CI at both levels; CI trials in clean clones with an empty HOME passed on commit
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | VDD 0.079% + 0.395% = 0.474%, VSS 0.061% + 0.362% = 0.423% (check-ir on both sign-offs) | route 24 |
 | DC current density of the grid | technology LEF's limits | both levels pass (check-em) | route 24 |
 | DRC, LVS, antenna | clean | clean at both levels (the partition a black box at the top, clean in its own sign-off) | route 24 sign-offs |
-| Scan shift through every chain | every bit out | running at commit time; route 23: all four flat chains (4,497, 4,493, 4,492 and 4,492 flops) pass on both levels' final netlists | check-scan on route 24 |
+| Scan shift through every chain | every bit out | all four flat chains (4,497, 4,493, 4,492 and 4,492 flops) pass on both levels' final netlists (check-scan, 67 min) | check-scan on route 24 |
 | Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; lines and branches 99.8% and 99.8% partition, 99.8% and 99.5% top; mutants 90% and control 100% partition, 96.7% (29 of 30) and 95% (19 of 20) top | route 24 sign-offs |
 
 Every figure of the table was measured on route 24's layout (commit ed1ef18) or on its partition's sign-off 14,
