@@ -133,7 +133,8 @@ The minimum delay is 0 ns on every synchronous port. The block therefore meets h
 changes no earlier than the mean clock arrival at its port registers. Every port of the block is registered, so no
 path runs through it from an input to an output.
 
-Sign-off timed every port against these budgets on the layout of run "inishmore_ra route 24", in every mode at the
+Sign-off timed every port against these budgets on the layout of run "inishmore_ra route 24", which release 1.1
+reproduces, in every mode at the
 slow, typical and fast corners (see Sign-off status).
 
 Modes and scan test
@@ -235,39 +236,44 @@ paths. None of them is committed.
 Sign-off status
 ---------------
 
-The views to integrate are those of release 1.0 (commit cc7d6f1, tag ``v1.0``). One ``make signoff`` from a clean
-checkout built both levels and passed the whole sign-off of each (SIGNOFF PASS, 30 checks for the partition and 31
-for the top) and every check of the project's own, and the sign-off of each level passed again with the release
-bars. Its layout is that of run "inishmore_ra route 17", to the byte in both final DEFs. The top is signed off with
-the partitions timed through their Liberty views and checked for DRC and LVS as black boxes that passed at their
-own level.
+The views to integrate are those of release 1.1 (commit 1d52ad0, tag ``v1.1``, record ``runs/release_1_1.rst``).
+One ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout built both levels and passed the whole sign-off
+of each with the release bars (SIGNOFF PASS, 30 checks for the partition and 31 for the top) and every check of the
+project's own. Its layout is that of run "inishmore_ra route 24". The top is signed off with the partitions timed
+through their Liberty views and checked for DRC and LVS as black boxes that passed at their own level. Its lock-up
+latches are open while the clock is low, so ``scan_out`` changes after the falling edge and the scan budgets of
+Port timing apply, which differ from release 1.0's.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - Check
-     - Result, release 1.0
+     - Result, release 1.1
    * - setup and hold, every mode, slow, typical and fast
-     - met at both levels; the top's worst hold +0.0217 ns fast (sign-off), the flat check's +0.007 ns fast
+     - met at both levels; the top's worst setup +0.278 ns slow and hold +0.0569 ns fast (sign-off); the flat
+       check's setup +0.132 ns slow into a clock gate and hold +0.033 ns fast
    * - static IR drop
-     - ``VDD`` 0.474% and ``VSS`` 0.435% summed over both levels, against 3%
+     - ``VDD`` 0.474% and ``VSS`` 0.423% summed over both levels, against 3%
    * - DRC, LVS, antenna, routing
      - clean at both levels
    * - clock
-     - insertion 4.417 ns, skew over all sinks 0.629 ns, partition taps within 0.034 ns (flat check, slow)
+     - insertion 4.444 ns, skew over all sinks 0.637 ns, partition taps within 0.031 ns (flat check, slow)
    * - scan
      - every bit shifted through all four chains (check-scan)
 
-The views of this release serve tape-out. What is still open is listed in the README.
+The views of this release serve tape-out. What is still open is listed in the README. Two points concern the
+views themselves:
 
-Release 1.0's views come with the notes of its tag. These notes describe the main branch, release 1.1 once
-tagged: its lock-up latches are open while the clock is low, so ``scan_out`` changes after the falling edge and
-the scan budgets of Port timing apply, which differ from release 1.0's. On the main branch's layout (run
-"inishmore_ra route 24", commit ed1ef18, on the partition of "ra_site sign-off 14") both levels pass sign-off; the
-top's worst hold is +0.0569 ns fast at sign-off and +0.033 ns in the flat check, the 15 taps arrive within
-0.125 ns at the slow corner, and skew over all sinks is 0.637 ns. The one clean ``make signoff`` with the release
-bars that makes it release 1.1 has not run yet.
+* The fast-corner SPEF of both levels, and the partition's fast Liberty view written from it, carry 0.786 times
+  the nominal wire capacitance instead of the 0.88 that the slow (1.12) and fast corners are meant to have. The
+  typical SPEF is nominal: scaled by 0.88 it gives the intended fast corner, on which the flat check passes with
+  hold +0.039 ns.
+* Sign-off timed the levels with the flow platform's copy of the standard-cell Liberty (revision 0.1.3), the flow
+  and the flat check with the kit's (revision 0.1.4), on which the worst setup path reads 146 ps less slack. The
+  flat check's figures above are on the kit's views.
+
+Release 1.0's views come with the notes of its tag.
 
 Known limits
 ------------

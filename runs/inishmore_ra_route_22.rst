@@ -151,7 +151,7 @@ Sign-off, route 23
   4,492 and 4,492 flops); the four-state check passes.
 
 Route 24: the trim kept off sg13g2_buf_1 at the local taps
----------------------------------------------------------
+----------------------------------------------------------
 
 Cause of route 23's 0.185 ns (above): the trim sized ``clk_htree_north00``, which drives a local tap, down to
 ``sg13g2_buf_1`` and read it on the old wires; it also read the taps before the balancing cells, which are the
@@ -199,7 +199,8 @@ stage current (the stage digests matched): eco 482 s, antenna 123 s, timing 65 s
      - 498, 7.04%
      - 496, 7.01%
    * - flow's final report, hold fast
-     - +0.052 ns
+     - +0.006 ns (first written here as +0.052 ns, the ECO's last reading; release 1.1, the same
+       layout, reads +0.006 ns in this report)
      - -0.006 ns
 
 The 150 ps target is met at every corner; the aim of 0.100 ns after the trim is not met (0.125 ns slow).

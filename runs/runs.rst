@@ -645,7 +645,7 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - GDS; eco 482 s, antenna 123 s
      - +0.132 (flat, clock gate), +0.603 (flat, flops and SRAM pins)
      - 0
-     - +0.052 fast (flow), +0.033 fast (flat)
+     - +0.006 fast (flow; first written here as +0.052, the ECO's last reading, see ``release_1_1.rst``), +0.033 fast (flat)
      - 87 (route 23's)
      - 0 markers
      - taps 0.125 slow, 0.101 typical, 0.106 fast (flow); partition pins 0.031 slow, skew 0.637 slow, insertion 4.444 (flat); hold cells 7.04%
@@ -667,6 +667,36 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      -
      -
      - passed in 1,398 s
+   * - CI trial
+     - 1d52ad0, clean clone, empty HOME
+     - ``.ci/run``, beside the partition's flow of release 1.1
+     -
+     -
+     -
+     -
+     -
+     - passed in 758 s
+   * - release 1.1
+     - 1d52ad0, fresh clone, empty build folder, no display
+     - ``make signoff SIGNOFF_FLAGS=--release``, steps side by side: both levels to GDS, ra_site SIGNOFF PASS (30
+       checks), inishmore_ra SIGNOFF PASS (31 checks), every own check passes; 1 h 42 min (6,124 s)
+     - +0.2781 (sign-off), +0.132 (flat, clock gate)
+     - 0
+     - +0.0569 fast (sign-off), +0.033 fast (flat), +0.006 fast (flow)
+     - 87
+     - 0 markers
+     - route 24's layout (figures, taps, flat report and pictures equal); partition flow 1,583 s, top flow 2,633 s
+       (detailed routing 2,132 s), scan shift 32 min
+   * - release 1.1 flat check at fast, intended scaling
+     - 1d52ad0, release 1.1's build, diagnostic
+     - flat timing at fast with each level's typical SPEF times 0.88 in place of the flow's fast SPEF (0.786)
+     - +2.465 (fast)
+     - 0
+     - +0.039 fast
+     -
+     -
+     - every mode passes; insertion 1.923, skew 0.311, partition pins 0.020 (fast)
+
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
 ``inishmore_ra_route_2.rst``, ``inishmore_ra_route_5.rst`` (routes 5 and 6), ``inishmore_ra_route_7.rst`` (route 7, route 6 built
@@ -676,4 +706,4 @@ the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread 
 ``ra_site_signoff_7.rst``, ``inishmore_ra_place_trials.rst``, ``inishmore_ra_route_12.rst``,
 ``inishmore_ra_route_13.rst`` (with route 8's replay), ``inishmore_ra_route_14.rst``, ``inishmore_ra_route_15.rst``,
 ``inishmore_ra_route_16.rst`` (routes 16 and 17), ``release_1_0.rst``, ``inishmore_ra_route_18.rst`` (routes 18 to 21
-and their global-route and clock-tree trials), ``inishmore_ra_route_22.rst`` (routes 22 to 24, sign-offs 12 to 14). The recorded figures of both signed-off levels are in ``signoff.csv``.
+and their global-route and clock-tree trials), ``inishmore_ra_route_22.rst`` (routes 22 to 24, sign-offs 12 to 14), ``release_1_1.rst``. The recorded figures of both signed-off levels are in ``signoff.csv``.

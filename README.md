@@ -16,14 +16,16 @@ the verification plan and the design review table. Run records are in `runs/`.
 
 ## Status
 
-Release 1.0 (commit cc7d6f1, tag `v1.0`, record `runs/release_1_0.rst`) is the last tagged release and stays
-buildable from its tag. Release 1.1 is not tagged yet: its one clean `make signoff` has not yet passed on the
-commit that the figures below come from.
+Release 1.1 (commit 1d52ad0, tag `v1.1`, record `runs/release_1_1.rst`) is the current release. One
+`make signoff SIGNOFF_FLAGS=--release` of that commit, from a fresh clone with an empty build folder (run
+"release 1.1"), built both levels to GDS, signed off both with the release bars (ra_site SIGNOFF PASS, 30 checks;
+inishmore_ra SIGNOFF PASS, 31 checks; every recorded figure within 2%) and passed every check of the project's own,
+in 1 h 42 min (6,124 s) against the 5-hour target. Its layout is route 24's: the sign-off figures, the flow's tap reports, the
+flat-timing report and the pictures drawn from the GDS equal route 24's (route 24's files were no longer at hand for
+a byte comparison; `runs/release_1_1.rst` lists this release's digests). Release 1.0 (commit cc7d6f1, tag `v1.0`,
+record `runs/release_1_0.rst`) stays buildable from its tag.
 
-The main branch holds release 1.1's changes, and its layout is that of run "inishmore_ra route 24" (commit
-ed1ef18) on the partition of "ra_site sign-off 14" (commit 0e30d64, the same partition flow). Both levels are
-signed off on it (SIGNOFF PASS), and the project's own checks pass; the figures below are from those runs
-(`runs/inishmore_ra_route_22.rst`).
+What release 1.1 changed against release 1.0:
 
 - Lock-up latches are open while the clock is low, on the ungated clock, at each segment's exit, so every hop
   between segments has half a cycle of hold (20 hops, at least +4.346 ns fast in `func`, flat report).
@@ -35,63 +37,68 @@ signed off on it (SIGNOFF PASS), and the project's own checks pass; the figures 
 - The post-route trim can slow an early tap by a buffer below it, stops a local tap's buffer at `sg13g2_buf_2`, and
   reads the taps again once the balancing cells have changed. A second ECO round sizes and repairs hold on the
   first round's extracted routing.
-
-How the layout was reached: run "inishmore_ra route 23" was one `make signoff` of commit 0e30d64 from a clean
-clone with an empty build folder. It built both levels to GDS in 2 h 25 min, but its sign-off step was refused,
-since a release run may not write the record (`--release` and `--record` together), and its checks were stopped.
-The sign-offs then passed on its build folder, with the release bars too (30 and 31 checks), and so did every own
-check; but its 15 taps were 0.185 ns apart at the slow corner, against 150 ps. Route 24 is commit ed1ef18's ECO
-and later stages on that build folder, every earlier stage current, with the trim's fix for that miss.
+- `make signoff` runs its steps side by side as far as what each reads allows (the partition's sign-off beside the
+  top's flow, the scan shift check beside the top's sign-off), each with its own log in `build/steps/`.
 
 Open, with cause (rows in `signoff/pending` where the specification sets the target):
 
-- One clean `make signoff` of main's commit, with `SIGNOFF_FLAGS=--release`, is still to run, and with it the tag
-  `v1.1`. From route 23's stage times it needs about 5 hours, against the 5-hour target: the flow 2 h 25 min, the
-  two sign-offs about 1 h 15 min, and the scan shift check about an hour (4,497-flop chains in Icarus) (pending row
-  `make_signoff`).
 - Global-route overflow is 87 against none (Metal5 55, Metal4 19, TopMetal1 11, TopMetal2 2), in the vertical arm
   near the centre and along the west arm. Detailed routing ends with 0 markers. Twenty congestion iterations did
   not move it, and forty cleared it only with a clock-net detour that broke hold by 4.3 ns (`groute_overflow`).
 - The taps are not matched before the post-route trim: 0.320 ns slow and 0.176 ns fast on the routed tree, against
   150 ps, after four attempts in routes 19 to 22; the tree is not routed ahead of the signal nets (`htree_ndr`).
   After the trim they meet the target at every corner (0.125 ns slow), but not the aim of 0.100 ns.
-- The flow's own final timing report read -0.006 ns of hold on one input of route 23 that sign-off and the flat
-  check read as met; route 24's reads +0.052 ns. The cause of the difference was not traced.
+- Hold cells at the top are 7.04% of cell area, not below release 1.0's 6.88%: 0.81 points of it are the trim's
+  60 clock-balancing delay cells, which the flat check counts with the hold cells; the padding on data paths is
+  6.23%, from the hold repair after the tree (221 delay cells) and at global route (223 more, and 5 buffers). The
+  second ECO round adds none.
+- The flow's fast-corner parasitics carry 0.786 times the nominal capacitance instead of 0.88: the four extraction
+  scripts scale by 0.88/1.12 as if `adjust_rc` were cumulative. This reaches the fast hand-off SPEF of both levels
+  and the partition's fast Liberty view, the ECO's fast readings and the flat check's fast corner. Sign-off
+  extracts its own parasitics and is not affected. The flat check run again with correctly scaled fast parasitics
+  passes with hold +0.039 ns (+0.033 ns in the release run). Not fixed in this release.
+- Sign-off reads the flow platform's copy of the standard-cell Liberty (revision 0.1.3); the flow and the flat
+  check read the kit's (revision 0.1.4), which gives input pins a capacitance range. On the same parasitics the
+  kit's views read the worst setup path 146 ps worse (+0.132 against +0.278 ns) and the worst input hold paths
+  51 ps worse, so the flow's report is harsher than sign-off's everywhere, never kinder; the flat check, on the
+  kit's views, passes. Route 23's -0.006 ns of hold in the flow's report, which sign-off read as met, came from
+  this and from the reference register that the lighter fast parasitics choose (`runs/release_1_1.rst`).
 
 RTL freeze is at commit e276eb1, the last change to `rtl/`. Coverage (90% of lines and branches) and mutants run in
 CI at both levels; CI trials in clean clones with an empty HOME passed on commits 2985ea6 (730 s), 9c14d73
-(699 s), 0e30d64 (1,405 s, beside a flow run) and be5daa1 (1,398 s).
+(699 s), 0e30d64 (1,405 s, beside a flow run), be5daa1 (1,398 s) and 1d52ad0 (758 s, beside the release run).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, partition, every mode, slow and fast, extracted | no negative slack | setup +0.2134 ns slow (no latch borrows; +0.569 ns into flops and SRAM pins), hold +0.0645 ns fast | ra_site sign-off 14 |
-| Clock, top, every mode, slow, typical and fast, extracted | no negative slack | setup +0.278 ns slow (no latch borrows), hold +0.0569 ns fast, +0.128 ns typical | inishmore_ra route 24 sign-off |
-| Flat timing, both levels, every mode and corner | no negative slack, hold at least 0.020 ns | setup +0.132 ns slow (clock gate), +0.603 ns into flops and SRAM pins; hold +0.144 ns slow, +0.099 ns typical, +0.033 ns fast; no latch borrows | check-flat-timing on route 24 |
+| Clock, partition, every mode, slow and fast, extracted | no negative slack | setup +0.2134 ns slow (no latch borrows; +0.569 ns into flops and SRAM pins), hold +0.0645 ns fast | release 1.1 sign-off (ra_site) |
+| Clock, top, every mode, slow, typical and fast, extracted | no negative slack | setup +0.278 ns slow (no latch borrows), hold +0.0569 ns fast, +0.128 ns typical | release 1.1 sign-off |
+| Flat timing, both levels, every mode and corner | no negative slack, hold at least 0.020 ns | setup +0.132 ns slow (clock gate), +0.603 ns into flops and SRAM pins; hold +0.144 ns slow, +0.099 ns typical, +0.033 ns fast; no latch borrows | check-flat-timing, release 1.1 |
 | Capture rate | at least 1.0 record per cycle per site | 1.000 | bench workload |
 | Allocation of a full 512-entry list | at most 18,000 cycles | 11,487 | bench workload |
-| Power, workload | none set | 104.47 mW for the whole block (each partition 23.895 mW) | route 24 sign-offs |
-| Partition cells | estimate 17,000 (ceiling 34,000) | 24,122 synthesized | ra_site sign-off 14 |
-| Top cells | estimate 12,000 (ceiling 24,000) | 3,189 synthesized | route 24 |
-| Partition utilization, aspect | 52%, 1.5:1 | 53.0%, 1.500 (core 1,769.28 x 1,179.36 um) | ra_site sign-off 14 |
-| Die area | partition at most 2,141,000 um2, top at most 9,370,000 um2 | partition 2,102,273 um2; top 9,208,037 um2 (3,672.96 x 2,506.98 um) | sign-off goals, route 24 |
-| Top die, channels between partitions | 50 um at most | cross 49.92 x 49.98 um; every floorplan target passes | check-floorplan-targets on route 24 |
-| Top global route | no overflow before detailed routing | 87 (open) | route 23, and route 24 on its routing |
-| Top back end, clock tree to GDS, 8 threads | under 3 hours, 0 router markers | route 23: 5,579 s (1 h 33 min) with the front stages, 0 markers; detailed routing 3,527 s, ECO 336 s, antenna 1,411 s | route 23 |
-| `make signoff` from a clean checkout | under 5 hours | not yet run on main's commit (open); route 23's flow 2 h 25 min | route 23 |
-| Clock insertion | at most 5.1 ns | 4.444 ns slow, 1.862 ns fast (flat check) | route 24 |
-| Tap arrivals | within 150 ps | all 15 taps 0.125 ns slow, 0.101 ns typical, 0.106 ns fast (flow); partition pins 0.031 ns slow (flat); 0.320 ns slow before the trim (open) | route 24 |
-| Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 0.637 ns slow, 0.309 ns fast; inside a partition 0.453 ns slow (flat check) | route 24 |
-| Hold buffers | under 10% of cell area | partition 3.70%, top 7.04% (flat check) | route 24 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | VDD 0.079% + 0.395% = 0.474%, VSS 0.061% + 0.362% = 0.423% (check-ir on both sign-offs) | route 24 |
-| DC current density of the grid | technology LEF's limits | both levels pass (check-em) | route 24 |
-| DRC, LVS, antenna | clean | clean at both levels (the partition a black box at the top, clean in its own sign-off) | route 24 sign-offs |
-| Scan shift through every chain | every bit out | all four flat chains (4,497, 4,493, 4,492 and 4,492 flops) pass on both levels' final netlists (check-scan, 67 min) | check-scan on route 24 |
-| Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; lines and branches 99.8% and 99.8% partition, 99.8% and 99.5% top; mutants 90% and control 100% partition, 96.7% (29 of 30) and 95% (19 of 20) top | route 24 sign-offs |
+| Power, workload | none set | 104.47 mW for the whole block (each partition 23.895 mW) | release 1.1 sign-offs |
+| Partition cells | estimate 17,000 (ceiling 34,000) | 24,122 synthesized | release 1.1 sign-off (ra_site) |
+| Top cells | estimate 12,000 (ceiling 24,000) | 3,189 synthesized | release 1.1 |
+| Partition utilization, aspect | 52%, 1.5:1 | 53.0%, 1.500 (core 1,769.28 x 1,179.36 um) | release 1.1 sign-off (ra_site) |
+| Die area | partition at most 2,141,000 um2, top at most 9,370,000 um2 | partition 2,102,273 um2; top 9,208,037 um2 (3,672.96 x 2,506.98 um) | sign-off goals, release 1.1 |
+| Top die, channels between partitions | 50 um at most | cross 49.92 x 49.98 um; every floorplan target passes | check-floorplan-targets, release 1.1 |
+| Top global route | no overflow before detailed routing | 87 (open) | release 1.1 |
+| Top back end, clock tree to GDS, 8 threads | under 3 hours, 0 router markers | 2,595 s (43 min) from the tree to the views, 2,633 s with the front stages, 0 markers; detailed routing 2,132 s (one pass of 21 min on about one core), ECO 234 s | release 1.1 |
+| `make signoff` from a clean checkout | under 5 hours | 1 h 42 min (6,124 s), steps side by side: partition flow 26 min, top flow 44 min, scan shift check 32 min after them | release 1.1 |
+| Clock insertion | at most 5.1 ns | 4.444 ns slow, 1.862 ns fast (flat check) | release 1.1 |
+| Tap arrivals | within 150 ps | all 15 taps 0.125 ns slow, 0.101 ns typical, 0.106 ns fast (flow); partition pins 0.031 ns slow (flat); 0.320 ns slow before the trim (open) | release 1.1 |
+| Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 0.637 ns slow, 0.309 ns fast; inside a partition 0.453 ns slow (flat check) | release 1.1 |
+| Hold buffers | under 10% of cell area | partition 3.70%, top 7.04% (flat check); top data paths 6.23%, clock-balancing delay cells 0.81% | release 1.1 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | VDD 0.079% + 0.395% = 0.474%, VSS 0.061% + 0.362% = 0.423% (check-ir on both sign-offs) | release 1.1 |
+| DC current density of the grid | technology LEF's limits | both levels pass (check-em) | release 1.1 |
+| DRC, LVS, antenna | clean | clean at both levels (the partition a black box at the top, clean in its own sign-off) | release 1.1 sign-offs |
+| Scan shift through every chain | every bit out | all four flat chains (4,497, 4,493, 4,492 and 4,492 flops) pass on both levels' final netlists (check-scan, 32 min) | check-scan, release 1.1 |
+| Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; lines and branches 99.8% and 99.8% partition, 99.8% and 99.5% top; mutants 90% and control 100% partition, 96.7% (29 of 30) and 95% (19 of 20) top | release 1.1 sign-offs |
 
-Every figure of the table was measured on route 24's layout (commit ed1ef18) or on its partition's sign-off 14,
-except the back-end times, which are route 23's. The flat figures come from `make check-flat-timing`
-(`runs/inishmore_ra_route_24_flat.txt`), the flow's tap report is `runs/inishmore_ra_route_24_taps.txt`, and the
-release 1.0 figures are in `runs/release_1_0.rst`. The SRAM figures rest on the kit's Liberty views.
+Every figure of the table comes from run "release 1.1" (commit 1d52ad0), whose layout is route 24's (commit
+ed1ef18, partition flow of commit 0e30d64). The flat figures come
+from `make check-flat-timing` (`runs/inishmore_ra_route_24_flat.txt`, which this run repeats line for
+line), the flow's tap report is `runs/inishmore_ra_route_24_taps.txt` (repeated too), and the release 1.0 figures
+are in `runs/release_1_0.rst`. The SRAM figures rest on the kit's Liberty views.
 
 ## Building and testing
 
@@ -110,6 +117,9 @@ the partition through placement and the top on its abstract, the floorplan and s
 `signoff run --early` on both placed databases. Single flow stages are `make ra_site-place`, `make ra_site-final`,
 `make inishmore_ra-final` and so on. `make signoff` builds both levels to GDS and runs the whole sign-off of each
 and the project's own checks (`make checks`, with their bad inputs in `make checks-bad-inputs`), which take hours.
+Its steps run side by side as far as what each reads allows, within 15 threads; each step's log and exit status
+are in `build/steps/`, with a summary in `build/steps/summary.txt`, and the target fails if any step failed. A
+release passes `SIGNOFF_FLAGS=--release`.
 
 ### Hand-off views
 
