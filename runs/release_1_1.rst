@@ -258,9 +258,10 @@ flow's scripts and sign-off's own scripts and logs in ``build/signoff/LEVEL/`` (
   parasitics before the constraints, so that ``at_mean_arrival`` chooses the input delays' reference register from
   extracted arrivals.
 - The corner's Liberty differs. The flow reads the kit's standard-cell Liberty (``libs.ref``, revision 0.1.4);
-  sign-off reads the flow platform's copy (revision 0.1.3). Their tables agree to about 0.01%, but revision 0.1.4
-  gives input pins a capacitance range where 0.1.3 gives one value, so OpenSTA loads early paths with the smaller
-  and late paths with the larger capacitance. The early/late spread of the clock paths widens, and an input delay
+  sign-off reads the flow platform's copy (revision 0.1.3). Their delay tables agree to about 0.1%, but revision
+  0.1.4 gives input pins a capacitance range where 0.1.3 gives one value, and the early and late arrivals then
+  part further than the derates alone make them: at the reference register, early over late is 0.877 with the
+  kit's Liberty and 0.905 (0.95/1.05) with the platform's copy. The early/late spread of the clock paths widens, and an input delay
   counted from a reference pin gets no reconvergence credit against the capturing register's clock (the report
   shows 0.000 ns of clock reconvergence pessimism removed). Read with sign-off's parasitics and the same reference
   register, ``fail_data[1]`` is +0.0251 ns with the kit's Liberty and +0.0765 ns with the platform's copy, exactly
@@ -297,6 +298,8 @@ layout's report reads +0.006 ns.
 Not fixed in this release, since the release run may not change the flow: the fast scaling in the four extraction
 scripts (and with it the fast views). The two Liberty revisions are left as they are: the flow and the flat check
 read the kit's current one, the stricter here.
+A trial of the scaling fix after this release is in ``runs/fast_rc_trial.rst``: the partition passes with it, the
+top does not yet, for its post-route trim.
 
 Excerpts: ``runs/release_1_1_steps.txt`` (the steps' summary and the tail of each log),
 ``runs/release_1_1_hold_trace.txt`` (the four diagnostic readings of ``fail_data[1]``),

@@ -696,6 +696,26 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      -
      -
      - every mode passes; insertion 1.923, skew 0.311, partition pins 0.020 (fast)
+   * - CI trial
+     - 45ccd9f (release 1.1's record), clean clone, empty HOME
+     - ``.ci/run``
+     -
+     -
+     -
+     -
+     -
+     - passed in 789 s
+   * - fast-rc trial
+     - 3fbdceb (branch ``trial/fast-rc``: fast parasitics at 0.88 of nominal), empty build folder
+     - ``make signoff``: ra_site SIGNOFF PASS (hold +0.05175 fast); inishmore_ra SIGNOFF FAIL (clocks: slew 154.7 ps
+       at typical); flat check FAIL; 2 h 46 min
+     - +0.2348 (sign-off), +0.091 (flat)
+     - 0
+     - +0.0021 fast (sign-off), -0.014 fast (flat)
+     - 196
+     - 0 markers
+     - taps 0.326 slow after the trim (its own reading 0.060; buffers below early taps at ``buf_2`` drifted 0.2 to
+       0.3 ns once routed), skew 0.990 slow, hold cells 8.99%; not taken into main
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
@@ -706,4 +726,4 @@ the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread 
 ``ra_site_signoff_7.rst``, ``inishmore_ra_place_trials.rst``, ``inishmore_ra_route_12.rst``,
 ``inishmore_ra_route_13.rst`` (with route 8's replay), ``inishmore_ra_route_14.rst``, ``inishmore_ra_route_15.rst``,
 ``inishmore_ra_route_16.rst`` (routes 16 and 17), ``release_1_0.rst``, ``inishmore_ra_route_18.rst`` (routes 18 to 21
-and their global-route and clock-tree trials), ``inishmore_ra_route_22.rst`` (routes 22 to 24, sign-offs 12 to 14), ``release_1_1.rst``. The recorded figures of both signed-off levels are in ``signoff.csv``.
+and their global-route and clock-tree trials), ``inishmore_ra_route_22.rst`` (routes 22 to 24, sign-offs 12 to 14), ``release_1_1.rst``, ``fast_rc_trial.rst``. The recorded figures of both signed-off levels are in ``signoff.csv``.

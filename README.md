@@ -56,7 +56,9 @@ Open, with cause (rows in `signoff/pending` where the specification sets the tar
   scripts scale by 0.88/1.12 as if `adjust_rc` were cumulative. This reaches the fast hand-off SPEF of both levels
   and the partition's fast Liberty view, the ECO's fast readings and the flat check's fast corner. Sign-off
   extracts its own parasitics and is not affected. The flat check run again with correctly scaled fast parasitics
-  passes with hold +0.039 ns (+0.033 ns in the release run). Not fixed in this release.
+  passes with hold +0.039 ns (+0.033 ns in the release run). Not fixed in this release: a trial of the
+  fix (branch `trial/fast-rc`) changed the partition's fast view and with it the top's layout, whose post-route
+  trim then left the taps 0.326 ns apart, so the top failed sign-off (`runs/fast_rc_trial.rst`).
 - Sign-off reads the flow platform's copy of the standard-cell Liberty (revision 0.1.3); the flow and the flat
   check read the kit's (revision 0.1.4), which gives input pins a capacitance range. On the same parasitics the
   kit's views read the worst setup path 146 ps worse (+0.132 against +0.278 ns) and the worst input hold paths
@@ -66,7 +68,7 @@ Open, with cause (rows in `signoff/pending` where the specification sets the tar
 
 RTL freeze is at commit e276eb1, the last change to `rtl/`. Coverage (90% of lines and branches) and mutants run in
 CI at both levels; CI trials in clean clones with an empty HOME passed on commits 2985ea6 (730 s), 9c14d73
-(699 s), 0e30d64 (1,405 s, beside a flow run), be5daa1 (1,398 s) and 1d52ad0 (758 s, beside the release run).
+(699 s), 0e30d64 (1,405 s, beside a flow run), be5daa1 (1,398 s), 1d52ad0 (758 s, beside the release run) and 45ccd9f (789 s).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
