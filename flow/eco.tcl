@@ -12,7 +12,8 @@ proc write_extracted {prefix} {
   set slow $::env(EXTRACT_SLOW_FACTOR)
   adjust_rc -res_factor 1.0 -cc_factor $slow -gndc_factor $slow
   write_spef $::env(LEVEL_DIR)/${prefix}_slow.spef
-  set fast [expr {$::env(EXTRACT_FAST_FACTOR) / $slow}]
+  # adjust_rc scales the extracted values, not the last adjusted ones, so the fast factor is given as it is
+  set fast $::env(EXTRACT_FAST_FACTOR)
   adjust_rc -res_factor 1.0 -cc_factor $fast -gndc_factor $fast
   write_spef $::env(LEVEL_DIR)/${prefix}_fast.spef
 }

@@ -8,6 +8,7 @@ write_spef $::env(LEVEL_DIR)/final_typ.spef
 set slow $::env(RCX_SLOW_FACTOR)
 adjust_rc -res_factor 1.0 -cc_factor $slow -gndc_factor $slow
 write_spef $::env(LEVEL_DIR)/final_slow.spef
-set fast [expr {$::env(RCX_FAST_FACTOR) / $slow}]
+# adjust_rc scales the extracted values, not the last adjusted ones, so the fast factor is given as it is
+set fast $::env(RCX_FAST_FACTOR)
 adjust_rc -res_factor 1.0 -cc_factor $fast -gndc_factor $fast
 write_spef $::env(LEVEL_DIR)/final_fast.spef
