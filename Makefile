@@ -49,8 +49,8 @@ views:
 #   - the partition's flow (6 threads), with the four-state simulation of the RTL beside it;
 #   - the top's flow (8 threads), with the partition's sign-off beside it on 6 cores, once the partition's views and
 #     GDS exist;
-#   - the top's sign-off (8 cores), with the scan shift check, flat timing and the floorplan targets beside it, one
-#     thread each, once the top's final layout exists;
+#   - the top's sign-off (8 cores), with the scan shift check, flat timing, the floorplan targets and the SPEF corner
+#     check beside it, one thread each, once the top's final layout exists;
 #   - the IR drop and current-density checks, which read both sign-offs' power results, once both have ended.
 # That keeps at most 15 threads busy. Only the two flow steps build stages, the partition's before the top's, so two
 # makes never build one level's stages at once; each step's own make runs with -j1.
@@ -65,7 +65,7 @@ STEPS_DIR = build/steps
 # A step's make is named without $$(MAKE), so that 'make -n signoff' lists the steps without running them
 STEP_MAKE = make -j1
 SIGNOFF_STEPS = ra_site-flow check-xprop inishmore_ra-flow ra_site-signoff inishmore_ra-signoff check-scan \
-  check-flat-timing check-floorplan-targets check-ir check-em
+  check-flat-timing check-floorplan-targets check-spef-corners check-ir check-em
 
 # $(call step,NAME,COMMAND): runs COMMAND with its output in the step's log and writes its status; the recipe
 # fails only for a flow step, so that the steps that read its level don't start
@@ -105,6 +105,8 @@ step-check-flat-timing: step-inishmore_ra-flow
 	$(call step,check-flat-timing,$(STEP_MAKE) check-flat-timing)
 step-check-floorplan-targets: step-inishmore_ra-flow
 	$(call step,check-floorplan-targets,$(STEP_MAKE) check-floorplan-targets)
+step-check-spef-corners: step-inishmore_ra-flow
+	$(call step,check-spef-corners,$(STEP_MAKE) check-spef-corners)
 step-check-ir: step-ra_site-signoff step-inishmore_ra-signoff
 	$(call step,check-ir,$(STEP_MAKE) check-ir)
 step-check-em: step-ra_site-signoff step-inishmore_ra-signoff

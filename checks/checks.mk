@@ -5,8 +5,9 @@ CHECKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECKS_SIGNOFF = $(or $(BUILD_ROOT),build)/signoff
 
 .PHONY: checks checks-bad-inputs
-checks: check-xprop check-scan check-flat-timing check-ir check-em check-floorplan-targets
-checks-bad-inputs: check-xprop-bad check-scan-bad check-flat-timing-bad check-ir-bad check-em-bad check-floorplan-targets-bad
+checks: check-xprop check-scan check-flat-timing check-ir check-em check-floorplan-targets check-spef-corners
+checks-bad-inputs: check-xprop-bad check-scan-bad check-flat-timing-bad check-ir-bad check-em-bad check-floorplan-targets-bad \
+  check-spef-corners-bad
 
 # Four-state simulation of the top RTL in Icarus
 XPROP_RTL = $(sort $(wildcard rtl/*.sv))
@@ -265,6 +266,51 @@ check-em-bad:
 	  grep -q '^FAIL VDD Metal5: 2.5 mA/um' $(CHECKS_OUT)/bad/em.txt \
 	  && echo "$(EM_BAD): rejected as expected: $$(grep '^FAIL' $(CHECKS_OUT)/bad/em.txt)" \
 	  || { echo "$(EM_BAD): failed for another reason, see $(CHECKS_OUT)/bad/em.txt"; exit 1; }
+
+# Corner scaling of both levels' hand-off SPEFs, read with the factors of each level's own flow
+SPEF_CORNERS_LEVELS = ra_site inishmore_ra
+SPEF_CORNERS_VIEWS_ra_site = $(or $(BUILD_ROOT),build)/ra_site/views
+SPEF_CORNERS_VIEWS_inishmore_ra = $(or $(BUILD_ROOT),build)/inishmore_ra/views
+SPEF_CORNERS_FACTORS_ra_site = EXTRACT_SLOW_FACTOR EXTRACT_FAST_FACTOR
+SPEF_CORNERS_FACTORS_inishmore_ra = RCX_SLOW_FACTOR RCX_FAST_FACTOR
+# The extraction scripts' adjust_rc -res_factor
+SPEF_CORNERS_RES_FACTOR = 1.0
+# Good slow and fast SPEFs of both levels come within 0.000002% of their factors, the rounding of six-digit values,
+# and release 1.1's fast files were 10.7% low. 0.1% lies far from both and also catches a factor that is off by 0.001.
+SPEF_CORNERS_TOLERANCE_PCT = 0.1
+SPEF_CORNERS_BAD_LEVEL = inishmore_ra
+SPEF_CORNERS_BAD = $(CHECKS_OUT)/bad/spef_corners/$(SPEF_CORNERS_BAD_LEVEL)_fast.spef
+
+# Settings of a level's flow as its own make reads them: $(call flow_setting,LEVEL,VARIABLES). The make is named
+# without $(MAKE) and prints while its recipe is expanded, so that it also answers under make -n.
+flow_setting = $(shell make -s --no-print-directory -f flow/level.mk LEVEL=$(1) \
+  --eval 'flow-setting: ; $$(info $$(foreach name,$(2),$$(or $$($$(name)),missing)))' flow-setting)
+
+# Arguments of one level: $(call spef_corners_level,LEVEL,TYP SLOW FAST)
+spef_corners_level = $(1) $(or $(call flow_setting,$(1),$(SPEF_CORNERS_FACTORS_$(1))),missing missing) $(2)
+
+.PHONY: check-spef-corners check-spef-corners-bad
+check-spef-corners:
+	@mkdir -p $(CHECKS_OUT)
+	python3 checks/spef_corners.py $(CHECKS_OUT)/spef_corners.txt $(SPEF_CORNERS_TOLERANCE_PCT) $(SPEF_CORNERS_RES_FACTOR) \
+	  $(foreach level,$(SPEF_CORNERS_LEVELS),$(call spef_corners_level,$(level),\
+	  $(foreach corner,typ slow fast,$(SPEF_CORNERS_VIEWS_$(level))/$(level)_$(corner).spef)))
+
+# The typical SPEF scaled by the fast factor over the slow one stands in for the fast file, as release 1.1 wrote it
+check-spef-corners-bad:
+	@rm -rf $(dir $(SPEF_CORNERS_BAD)) $(CHECKS_OUT)/bad/spef_corners.txt
+	@mkdir -p $(dir $(SPEF_CORNERS_BAD))
+	@views=$(SPEF_CORNERS_VIEWS_$(SPEF_CORNERS_BAD_LEVEL))/$(SPEF_CORNERS_BAD_LEVEL); \
+	  set -- $(call flow_setting,$(SPEF_CORNERS_BAD_LEVEL),$(SPEF_CORNERS_FACTORS_$(SPEF_CORNERS_BAD_LEVEL))); \
+	  python3 flow/spef_scale.py $${views}_typ.spef $$(awk "BEGIN { print $$2 / $$1 }") $(SPEF_CORNERS_BAD) \
+	  > $(dir $(SPEF_CORNERS_BAD))scale.log 2>&1 || { echo "$(SPEF_CORNERS_BAD): not made, see its scale.log"; exit 1; }; \
+	  if python3 checks/spef_corners.py $(CHECKS_OUT)/bad/spef_corners.txt $(SPEF_CORNERS_TOLERANCE_PCT) $(SPEF_CORNERS_RES_FACTOR) \
+	  $(call spef_corners_level,$(SPEF_CORNERS_BAD_LEVEL),$${views}_typ.spef $${views}_slow.spef $(SPEF_CORNERS_BAD)) \
+	  > /dev/null; then echo "$(SPEF_CORNERS_BAD): not rejected"; exit 1; fi; \
+	  grep -q '^FAIL $(SPEF_CORNERS_BAD_LEVEL) fast capacitance: ' $(CHECKS_OUT)/bad/spef_corners.txt \
+	  && [ $$(grep -c '^FAIL' $(CHECKS_OUT)/bad/spef_corners.txt) -eq 1 ] \
+	  && echo "$(SPEF_CORNERS_BAD): rejected as expected: $$(grep '^FAIL' $(CHECKS_OUT)/bad/spef_corners.txt)" \
+	  || { echo "$(SPEF_CORNERS_BAD): failed for another reason, see $(CHECKS_OUT)/bad/spef_corners.txt"; exit 1; }
 
 # Pin table of the routed top, included by the integration notes. PIN_TABLE_RUN names the run that made the DEF and
 # goes into the table's first line, so it must be given anew for each new layout.

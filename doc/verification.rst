@@ -175,10 +175,13 @@ chains from ``scan_in`` to ``scan_out`` and checks every bit and the length of e
 also shows that shifted data never resets a chain. Shifted data also reaches the SRAMs' enables and ``BIST_EN``, so
 the check runs the SRAM models with their access rules unarmed (``+no_access_rules``); it judges the bits that leave
 the chains, not the memories' contents. ``make check-flat-timing`` first asks the flow whether the stages that made
-its netlists and parasitics are current, and fails if any is not. ``make check-xprop`` runs the RTL in Icarus for a reset and one
+its netlists and parasitics are current, and fails if any is not. ``make check-spef-corners`` reads the hand-off
+SPEFs of both levels and fails when the total capacitance of the slow or fast file, ground and coupling together,
+is more than 0.1% away from the typical file's times the flow's factor for that corner, or when its resistance
+differs from the typical file's by as much. ``make check-xprop`` runs the RTL in Icarus for a reset and one
 region, and fails if a control output (``fail_ready``, ``result_valid``, ``scan_out``, and ``result_data`` while
 valid) or a partition's handshake, ``idle`` or ``bist_fail`` is unknown after reset. Each of the project's checks
-has a bad input in ``tests/cases/`` that it must reject (``make checks-bad-inputs``).
+has a bad input, in ``tests/cases/`` or made at run time, that it must reject (``make checks-bad-inputs``).
 
 Continuous integration
 ----------------------
@@ -194,5 +197,5 @@ Every landing runs ``make test``, within about 25 minutes:
 * ``signoff run --early`` on both placed databases, which also fails on a constraint that matches nothing.
 
 The full sign-off of every level and the project's own scripts (scan shift, four-state, flat timing, tap arrivals,
-hold-buffer area, IR drop of both levels, current density and the floorplan targets) run outside CI with
-``make signoff``. The records of the runs are in ``runs/``.
+hold-buffer area, IR drop of both levels, current density, the floorplan targets and the corner scaling of the
+hand-off SPEFs) run outside CI with ``make signoff``. The records of the runs are in ``runs/``.
