@@ -1,66 +1,216 @@
-# Post-route trim only (sourced by eco_top.tcl after clock_trim_top.tcl, whose procedures the tree stage shares):
-# two of them again, with
-# - a smallest size, ECO_LEAF_MIN_SIZE, for a buffer that drives a local tap: such a buffer's delay follows its wire,
-#   and in run "inishmore_ra route 23" clk_htree_north00, trimmed to sg13g2_buf_1 at 2.155 ns, arrived at 2.318 ns
-#   once its net was routed again, which left the 15 taps 0.185 ns apart;
-# - the taps read again after the balancing cells, which are the local taps' loads, have changed, and sized further
-#   while some are still early.
+# Post-route trim, sourced by eco_top.tcl after clock_trim_top.tcl, whose procedures the tree stage shares. On the
+# routed tree no trunk or H-tree buffer changes size or place, since resizing one reroutes the long nets at both of
+# its pins: in the fast-rc trial that moved whole branches by up to 0.05 ns from the trim's reading, and buffers
+# that the trim put below early taps came 0.2 to 0.3 ns late. An early subtree gets a delay cell in front of its
+# root instead, on the root's input net, which keeps its extracted wire in the timer and its global route in the
+# ECO. The centre's net is left alone. The second ECO round reads the routed result and picks each delay cell again
+# (trim_repick).
 
-proc trim_taps_step {tolerance sizes report} {
-  set block [ord::get_db_block]
+# A net whose pins are disconnected and connected again loses its extracted wire in the timer, even when the same
+# pins come back, and reads as pin capacitance alone. The trim gives the wire back as a load on the net.
+proc trim_wire_load {net_name} {
+  set net [get_nets $net_name]
+  return [list [sta::capacitance_sta_ui [$net wire_capacitance [sta::find_scene slow] max]] \
+    [sta::capacitance_sta_ui [$net wire_capacitance [sta::find_scene fast] min]]]
+}
+
+proc trim_set_wire_load {net_name load} {
+  lassign $load slow fast
+  set_load -max $slow [get_nets $net_name]
+  set_load -min $fast [get_nets $net_name]
+}
+
+# A new load on an extracted net has no node in its parasitics, so the timer gives it no wire delay: the wire to the
+# root's old input pin is added back to the taps below it
+set ::trim_offsets [dict create]
+proc trim_arrival {pin} {
+  set offset [expr {[dict exists $::trim_offsets $pin] ? [dict get $::trim_offsets $pin] : 0}]
+  return [expr {[get_property [get_pins $pin] arrival_max_rise] + $offset}]
+}
+
+proc trim_subtree_taps {inst} {
   set taps [trim_taps]
-  set latest 0
-  dict for {buffer pin} $taps {
-    set latest [expr {max($latest, [trim_arrival $pin])}]
-  }
-  # Buffers whose taps are all early, the highest first
-  set candidates {}
-  foreach inst [$block getInsts] {
-    if {![string match clk_htree_* [$inst getName]]} {
-      continue
+  set pins {}
+  foreach below [trim_subtree $inst] {
+    if {[dict exists $taps [$below getName]]} {
+      lappend pins [dict get $taps [$below getName]]
     }
-    set pins {}
-    foreach below [trim_subtree $inst] {
-      if {[dict exists $taps [$below getName]]} {
-        lappend pins [dict get $taps [$below getName]]
+  }
+  return $pins
+}
+
+proc trim_late {pins} {
+  set late 0
+  foreach pin $pins {
+    set late [expr {max($late, [trim_arrival $pin])}]
+  }
+  return $late
+}
+
+proc trim_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc trim_insert_stage {inst cell} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set driver [trim_driver $net]
+  set wire [expr {[get_property [get_pins $name/A] arrival_max_rise] -
+    [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]}]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_delay]
+  set feed [odb::dbNet_create $block ${name}_delay_clk]
+  $input disconnect
+  [$delay findITerm A] connect $net
+  [$delay findITerm X] connect $feed
+  $input connect $feed
+  $delay setLocation {*}[$inst getLocation]
+  $delay setPlacementStatus PLACED
+  foreach pin [trim_subtree_taps $inst] {
+    set offset [expr {[dict exists $::trim_offsets $pin] ? [dict get $::trim_offsets $pin] : 0}]
+    dict set ::trim_offsets $pin [expr {$offset + $wire}]
+  }
+  return $wire
+}
+
+proc trim_remove_stage {inst wire} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  foreach pin [trim_subtree_taps $inst] {
+    dict set ::trim_offsets $pin [expr {[dict get $::trim_offsets $pin] - $wire}]
+  }
+  set delay [$block findInst ${name}_delay]
+  set net [[$delay findITerm A] getNet]
+  set feed [[$delay findITerm X] getNet]
+  [$delay findITerm A] disconnect
+  [$delay findITerm X] disconnect
+  set input [$inst findITerm A]
+  $input disconnect
+  $input connect $net
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $feed
+}
+
+# The stage's slowest delay cell that keeps its taps from passing the target, or else the one that keeps them earliest
+proc trim_pick {delay target} {
+  set name [$delay getName]
+  set pins [trim_subtree_taps $delay]
+  set best ""
+  set earliest ""
+  set earliest_late 1e9
+  foreach cell $::env(ECO_STAGE_CELLS) {
+    replace_cell $name $cell
+    set late [trim_late $pins]
+    if {$late <= $target} {
+      set best $cell
+    }
+    if {$late < $earliest_late} {
+      set earliest $cell
+      set earliest_late $late
+    }
+  }
+  if {$best eq ""} {
+    set best $earliest
+  }
+  replace_cell $name $best
+  return $best
+}
+
+proc trim_stages {} {
+  set stages {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clk_htree_*_delay [$inst getName]]} {
+      lappend stages [list [trim_depth $inst] $inst]
+    }
+  }
+  return [lmap stage [lsort -integer -index 0 $stages] {lindex $stage 1}]
+}
+
+# Stages in front of early subtrees, the highest first, while any subtree's taps all arrive a tolerance before the
+# latest and a stage can slow them without passing it
+proc trim_tap_spread {report parasitics} {
+  set block [ord::get_db_block]
+  set tolerance $::env(ECO_TAP_TOLERANCE)
+  puts $report [format "clock trim: tap spread %.3f ns before (slow, %s)" [trim_spread] $parasitics]
+  set skipped {}
+  set count 0
+  while {1} {
+    set latest [trim_late [dict values [trim_taps]]]
+    set candidates {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match clk_htree_* $name] || [string match *_delay $name] ||
+          [$block findInst ${name}_delay] ne "NULL" || $name in $skipped} {
+        continue
+      }
+      set depth [trim_depth $inst]
+      set pins [trim_subtree_taps $inst]
+      if {$depth > 0 && [llength $pins] > 0 && [trim_late $pins] < $latest - $tolerance} {
+        lappend candidates [list $depth $name $pins]
       }
     }
-    if {[llength $pins] == 0} {
-      continue
+    if {[llength $candidates] == 0} {
+      break
     }
-    set late 0
-    foreach pin $pins {
-      set late [expr {max($late, [trim_arrival $pin])}]
-    }
-    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-    # A buffer that drives a local tap stops at ECO_LEAF_MIN_SIZE: its delay follows its wire, and route 23's
-    # north00, trimmed to buf_1 at 2.155 ns, came 0.16 ns later once its net was routed again
-    set last [expr {[llength $sizes] - 1}]
-    if {[dict exists $taps [$inst getName]] && [dict get $taps [$inst getName]] eq "[$inst getName]/X"} {
-      set last [lsearch -exact $sizes $::env(ECO_LEAF_MIN_SIZE)]
-    }
-    if {$late < $latest - $tolerance && $index >= 0 && $index < $last} {
-      lappend candidates [list [trim_depth $inst] [$inst getName] $pins]
-    }
-  }
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    lassign $candidate depth name pins
+    lassign [lindex [lsort -integer -index 0 $candidates] 0] depth name pins
     set inst [$block findInst $name]
-    set old [[$inst getMaster] getName]
-    set new [lindex $sizes [expr {[lsearch -exact $sizes $old] + 1}]]
-    replace_cell $name $new
-    set late 0
-    foreach pin $pins {
-      set late [expr {max($late, [trim_arrival $pin])}]
-    }
-    if {$late > $latest || [get_property [get_pins $name/X] slew_max] > $::trim_slew_limit} {
-      replace_cell $name $old
+    set before [trim_late $pins]
+    set wire [trim_insert_stage $inst [lindex $::env(ECO_STAGE_CELLS) 0]]
+    set cell [trim_pick [$block findInst ${name}_delay] $latest]
+    set after [trim_late $pins]
+    if {$after > $latest} {
+      trim_remove_stage $inst $wire
+      lappend skipped $name
+      puts $report [format "  %s: a stage would bring its taps to %.3f ns, past the latest %.3f ns" $name $after $latest]
       continue
     }
-    puts $report [format "  %s %s -> %s, its taps now at most %.3f ns (latest %.3f ns)" $name $old $new $late $latest]
-    return 1
+    incr count
+    puts $report [format "  %s: %s in front, its taps %.3f -> %.3f ns (latest %.3f ns)" $name $cell $before $after \
+      $latest]
   }
-  return 0
+  puts $report [format "clock trim: tap spread %.3f ns after %d stages" [trim_spread] $count]
+}
+
+# Each stage's delay cell picked again, the highest first, for the smallest spread over all taps. A change must gain
+# ECO_STAGE_GAIN, since each one reroutes the stage's input net: in the first trial of this trim, a second round that
+# kept every stage's taps under the latest free tap moved three stages by 0.11 ns and widened the spread.
+proc trim_repick {report} {
+  puts $report [format "clock trim: tap spread %.3f ns; stages picked again" [trim_spread]]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set changed 0
+    foreach delay [trim_stages] {
+      set name [$delay getName]
+      set old [[$delay getMaster] getName]
+      set pins [trim_subtree_taps $delay]
+      set before [trim_late $pins]
+      set best $old
+      set best_spread [expr {[trim_spread] - $::env(ECO_STAGE_GAIN)}]
+      foreach cell $::env(ECO_STAGE_CELLS) {
+        replace_cell $name $cell
+        set spread [trim_spread]
+        if {$spread < $best_spread} {
+          set best $cell
+          set best_spread $spread
+        }
+      }
+      replace_cell $name $best
+      if {$best ne $old} {
+        incr changed
+        puts $report [format "  %s %s -> %s, its taps %.3f -> %.3f ns, spread %.3f ns" $name $old $best $before \
+          [trim_late $pins] [trim_spread]]
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  puts $report [format "clock trim: tap spread %.3f ns" [trim_spread]]
 }
 
 proc clock_trim {report} {
@@ -129,14 +279,8 @@ proc clock_trim {report} {
   }
   puts $report "clock trim: $swaps balancing cell swaps"
 
-  # The balancing cells are the local taps' loads, so the taps are read again once they have changed, and the taps
-  # still early take more sizing steps
-  set steps 0
-  while {$steps < $::env(ECO_TRIM_STEPS) && [trim_taps_step $::env(ECO_TAP_TOLERANCE) $::env(ECO_TAP_SIZES) $report]} {
-    incr steps
-  }
-  puts $report [format "clock trim: tap spread %.3f ns with the balancing cells' loads, after %d more steps" \
-    [trim_spread] $steps]
+  # The balancing cells are the local taps' loads, so the stages are picked again once they have changed
+  trim_repick $report
   dict for {buffer pin} [trim_taps] {
     puts $report [format "  tap %-26s %.3f ns, %s" $pin [trim_arrival $pin] \
       [get_property [get_cells $buffer] ref_name]]
@@ -187,6 +331,7 @@ proc clock_trim {report} {
         lappend loads $iterm
       }
     }
+    set wire_load [trim_wire_load $net_name]
     set best ""
     set best_error [expr {$target - $late}]
     foreach master $cells {
@@ -201,6 +346,7 @@ proc clock_trim {report} {
       lassign [[$driver getInst] getLocation] x y
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
+      trim_set_wire_load [$out getName] $wire_load
       set trial 0
       foreach pin $pins {
         set trial [expr {max($trial, [get_property [get_pins [get_full_name $pin]] arrival_max_rise])}]
@@ -211,6 +357,7 @@ proc clock_trim {report} {
       }
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $out
+      trim_set_wire_load $net_name $wire_load
       if {abs($target - $trial) < $best_error} {
         set best $master
         set best_error [expr {abs($target - $trial)}]
@@ -230,6 +377,8 @@ proc clock_trim {report} {
     lassign [[$driver getInst] getLocation] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    trim_set_wire_load [$out getName] $wire_load
+    trim_set_wire_load $net_name {0 0}
     incr inserted
     puts $report [format "  %s: %d registers at most %.3f ns, %s added" $net_name [llength $pins] $late $best]
   }

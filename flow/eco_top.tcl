@@ -1,6 +1,6 @@
 # Post-route ECO of the top, on its extracted parasitics at both corners, in sessions by step (ECO_STEP):
 # - extract: the routed top's parasitics, scaled to the slow and fast corners;
-# - repair: the clock trimmed (clock_trim_top.tcl), setup by resizing only, hold by delay cells
+# - repair: the clock trimmed (clock_trim_eco.tcl), setup by resizing only, hold by delay cells
 #   beside the registers; the cells are legalised;
 # - route: fill again, and the detailed router, which keeps the other routed wires, routes the nets of the new,
 #   resized and moved cells again, on the global route's guides and, for the new nets, guides around their pins.
@@ -75,13 +75,15 @@ if {$::env(ECO_STEP) eq "extract"} {
     }
     dict set old_nets [$net getName] [lsort $pins]
   }
-  # Clock first, since its arrivals move every slack
-  # The second round leaves the clock as the first one routed it: a second trim on route 22's routed trim moved
-  # the clocks again and left hold at -0.149 ns once routed
+  # Clock first, since its arrivals move every slack. The second round only picks the trim's delay cells again, on
+  # their routed nets: a whole second trim on route 22's routed trim moved the clocks again and left hold at
+  # -0.149 ns once routed.
+  source flow/clock_trim_top.tcl
+  source flow/clock_trim_eco.tcl
   if {$round == 1} {
-    source flow/clock_trim_top.tcl
-    source flow/clock_trim_eco.tcl
     clock_trim $report
+  } else {
+    trim_repick $report
   }
   # Setup by sizing only: a new buffer would need a new path through the full arm. Hold by delay cells beside the
   # registers; their short new nets, and the clock trim's, get guides of their own below.
@@ -93,6 +95,12 @@ if {$::env(ECO_STEP) eq "extract"} {
   set_placement_padding -global -left 0 -right 0
   detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
   check_placement -verbose
+  # The trim's delay cells sit on kept H-tree routes, so they stay where the first round put them
+  foreach inst [$block getInsts] {
+    if {[string match clk_htree_*_delay [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
   # The nets of every resized or moved cell lose their wires and are routed again from their guides: the router
   # would otherwise meet each old wire's end where the pin no longer is, and fail on it (DRT-1010)
   set changed 0
@@ -133,23 +141,42 @@ if {$::env(ECO_STEP) eq "extract"} {
     }
   }
   puts $report "cells added, resized or moved $changed, other nets with changed pins $swapped, nets to route again [dict size $nets]"
-  # Guides: the global route's file, and for each new net, and each net whose pins changed (a delay cell took one of
-  # its loads), the global cells around its pins: on Metal1 to Metal3 for a new net, Metal1 to Metal5 for a changed
-  # one, whose old guides may miss its new pin (DRT-0206 on such a net in run "inishmore_ra route 6")
+  # Guides: the global route's file, and for each new net, and each net whose pins changed in more than one place,
+  # the global cells around its pins: on Metal1 to Metal3 for a new net, Metal1 to Metal5 for a changed one, whose
+  # old guides may miss its new pins (DRT-0206 on such a net in run "inishmore_ra route 6")
   set gcell [expr {int(round($::env(ECO_GCELL) * [$block getDbUnitsPerMicron]))}]
   set own [dict create]
+  set swapped_pin [dict create]
   dict for {name net} $nets {
     if {![dict exists $old_nets $name]} {
       dict set own $name {Metal1 Metal2 Metal3}
       continue
     }
     set pins {}
+    set cells [dict create]
     foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend pins $pin
+      dict set cells $pin [$iterm getInst]
     }
-    if {[lsort $pins] ne [dict get $old_nets $name]} {
-      dict set own $name {Metal1 Metal2 Metal3 Metal4 Metal5}
+    set old_pins [dict get $old_nets $name]
+    if {[lsort $pins] eq $old_pins} {
+      continue
     }
+    # A net that swapped one pin for another nearby, an H-tree net whose buffer got a delay cell in front or a data
+    # net whose register got a hold cell, keeps its global route with the cells around the two pins added, so that
+    # the wire that the trim read stays. A guide over all its pins let a tap net of the fast-rc trial detour by 15%,
+    # mostly on Metal2 and Metal3.
+    set added [lmap pin $pins {expr {$pin in $old_pins ? [continue] : $pin}}]
+    set lost [lmap pin $old_pins {expr {$pin in $pins ? [continue] : $pin}}]
+    if {[llength $added] == 1 && [llength $lost] == 1} {
+      set lost_cell [$block findInst [string range [lindex $lost 0] 0 [expr {[string last / [lindex $lost 0]] - 1}]]]
+      if {$lost_cell ne "NULL"} {
+        dict set swapped_pin $name [list [dict get $cells [lindex $added 0]] $lost_cell]
+        continue
+      }
+    }
+    dict set own $name {Metal1 Metal2 Metal3 Metal4 Metal5}
   }
   set skip [dict create]
   dict for {name layers} $own {
@@ -160,14 +187,33 @@ if {$::env(ECO_STEP) eq "extract"} {
   }
   set in [open $::env(LEVEL_DIR)/[expr {$round == 1 ? "grt.guide" : "eco_round[expr {$round - 1}].guide"}]]
   set out [open $::env(LEVEL_DIR)/eco.guide w]
+  set extend [dict create]
+  dict for {name insts} $swapped_pin {
+    lassign [list 1e12 1e12 -1e12 -1e12] x1 y1 x2 y2
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set x1 [expr {min($x1, (int([$box xMin] / $gcell) - 1) * $gcell)}]
+      set y1 [expr {min($y1, (int([$box yMin] / $gcell) - 1) * $gcell)}]
+      set x2 [expr {max($x2, (int([$box xMax] / $gcell) + 2) * $gcell)}]
+      set y2 [expr {max($y2, (int([$box yMax] / $gcell) + 2) * $gcell)}]
+    }
+    dict set extend [string map {\\ ""} $name] [lmap layer {Metal1 Metal2 Metal3 Metal4 Metal5} {list $x1 $y1 $x2 $y2 $layer}]
+  }
   set copy 1
   set expect_name 1
+  set current ""
   while {[gets $in line] >= 0} {
     if {$expect_name} {
-      set copy [expr {![dict exists $skip [string map {\\ ""} $line]]}]
+      set current [string map {\\ ""} $line]
+      set copy [expr {![dict exists $skip $current]}]
       set expect_name 0
     } elseif {$line eq ")"} {
       set expect_name 1
+      if {$copy && [dict exists $extend $current]} {
+        foreach guide [dict get $extend $current] {
+          puts $out [join $guide]
+        }
+      }
     }
     if {$copy} {
       puts $out $line
@@ -216,6 +262,7 @@ if {$::env(ECO_STEP) eq "extract"} {
   }
   close $out
   puts $report "nets whose pins changed, with guides over their pins $changed_nets"
+  puts $report "nets that swapped one pin, global route kept [dict size $extend]"
   puts $report "new nets with guides of their own $new_nets"
   foreach corner {slow fast} {
     puts $report "after the sizing: [slack_line $corner] (extracted, the resized cells' nets estimated)"
@@ -238,6 +285,11 @@ if {$::env(ECO_STEP) eq "extract"} {
   set report [open $::env(LEVEL_DIR)/eco.rpt a]
   foreach corner {slow fast} {
     puts $report "after ECO round $round: [slack_line $corner] (extracted)"
+  }
+  source flow/clock_trim_top.tcl
+  puts $report [format "after ECO round %d: tap spread %.3f ns (slow, extracted)" $round [trim_spread]]
+  dict for {buffer pin} [trim_taps] {
+    puts $report [format "  tap %-26s %.3f ns, %s" $pin [trim_arrival $pin] [get_property [get_cells $buffer] ref_name]]
   }
   close $report
 }

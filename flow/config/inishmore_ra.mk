@@ -156,8 +156,10 @@ ROUTE_END_ITERATION = 12
 # a buf_2, whose next step, a delay cell, overshot the latest tap
 ECO_TAP_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
 ECO_TAP_TOLERANCE = 0.05
-# The smallest size that the post-route trim gives a buffer that drives a local tap (flow/clock_trim_eco.tcl)
-ECO_LEAF_MIN_SIZE = sg13g2_buf_2
+# The post-route trim's delay cells for the stage below an early subtree, fastest first (flow/clock_trim_eco.tcl)
+ECO_STAGE_CELLS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+# The tap spread (ns) that a new delay cell in a trim stage must gain in the second ECO round
+ECO_STAGE_GAIN = 0.01
 # The slowest edge (ns, slow corner) that a trimmed H-tree buffer may drive, if the tree's own worst is lower: the
 # specification's 150 ps of clock slew is at the typical corner, where the edges are about a quarter faster
 ECO_TAP_MAX_SLEW = 0.16
