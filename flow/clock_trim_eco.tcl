@@ -175,6 +175,9 @@ proc trim_tap_spread {report parasitics} {
       $latest]
   }
   puts $report [format "clock trim: tap spread %.3f ns after %d stages" [trim_spread] $count]
+  # A stage added later changes the input net of the stages beside it, so all are picked again before the local
+  # trees are balanced to the taps
+  trim_repick $report
 }
 
 # Each stage's delay cell picked again, the highest first, for the smallest spread over all taps. A change must gain
@@ -279,8 +282,10 @@ proc clock_trim {report} {
   }
   puts $report "clock trim: $swaps balancing cell swaps"
 
-  # The balancing cells are the local taps' loads, so the stages are picked again once they have changed
-  trim_repick $report
+  # No stage is picked again after the balancing, since that would move whole branches that were balanced to the
+  # old taps: in route 25 a later pick moved clk_htree_north00 by 0.114 ns and its registers to 4.62 ns, 0.49 ns
+  # past the target. The balancing cells load the local taps by a few femtofarads only.
+  puts $report [format "clock trim: tap spread %.3f ns with the balancing cells' loads" [trim_spread]]
   dict for {buffer pin} [trim_taps] {
     puts $report [format "  tap %-26s %.3f ns, %s" $pin [trim_arrival $pin] \
       [get_property [get_cells $buffer] ref_name]]

@@ -36,6 +36,112 @@ proc read_extracted {} {
   read_spef -corner fast $::env(LEVEL_DIR)/eco_fast.spef
 }
 
+# Hold delay cells that the clock trim left with more slack than their own delay. The repairs before routing padded
+# on estimated clocks and parasitics, and the trim moved the clocks after them: on route 26's layout 272 of 520 such
+# cells had at least 0.05 ns to spare. Each cell is taken out, its loads joined to its input, while its path keeps
+# ECO_HOLD_KEEP of hold slack, no pin on the joined net gets a slower edge than before and the net stays within
+# Liberty's fanout limit; the most slack goes first, since each removal takes slack from the cells on the same path.
+proc hold_spare {name} {
+  set output [get_pins $name/X]
+  set delay [expr {[get_property $output arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+  return [expr {[get_property $output slack_min] - $delay}]
+}
+
+proc remove_spare_hold {keep max_fanout} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]] || [string match clk_* $name]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set input [$inst findITerm A]
+    if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL" ||
+        [llength [[$output getNet] getBTerms]] > 0 || [get_property [get_pins $name/X] is_clock]} {
+      continue
+    }
+    set spare [hold_spare $name]
+    if {$spare >= $keep} {
+      lappend candidates [list $spare $name]
+    }
+  }
+  set removed 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    if {[hold_spare $name] < $keep} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm X] getNet]
+    set out_name [$out_net getName]
+    set loads {}
+    set fanout 0
+    foreach iterm [concat [$in_net getITerms] [$out_net getITerms]] {
+      if {[$iterm getInst] ne $inst && [$iterm isInputSignal] &&
+          [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        incr fanout
+      }
+    }
+    if {$fanout > $max_fanout} {
+      continue
+    }
+    set slews [dict create]
+    set worst [get_property [get_pins $name/X] slew_max]
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    foreach iterm [$in_net getITerms] {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm X] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    set slower 0
+    foreach iterm [$in_net getITerms] {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $worst} {
+        set slower 1
+      }
+    }
+    if {$slower} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setLocation $x $y
+      $inst setOrient $orient
+      $inst setPlacementStatus PLACED
+      set out_net [odb::dbNet_create $block $out_name]
+      [$inst findITerm A] connect $in_net
+      [$inst findITerm X] connect $out_net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out_net
+      }
+      continue
+    }
+    set out_key [string map {\\ ""} $out_name]
+    set absorbed [list $out_key]
+    if {[dict exists $::absorbed $out_key]} {
+      lappend absorbed {*}[dict get $::absorbed $out_key]
+    }
+    dict lappend ::absorbed [string map {\\ ""} [$in_net getName]] {*}$absorbed
+    incr removed
+  }
+  return $removed
+}
+set ::absorbed [dict create]
+
 proc cell_count {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -84,6 +190,8 @@ if {$::env(ECO_STEP) eq "extract"} {
     clock_trim $report
   } else {
     trim_repick $report
+    puts $report "hold cells removed, each path keeping $::env(ECO_HOLD_KEEP) ns of hold: [remove_spare_hold \
+      $::env(ECO_HOLD_KEEP) $::env(ECO_HOLD_MAX_FANOUT)]"
   }
   # Setup by sizing only: a new buffer would need a new path through the full arm. Hold by delay cells beside the
   # registers; their short new nets, and the clock trim's, get guides of their own below.
@@ -163,6 +271,11 @@ if {$::env(ECO_STEP) eq "extract"} {
     if {[lsort $pins] eq $old_pins} {
       continue
     }
+    # A net that took over a removed hold cell's loads keeps both nets' global routes, which meet at the cell's
+    # place: a guide over all its pins left 193 markers around the centre after twelve passes
+    if {[dict exists $::absorbed [string map {\\ ""} $name]]} {
+      continue
+    }
     # A net that swapped one pin for another nearby, an H-tree net whose buffer got a delay cell in front or a data
     # net whose register got a hold cell, keeps its global route with the cells around the two pins added, so that
     # the wire that the trim read stays. A guide over all its pins let a tap net of the fast-rc trial detour by 15%,
@@ -182,6 +295,11 @@ if {$::env(ECO_STEP) eq "extract"} {
   dict for {name layers} $own {
     dict set skip [string map {\\ ""} $name] 1
   }
+  # A removed hold cell's output net is gone, and read_guides refuses a guide for a net it can't find (GRT-0234)
+  set present [dict create]
+  foreach net [$block getNets] {
+    dict set present [string map {\\ ""} [$net getName]] 1
+  }
   if {$round > 1} {
     file copy -force $::env(LEVEL_DIR)/eco.guide $::env(LEVEL_DIR)/eco_round[expr {$round - 1}].guide
   }
@@ -199,25 +317,43 @@ if {$::env(ECO_STEP) eq "extract"} {
     }
     dict set extend [string map {\\ ""} $name] [lmap layer {Metal1 Metal2 Metal3 Metal4 Metal5} {list $x1 $y1 $x2 $y2 $layer}]
   }
-  set copy 1
+  set order {}
+  set blocks [dict create]
   set expect_name 1
-  set current ""
   while {[gets $in line] >= 0} {
     if {$expect_name} {
       set current [string map {\\ ""} $line]
-      set copy [expr {![dict exists $skip $current]}]
+      lappend order $current $line
+      dict set blocks $current {}
       set expect_name 0
     } elseif {$line eq ")"} {
       set expect_name 1
-      if {$copy && [dict exists $extend $current]} {
-        foreach guide [dict get $extend $current] {
-          puts $out [join $guide]
+    } elseif {$line ne "("} {
+      dict lappend blocks $current $line
+    }
+  }
+  foreach {current line} $order {
+    if {![dict exists $present $current] || [dict exists $skip $current]} {
+      continue
+    }
+    puts $out $line
+    puts $out "("
+    foreach guide [dict get $blocks $current] {
+      puts $out $guide
+    }
+    if {[dict exists $extend $current]} {
+      foreach guide [dict get $extend $current] {
+        puts $out [join $guide]
+      }
+    }
+    foreach name [expr {[dict exists $::absorbed $current] ? [dict get $::absorbed $current] : {}}] {
+      if {[dict exists $blocks $name]} {
+        foreach guide [dict get $blocks $name] {
+          puts $out $guide
         }
       }
     }
-    if {$copy} {
-      puts $out $line
-    }
+    puts $out ")"
   }
   close $in
   set new_nets 0

@@ -165,15 +165,21 @@ ECO_STAGE_GAIN = 0.01
 ECO_TAP_MAX_SLEW = 0.16
 ECO_TRIM_STEPS = 120
 # A gated clock net of at most this many registers that all arrive this much (ns) before the register target gets a
-# delay cell
+# delay cell. At 0.3, route 26's flat check missed the skew over all sinks by 3 ps at two u_elastic1 registers that
+# came 0.263 ns before the target.
 ECO_EARLY_MAX_FANOUT = 8
-ECO_EARLY_MARGIN = 0.3
+ECO_EARLY_MARGIN = 0.25
 # Route 7's ECO read +0.103 ns after its sizing, the resized cells' nets estimated, and -0.053 ns once they were
 # routed and extracted: the sizing aims this far (ns) above zero
 ECO_SETUP_MARGIN = 0.2
 # Release 1.0's flat check read fast hold 0.015 ns below the top's own sign-off (+0.007 against +0.022 ns), and the
 # flat target is +0.020 ns
 ECO_HOLD_MARGIN = 0.05
+# The second ECO round takes out a hold delay cell whose path keeps this much hold slack (ns) without it: the ECO's
+# hold margin and as much again for the joined net, which is read without its wire until it is routed
+ECO_HOLD_KEEP = 0.1
+# Liberty's default fanout limit, which a joined net must keep
+ECO_HOLD_MAX_FANOUT = 8
 # The global router's cell (um, GCELLGRID in its log), for the guides of the ECO's new nets
 ECO_GCELL = 7.2
 # Detailed routing passes at most in the ECO. Its passes also work on what the main routing left near the arm's
