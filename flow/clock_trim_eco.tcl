@@ -353,8 +353,10 @@ proc clock_trim {report} {
       $inst setPlacementStatus PLACED
       trim_set_wire_load [$out getName] $wire_load
       set trial 0
+      set slew 0
       foreach pin $pins {
         set trial [expr {max($trial, [get_property [get_pins [get_full_name $pin]] arrival_max_rise])}]
+        set slew [expr {max($slew, [get_property [get_pins [get_full_name $pin]] slew_max])}]
       }
       foreach iterm $loads {
         $iterm disconnect
@@ -363,7 +365,9 @@ proc clock_trim {report} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $out
       trim_set_wire_load $net_name $wire_load
-      if {abs($target - $trial) < $best_error} {
+      # A delay cell that drives several registers gives their clock pins a slow edge: route 28's sg13g2_dlygate4sd1_1
+      # on four u_result registers gave 178.6 ps at the typical corner against 150
+      if {$slew <= $::env(ECO_TAP_MAX_SLEW) && abs($target - $trial) < $best_error} {
         set best $master
         set best_error [expr {abs($target - $trial)}]
       }

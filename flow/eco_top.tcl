@@ -6,12 +6,17 @@
 #   resized and moved cells again, on the global route's guides and, for the new nets, guides around their pins.
 # Slack before and after goes to eco.rpt.
 # A second round (ECO_ROUND 2) starts from the first one's routed database and guides, and sizes on its extraction:
-# in route 22 the first round's estimates missed a clock gate's enable by 0.27 ns once routed.
+# in route 22 the first round's estimates missed a clock gate's enable by 0.27 ns once routed. A third round, run by
+# the antenna stage on its own result, repairs only setup and hold: in route 27 the antenna repair rerouted a
+# 1,800 um local clock net with a diode on it, and a clock gate at its far end came 0.12 ns later than the second
+# round had read, so a scan hop missed hold by 0.012 ns at the fast corner. Its report is antenna.rpt and its
+# database antenna.odb.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set output [expr {$round == 3 ? "antenna" : "eco"}]
 if {$::env(ECO_STEP) eq "route"} {
   set ::stage_input eco_repair
 } else {
-  set ::stage_input [expr {$round == 1 ? "route" : "eco"}]
+  set ::stage_input [lindex {route route eco antenna} $round]
 }
 source flow/session_top.tcl
 clock_tree_built
@@ -155,10 +160,12 @@ proc cell_count {} {
 if {$::env(ECO_STEP) eq "extract"} {
   write_extracted
   # Kept for the tap report of the routed tree before the trim
-  file copy -force $::env(LEVEL_DIR)/eco_slow.spef $::env(LEVEL_DIR)/route_slow.spef
-  file copy -force $::env(LEVEL_DIR)/eco_fast.spef $::env(LEVEL_DIR)/route_fast.spef
+  if {$round == 1} {
+    file copy -force $::env(LEVEL_DIR)/eco_slow.spef $::env(LEVEL_DIR)/route_slow.spef
+    file copy -force $::env(LEVEL_DIR)/eco_fast.spef $::env(LEVEL_DIR)/route_fast.spef
+  }
 } elseif {$::env(ECO_STEP) eq "repair"} {
-  set report [open $::env(LEVEL_DIR)/eco.rpt [expr {$round == 1 ? "w" : "a"}]]
+  set report [open $::env(LEVEL_DIR)/$output.rpt [expr {$round == 1 ? "w" : "a"}]]
   read_extracted
   foreach corner {slow fast} {
     puts $report "before ECO round $round: [slack_line $corner] (extracted)"
@@ -188,7 +195,7 @@ if {$::env(ECO_STEP) eq "extract"} {
   source flow/clock_trim_eco.tcl
   if {$round == 1} {
     clock_trim $report
-  } else {
+  } elseif {$round == 2} {
     trim_repick $report
     puts $report "hold cells removed, each path keeping $::env(ECO_HOLD_KEEP) ns of hold: [remove_spare_hold \
       $::env(ECO_HOLD_KEEP) $::env(ECO_HOLD_MAX_FANOUT)]"
@@ -300,11 +307,11 @@ if {$::env(ECO_STEP) eq "extract"} {
   foreach net [$block getNets] {
     dict set present [string map {\\ ""} [$net getName]] 1
   }
-  if {$round > 1} {
-    file copy -force $::env(LEVEL_DIR)/eco.guide $::env(LEVEL_DIR)/eco_round[expr {$round - 1}].guide
+  if {$round == 2} {
+    file copy -force $::env(LEVEL_DIR)/eco.guide $::env(LEVEL_DIR)/eco_round1.guide
   }
-  set in [open $::env(LEVEL_DIR)/[expr {$round == 1 ? "grt.guide" : "eco_round[expr {$round - 1}].guide"}]]
-  set out [open $::env(LEVEL_DIR)/eco.guide w]
+  set in [open $::env(LEVEL_DIR)/[lindex {{} grt.guide eco_round1.guide eco.guide} $round]]
+  set out [open $::env(LEVEL_DIR)/$output.guide w]
   set extend [dict create]
   dict for {name insts} $swapped_pin {
     lassign [list 1e12 1e12 -1e12 -1e12] x1 y1 x2 y2
@@ -406,22 +413,23 @@ if {$::env(ECO_STEP) eq "extract"} {
   close $report
   write_db $::env(LEVEL_DIR)/eco_repair.odb
 } else {
-  read_guides $::env(LEVEL_DIR)/eco.guide
+  read_guides $::env(LEVEL_DIR)/$output.guide
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
   set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER)
-  detailed_route -output_drc $::env(LEVEL_DIR)/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
-  check_antennas -report_file $::env(LEVEL_DIR)/eco_antenna.rpt
-  write_db $::env(LEVEL_DIR)/eco.odb
+  detailed_route -output_drc $::env(LEVEL_DIR)/[expr {$round == 3 ? "antenna_hold" : "eco"}]_drc.rpt -drc_report_iter_step 1 -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+  set antenna_nets [check_antennas -report_file $::env(LEVEL_DIR)/[expr {$round == 3 ? "antenna_hold" : "eco"}]_antenna.rpt]
+  write_db $::env(LEVEL_DIR)/$output.odb
   set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
     -clock $::env(HTREE_MIN_LAYER)-$::env(HTREE_MAX_LAYER)
   write_extracted
   read_extracted
-  set report [open $::env(LEVEL_DIR)/eco.rpt a]
+  set report [open $::env(LEVEL_DIR)/$output.rpt a]
   foreach corner {slow fast} {
     puts $report "after ECO round $round: [slack_line $corner] (extracted)"
   }
+  puts $report "after ECO round $round: $antenna_nets nets with antenna violations"
   source flow/clock_trim_top.tcl
   puts $report [format "after ECO round %d: tap spread %.3f ns (slow, extracted)" $round [trim_spread]]
   dict for {buffer pin} [trim_taps] {

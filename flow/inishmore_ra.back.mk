@@ -58,11 +58,14 @@ eco: route
 	@cat $(LEVEL_DIR)/eco.rpt
 
 # Diodes where the global route's jumpers and the ECO left antenna violations (the ECO's reroutes and smaller clock
-# buffers broke the rule on 6 nets in run "inishmore_ra route 5"), and detailed routing of the changed nets
+# buffers broke the rule on 6 nets in run "inishmore_ra route 5"), and detailed routing of the changed nets; then a
+# third ECO round for setup and hold on the result (flow/eco_top.tcl)
 antenna: eco
-	@$(STAGE) antenna "FILL_CELLS ROUTE_MIN_LAYER ROUTE_MAX_LAYER ROUTE_END_ITERATION PLACE_MAX_DISPLACEMENT $(filter ANTENNA_%,$(.VARIABLES))" \
-	  "$(LEVEL_DIR)/antenna.odb $(LEVEL_DIR)/antenna.rpt" $(LEVEL_DIR)/eco.odb $(LEVEL_DIR)/eco.guide flow/antenna_top.tcl \
-	  -- $(OPENROAD) flow/antenna_top.tcl
+	@$(STAGE) antenna "FILL_CELLS ROUTE_MIN_LAYER ROUTE_MAX_LAYER ROUTE_END_ITERATION PLACE_MAX_DISPLACEMENT DONT_USE_CELLS \
+	  $(filter ANTENNA_% ECO_% RCX_% GRT_% HTREE_% REPAIR_HOLD_%,$(.VARIABLES))" "$(LEVEL_DIR)/antenna.odb $(LEVEL_DIR)/antenna.rpt" \
+	  $(LEVEL_DIR)/eco.odb $(LEVEL_DIR)/eco.guide flow/antenna_top.tcl flow/eco_top.tcl flow/clock_trim_top.tcl flow/clock_trim_eco.tcl \
+	  $(RCX_RULES) $(BACK_SESSION) -- sh -c '$(OPENROAD) flow/antenna_top.tcl && ECO_ROUND=3 ECO_STEP=extract $(OPENROAD) flow/eco_top.tcl && \
+	  ECO_ROUND=3 ECO_STEP=repair $(OPENROAD) flow/eco_top.tcl && ECO_ROUND=3 ECO_STEP=route $(OPENROAD) flow/eco_top.tcl'
 	@cat $(LEVEL_DIR)/antenna.rpt
 
 finish: antenna
