@@ -9,7 +9,8 @@ top. Rows 20 and 21 come from the sign-off timing of the top's route 14, and the
 requirements and the plan by working cases through the old and new logic cycle by cycle, before the top was built
 again. Rows 22 and 23 come from a review of release 1.1's changes (the lock-up latch phase, the scan budgets, the
 top's clock trim and hold margin) against the requirements and the plan, by timing release 1.0's layout with the
-new latch phase and constraints.
+new latch phase and constraints. Rows 24 and 25 were found while recording release 1.1, by reading the
+extraction scripts and the corner SPEFs, and by replaying the trim's edits on a routed top.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +185,20 @@ new latch phase and constraints.
      - minor
      - The integration notes give the new budgets and say that ``scan_out`` changes after the falling edge.
      - top sign-off's port budgets (sdc and constrained checks)
+   * - 24
+     - The fast SPEF of both levels carried 0.786 of the nominal capacitance instead of 0.88. ``adjust_rc`` scales
+       the extracted values, and the scripts gave it 0.88 / 1.12 as if it scaled the slow file's. Hold at the top
+       and in the partition's fast Liberty view was read on 10.7% too little wire.
+     - serious
+     - The four extraction scripts give the fast factor itself. ``make check-spef-corners`` holds the slow and fast
+       SPEFs of both levels to the flow's factors within 0.1% of total capacitance.
+     - check-spef-corners (fails on release 1.1's views at 0.7857) and its bad input
+   * - 25
+     - The post-route trim read every net whose pins it moved without its extracted wire. Buffers below early taps
+       looked fast at ``sg13g2_buf_2`` and came 0.2 to 0.3 ns late once routed, and resized H-tree buffers
+       rerouted long nets whose delay the trim had not read.
+     - serious
+     - The trim resizes no trunk or H-tree buffer. It puts a delay cell in front of an early subtree's root, on an
+       input net that keeps its wire and its global route, and the second ECO round picks the delay cells again on
+       the routed nets.
+     - the ECO report's taps after each round and the flow's tap report (run "inishmore_ra route 25")

@@ -265,15 +265,23 @@ Port timing apply, which differ from release 1.0's.
 The views of this release serve tape-out. What is still open is listed in the README. Two points concern the
 views themselves:
 
-* The fast-corner SPEF of both levels, and the partition's fast Liberty view written from it, carry 0.786 times
-  the nominal wire capacitance instead of the 0.88 that the slow (1.12) and fast corners are meant to have. The
-  typical SPEF is nominal: scaled by 0.88 it gives the intended fast corner, on which the flat check passes with
-  hold +0.039 ns.
+* The fast views of releases 1.0 and 1.1 are light. Their fast SPEF of both levels, and the partition's fast
+  Liberty view written from it, carry 0.786 times the nominal wire capacitance instead of 0.88, so every fast wire
+  is 10.7% short of its capacitance and hold read on them is optimistic. A team that holds those views should
+  time the fast corner on the typical SPEF scaled by 0.88 (``flow/spef_scale.py``), or take the views of the next
+  release. On the scaled parasitics release 1.1's flat check passes with hold +0.039 ns. Since commit 46cfd7b
+  every fast view carries 0.88 of nominal, and ``make check-spef-corners`` holds each level's slow and fast SPEF
+  to its factor within 0.1%.
 * Sign-off timed the levels with the flow platform's copy of the standard-cell Liberty (revision 0.1.3), the flow
   and the flat check with the kit's (revision 0.1.4), on which the worst setup path reads 146 ps less slack. The
   flat check's figures above are on the kit's views.
 
 Release 1.0's views come with the notes of its tag.
+
+The next release is built on run "inishmore_ra route 29" (commit 92b2577). Both levels pass sign-off on it, and its
+fast views carry 0.88 of nominal. It is not yet released: its taps read 0.165 ns apart at the slow corner and the
+flat check reads 0.711 ns of skew over all sinks against 0.7, and its clean release run is still to come. Until
+then the views to integrate are release 1.1's, with its fast corner taken from the scaled typical SPEF as above.
 
 Known limits
 ------------

@@ -716,6 +716,35 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 0 markers
      - taps 0.326 slow after the trim (its own reading 0.060; buffers below early taps at ``buf_2`` drifted 0.2 to
        0.3 ns once routed), skew 0.990 slow, hold cells 8.99%; not taken into main
+   * - inishmore_ra routes 25 to 28, 30
+     - 7050952, 1cc5e71 and the changes after it
+     - ECO and later stages on the fast-rc trial's routed top; each route's flat check or top sign-off failed on one
+       item, route 30's third ECO round on hold (``inishmore_ra_route_25.rst``)
+     - +0.148 and +0.150 (flow, routes 27 and 28)
+     - 0
+     - -0.012 to +0.051 fast (flow, routes 27 and 28)
+     - 196
+     - 0 markers
+     - taps 0.077 to 0.086 slow; top hold cells 8.50% (route 25) to 6.08% (route 27)
+   * - ra_site sign-off, fast-rc trial's partition
+     - 46cfd7b
+     - SIGNOFF PASS, 29 checks, recorded
+     - +0.21346 (sign-off)
+     - 0
+     - +0.05175 fast (sign-off)
+     -
+     - clean
+     - 23.895 mW
+   * - inishmore_ra route 29
+     - 92b2577
+     - GDS; SIGNOFF PASS, 30 checks, recorded; flat check FAIL on the skew over all sinks only (0.711 ns slow)
+     - +0.24652 (sign-off), +0.095 (flat)
+     - 0
+     - +0.076373 fast (sign-off), +0.036 fast (flat)
+     - 196
+     - 0 markers
+     - taps 0.165 slow (miss), 0.131 typical, 0.108 fast; top hold cells 6.38%; check-scan, IR, current density,
+       floorplan and SPEF corners pass
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
@@ -726,4 +755,4 @@ the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread 
 ``ra_site_signoff_7.rst``, ``inishmore_ra_place_trials.rst``, ``inishmore_ra_route_12.rst``,
 ``inishmore_ra_route_13.rst`` (with route 8's replay), ``inishmore_ra_route_14.rst``, ``inishmore_ra_route_15.rst``,
 ``inishmore_ra_route_16.rst`` (routes 16 and 17), ``release_1_0.rst``, ``inishmore_ra_route_18.rst`` (routes 18 to 21
-and their global-route and clock-tree trials), ``inishmore_ra_route_22.rst`` (routes 22 to 24, sign-offs 12 to 14), ``release_1_1.rst``, ``fast_rc_trial.rst``. The recorded figures of both signed-off levels are in ``signoff.csv``.
+and their global-route and clock-tree trials), ``inishmore_ra_route_22.rst`` (routes 22 to 24, sign-offs 12 to 14), ``release_1_1.rst``, ``fast_rc_trial.rst``, ``inishmore_ra_route_25.rst`` (routes 25 to 30, with the ra_site sign-off). The recorded figures of both signed-off levels are in ``signoff.csv``.

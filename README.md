@@ -40,31 +40,53 @@ What release 1.1 changed against release 1.0:
 - `make signoff` runs its steps side by side as far as what each reads allows (the partition's sign-off beside the
   top's flow, the scan shift check beside the top's sign-off), each with its own log in `build/steps/`.
 
+The next release, 1.2, is built on run "inishmore_ra route 29" (commit 92b2577, record
+`runs/inishmore_ra_route_25.rst`, which covers routes 25 to 30; its die is drawn in
+`runs/inishmore_ra_route_29.png` and `runs/inishmore_ra_route_29_centre.png`). It corrects the fast-corner parasitics, which
+releases 1.0 and 1.1 wrote at 0.786 of nominal instead of 0.88 (their fast views are 10.7% light, see the
+integration notes), and replaces the post-route clock trim. Both levels are signed off on it and recorded in
+`runs/signoff.csv`. Its clean `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, its record and the tag
+`v1.2` are still to come, so release 1.1 stays current until then.
+
+| Target of release 1.2 | Limit | Release 1.1 | Route 29 |
+|---|---|---|---|
+| Fast parasitics, hand-off SPEFs | 0.88 of nominal (slow 1.12), within 0.1% | 0.7857 (FAIL) | 0.880000 and 1.120000 at both levels (check-spef-corners) |
+| Sign-off, both levels | SIGNOFF PASS | PASS | PASS: ra_site setup +0.21346 ns, hold +0.05175 ns fast; top setup +0.24652 ns, hold +0.076373 ns fast |
+| Flat check, every mode and corner | passes, hold at least 0.020 ns | passes, hold +0.033 ns fast | FAIL on one item: skew over all sinks 0.711 ns slow against 0.7; hold +0.036 ns fast, +0.099 typical, +0.145 slow; setup +0.095 ns slow |
+| Taps after the trim | 0.125 ns slow (aim 0.100), 150 ps at every corner | 0.125 / 0.101 / 0.106 ns | 0.165 ns slow (miss), 0.131 typical, 0.108 fast (flow) |
+| Skew over all sinks, clock-pin slew | 0.7 ns; slew within the limit | 0.637 ns; pass | 0.711 ns slow (miss), 0.327 fast; slew passes (sign-off clocks) |
+| Top hold cells | not above 7.04% (aim below 6.88%) | 7.04% | 6.38% (flat check) |
+| Global-route overflow | not above 87 | 87 | 196 (miss) |
+| Top back end, 8 threads | under 3 hours, 0 markers | 2,633 s | 5,367 s from the tree to the views (routing 3,144 s in the fast-rc trial's run), 0 markers |
+| Scan, IR, current density, floorplan | pass | pass | pass (IR VDD 0.495%, VSS 0.426%) |
+
 Open, with cause (rows in `signoff/pending` where the specification sets the target):
 
-- Global-route overflow is 87 against none (Metal5 55, Metal4 19, TopMetal1 11, TopMetal2 2), in the vertical arm
-  near the centre and along the west arm. Detailed routing ends with 0 markers. Twenty congestion iterations did
-  not move it, and forty cleared it only with a clock-net detour that broke hold by 4.3 ns (`groute_overflow`).
-- The taps are not matched before the post-route trim: 0.320 ns slow and 0.176 ns fast on the routed tree, against
-  150 ps, after four attempts in routes 19 to 22; the tree is not routed ahead of the signal nets (`htree_ndr`).
-  After the trim they meet the target at every corner (0.125 ns slow), but not the aim of 0.100 ns.
-- Hold cells at the top are 7.04% of cell area, not below release 1.0's 6.88%: 0.81 points of it are the trim's
-  60 clock-balancing delay cells, which the flat check counts with the hold cells; the padding on data paths is
-  6.23%, from the hold repair after the tree (221 delay cells) and at global route (223 more, and 5 buffers). The
-  second ECO round adds none.
-- The flow's fast-corner parasitics carry 0.786 times the nominal capacitance instead of 0.88: the four extraction
-  scripts scale by 0.88/1.12 as if `adjust_rc` were cumulative. This reaches the fast hand-off SPEF of both levels
-  and the partition's fast Liberty view, the ECO's fast readings and the flat check's fast corner. Sign-off
-  extracts its own parasitics and is not affected. The flat check run again with correctly scaled fast parasitics
-  passes with hold +0.039 ns (+0.033 ns in the release run). Not fixed in this release: a trial of the
-  fix (branch `trial/fast-rc`) changed the partition's fast view and with it the top's layout, whose post-route
-  trim then left the taps 0.326 ns apart, so the top failed sign-off (`runs/fast_rc_trial.rst`).
+- Global-route overflow is 196 on routes 25 to 29 against none, and against release 1.1's 87 (Metal4 49, Metal5 75,
+  TopMetal1 64). The corrected fast views changed the hold repair after the tree and with it 2.5% of the vertical
+  wire within 200 um of the centre, where Metal2, Metal4 and TopMetal1 were already within 20 tracks of full in
+  release 1.1. Four changes to the global route or the placement did not bring it to 87 (`groute_overflow`).
+  Detailed routing ends with 0 markers.
+- The taps are not matched before the post-route trim: 0.379 ns slow and 0.243 ns fast on the routed tree, against
+  150 ps; the tree is not routed ahead of the signal nets (`htree_ndr`). After the trim they meet the target at
+  every corner and the aim of 0.100 ns at the slow corner.
 - Sign-off reads the flow platform's copy of the standard-cell Liberty (revision 0.1.3); the flow and the flat
-  check read the kit's (revision 0.1.4), which gives input pins a capacitance range. On the same parasitics the
-  kit's views read the worst setup path 146 ps worse (+0.132 against +0.278 ns) and the worst input hold paths
-  51 ps worse, so the flow's report is harsher than sign-off's everywhere, never kinder; the flat check, on the
-  kit's views, passes. Route 23's -0.006 ns of hold in the flow's report, which sign-off read as met, came from
-  this and from the reference register that the lighter fast parasitics choose (`runs/release_1_1.rst`).
+  check read the kit's (revision 0.1.4), which gives input pins a capacitance range. On release 1.1's parasitics
+  the kit's views read the worst setup path 146 ps worse and the worst input hold paths 51 ps worse, so the flow's
+  report is harsher than sign-off's, never kinder (`runs/release_1_1.rst`); the flat check, on the kit's views,
+  passes.
+- The top's detailed routing spends one pass of 21 to 24 minutes on about one core, and the antenna stage can do
+  the same (34 minutes in the fast-rc trial). Once tens of markers remain the router turns to guides-tiles passes,
+  and the first one inherits a dense cluster of markers in the west arm on nets that run 600 to 970 um along it,
+  which one large worker routes alone. Shorter wire spans (`REPAIR_MAX_WIRE`) would likely shorten it; not tried.
+- Route 29 misses three targets of release 1.2, each listed above and in `signoff/pending` (`tap_spread`,
+  `flat_skew`, `groute_overflow`): the antenna stage, which runs after the ECO, rerouted the `clk_htree_north00`
+  tap's net and moved it 0.08 ns late, which also makes the skew over all sinks 11 ps too long. Picking the trim's
+  delay cells again after the antenna repair (route 30) matched the taps (0.073 ns) but missed hold by 0.002 ns once
+  routed, so it is not in the flow.
+- Release 1.2's clean release run and tag are still to come.
+
+The figures of release 1.1 follow.
 
 RTL freeze is at commit e276eb1, the last change to `rtl/`. Coverage (90% of lines and branches) and mutants run in
 CI at both levels; CI trials in clean clones with an empty HOME passed on commits 2985ea6 (730 s), 9c14d73
@@ -96,7 +118,7 @@ CI at both levels; CI trials in clean clones with an empty HOME passed on commit
 | Scan shift through every chain | every bit out | all four flat chains (4,497, 4,493, 4,492 and 4,492 flops) pass on both levels' final netlists (check-scan, 32 min) | check-scan, release 1.1 |
 | Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; lines and branches 99.8% and 99.8% partition, 99.8% and 99.5% top; mutants 90% and control 100% partition, 96.7% (29 of 30) and 95% (19 of 20) top | release 1.1 sign-offs |
 
-Every figure of the table comes from run "release 1.1" (commit 1d52ad0), whose layout is route 24's (commit
+Every figure of the release table above comes from run "release 1.1" (commit 1d52ad0), whose layout is route 24's (commit
 ed1ef18, partition flow of commit 0e30d64). The flat figures come
 from `make check-flat-timing` (`runs/inishmore_ra_route_24_flat.txt`, which this run repeats line for
 line), the flow's tap report is `runs/inishmore_ra_route_24_taps.txt` (repeated too), and the release 1.0 figures
