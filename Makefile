@@ -21,8 +21,8 @@ bench-checks:
 	$(SIGNOFF) run signoff/ra_site.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ra_site.bench
 	$(SIGNOFF) run signoff/inishmore_ra.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_OUT)/inishmore_ra.bench
 
-# The partition through placement, the top on the placed partition's abstract (the routed one needs the whole
-# back end), and the floorplan and scan targets
+# Both levels through placement and stitching, the top on the placed partition's abstract (the routed one needs the
+# whole back end), and the floorplan and scan targets
 CI_VIEWS = ABSTRACT_DB=place ABSTRACT_AFTER=report
 
 floorplan-checks:

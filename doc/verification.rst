@@ -190,10 +190,15 @@ Every landing runs ``make test``, within about 25 minutes:
 
 * the reference model's tests,
 * ``signoff run --only lock,design,bench,coverage,mutants`` on both levels,
-* the flow of ``ra_site`` through placement, and the top on its abstract, which fail on a supply pin left
-  unconnected, an illegal placement or macro, or a ``check_setup`` finding (such as an unconstrained endpoint),
-* the floorplan and scan check, which holds the placed design and the flow's settings to the plan (utilization,
-  keep-outs, pin edges, macro orientation, scan flops and routing layers), and its bad input,
+* the flow of both levels through placement and scan stitching, the top on the placed partition's abstract, which
+  fails on a supply pin left unconnected, an illegal placement or macro, or a ``check_setup`` finding (such as an
+  unconstrained endpoint),
+* the floorplan and scan check on the stitched databases, which holds them and the flow's settings to the plan
+  (utilization, keep-outs, pin edges, macro orientation, scan flops and routing layers). It traces each chain from
+  ``scan_in`` to ``scan_out`` and compares it with the stitch stage's chain list. A level must have four chains,
+  every scan flop must be on exactly one of them, each segment must end in its lock-up latch on the ungated clock,
+  and the segments may differ by one flop at most, which is how the stitcher cuts them. Its bad inputs are a port
+  layer above Metal5 and a partition with one flop taken off its chain,
 * ``signoff run --early`` on both placed databases, which also fails on a constraint that matches nothing.
 
 The full sign-off of every level and the project's own scripts (scan shift, four-state, flat timing, tap arrivals,

@@ -1,7 +1,8 @@
 """Floorplan and scan check of a placed database against the flow's settings and the specification's layers.
 
-Usage: openroad -python -exit flow/check_floorplan.py LEVEL DATABASE SETTINGS...
+Usage: openroad -python -exit flow/check_floorplan.py LEVEL DATABASE SETTINGS... [--chains CHAIN_LIST]
 """
+import argparse
 import fnmatch
 import os
 import re
@@ -27,10 +28,20 @@ sys.excepthook = leave
 UTILIZATION_TOLERANCE = 2.0
 ASPECT_TOLERANCE = 0.05
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+# Four chains a level. The stitcher cuts one serpentine into runs of equal length, so a level's segments differ by
+# one flop at most.
+PLAN_CHAINS = 4
+CHAIN_SPREAD = 1
 
-level, database = sys.argv[1:3]
+parser = argparse.ArgumentParser()
+parser.add_argument("level")
+parser.add_argument("database")
+parser.add_argument("settings", nargs="+")
+parser.add_argument("--chains", help="chain list of the stitch stage; its chains are traced in the database")
+arguments = parser.parse_args()
+level, database = arguments.level, arguments.database
 settings = {}
-for path in sys.argv[3:]:
+for path in arguments.settings:
     with open(path) as text:
         for line in text:
             found = re.match(r"^\s*([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
@@ -278,6 +289,138 @@ def driven_by_port(net, port, depth=0):
 if enable is not None:
     loose = [inst.getName() for inst in scan_flops if not driven_by_port(inst.findITerm("SCE").getNet(), enable.getName())]
     check(not loose, f"scan enables driven by {enable.getName()} ({len(loose)} not)")
+
+# Scan chains, traced in the stitched database and held to the chain list
+if arguments.chains:
+    chain_count = int(settings["SCAN_CHAINS"])
+    scan_in = settings["SCAN_IN"]
+    scan_out = settings["SCAN_OUT"]
+    lockup_cell = settings["SCAN_LOCKUP_CELL"]
+    clock = block.findBTerm(settings["SCAN_CLOCK_PORT"]).getNet()
+    tiehi = words("TIEHI_CELL")[0]
+    chain_flops = {inst.getName() for inst in scan_flops if inst.getMaster().findMTerm("SCD") is not None
+                   and enable is not None and driven_by_port(inst.findITerm("SCE").getNet(), enable.getName())}
+    partitions = sorted(inst.getName() for inst in macros if inst.findITerm(f"{scan_in}[0]") is not None)
+
+    # Chain list: a header per chain, then one element a line in shift order
+    listed = {}
+    unparsed = []
+    try:
+        with open(arguments.chains) as text:
+            lines = text.read().splitlines()
+    except OSError:
+        lines = None
+    check(lines is not None, f"chain list {arguments.chains} present")
+    current = None
+    for number, line in enumerate(lines or [], 1):
+        header = re.fullmatch(r"chain (\d+) length (\d+)", line)
+        element = re.fullmatch(r"(\S+)\s+# (port|flop|latch|partition) \S+", line)
+        if header:
+            current = int(header[1])
+            listed[current] = {"length": int(header[2]), "elements": []}
+        elif element and current is not None:
+            listed[current]["elements"].append((element[1], element[2]))
+        elif line.strip() and not line.startswith("#"):
+            unparsed.append(number)
+    check(not unparsed, "every line of the chain list parsed" + (f" (not lines {unparsed[:5]})" if unparsed else ""))
+    check(chain_count == PLAN_CHAINS, f"SCAN_CHAINS {chain_count}, {PLAN_CHAINS} in the plan")
+    check(sorted(listed) == list(range(chain_count)), f"chain list has chains {sorted(listed)}, SCAN_CHAINS {chain_count}")
+
+    def scan_loads(net):
+        """Pins that take shifted data: SCD, a lock-up latch's D, a partition's scan input or a scan output port."""
+        loads = []
+        for iterm in net.getITerms():
+            pin = iterm.getMTerm().getName()
+            master = iterm.getInst().getMaster()
+            if pin == "SCD" or (pin == "D" and master.getName() == lockup_cell) or \
+                    (master.isBlock() and re.fullmatch(rf"{scan_in}\[\d+\]", pin)):
+                loads.append(iterm)
+        return loads + [bterm for bterm in net.getBTerms() if re.fullmatch(rf"{scan_out}\[\d+\]", bterm.getName())]
+
+    def tied_high(net):
+        return net is not None and any(iterm.isOutputSignal() and iterm.getInst().getMaster().getName() == tiehi
+                                       for iterm in net.getITerms())
+
+    seen = {}
+    lengths = []
+    for index in range(chain_count):
+        elements = [(f"{scan_in}[{index}]", "port")]
+        faults = []
+        visited = set()
+        start = block.findBTerm(f"{scan_in}[{index}]")
+        net = start.getNet() if start is not None else None
+        while net is not None:
+            loads = scan_loads(net)
+            if len(loads) != 1:
+                faults.append(f"{len(loads)} scan loads on {net.getName()} after {elements[-1][0]}")
+                break
+            load = loads[0]
+            if isinstance(load, odb.dbBTerm):
+                elements.append((load.getName(), "port"))
+                break
+            inst = load.getInst()
+            if inst.getName() in visited:
+                faults.append(f"loops back to {inst.getName()}")
+                break
+            visited.add(inst.getName())
+            pin = load.getMTerm().getName()
+            if pin == "SCD":
+                elements.append((inst.getName(), "flop"))
+                output = inst.findITerm("Q")
+            elif inst.getMaster().isBlock():
+                elements.append((inst.getName(), "partition"))
+                if pin != f"{scan_in}[{index}]":
+                    faults.append(f"enters {inst.getName()} at {pin}")
+                output = inst.findITerm(pin.replace(scan_in, scan_out, 1))
+            else:
+                elements.append((inst.getName(), "latch"))
+                output = inst.findITerm("Q")
+            net = output.getNet() if output is not None else None
+        if net is None:
+            faults.append(f"stops after {elements[-1][0]}")
+        check(not faults and elements[-1][0] == f"{scan_out}[{index}]",
+              f"chain {index} traced from {elements[0][0]} to {elements[-1][0]}" + (f": {'; '.join(faults)}" if faults else ""))
+
+        # Segment of this level's flops, then its lock-up latch, then the partitions
+        kinds = [kind for name, kind in elements[1:-1]]
+        flops = [name for name, kind in elements if kind == "flop"]
+        lengths.append(len(flops))
+        for name in flops:
+            seen[name] = seen.get(name, 0) + 1
+        latch = block.findInst(elements[len(flops) + 1][0]) if len(elements) > len(flops) + 1 else None
+        crossed = [name for name, kind in elements if kind == "partition"]
+        rest = kinds[len(flops) + 1:]
+        good = kinds[:len(flops)] == ["flop"] * len(flops) and flops and latch is not None and \
+            kinds[len(flops):len(flops) + 1] == ["latch"] and latch.getMaster().getName() == lockup_cell and \
+            latch.findITerm("GATE_N").getNet() == clock and tied_high(latch.findITerm("RESET_B").getNet()) and \
+            (partitions or not rest)
+        check(good, f"chain {index} segment of {len(flops)} flops ends in its lock-up latch "
+              f"{latch.getName() if latch else 'none'}, {lockup_cell} on {clock.getName()}")
+        if partitions:
+            check(rest == ["partition"] * len(crossed) and sorted(crossed) == partitions,
+                  f"chain {index} then crosses {len(crossed)} of {len(partitions)} partitions, once each")
+        foreign = [name for name in flops if name not in chain_flops]
+        check(not foreign, f"chain {index} holds only scan flops" + (f": {foreign[:5]}" if foreign else ""))
+
+        entry = listed.get(index, {"length": None, "elements": []})
+        differ = next((position for position, (traced, written) in
+                       enumerate(zip(elements, entry["elements"])) if traced != written), None)
+        if differ is None and len(elements) != len(entry["elements"]):
+            differ = min(len(elements), len(entry["elements"]))
+        check(differ is None and entry["length"] == len(flops),
+              f"chain {index} as listed, {entry['length']} flops" +
+              (f": element {differ} is {elements[differ][0] if differ < len(elements) else 'missing'} in the database, "
+               f"{entry['elements'][differ][0] if differ < len(entry['elements']) else 'missing'} in the list"
+               if differ is not None else ""))
+
+    # Every scan flop on exactly one chain, chains balanced
+    missing = sorted(chain_flops - set(seen))
+    repeated = sorted(name for name, count in seen.items() if count > 1)
+    check(chain_flops and not missing and not repeated,
+          f"scan flops on exactly one chain: {len(chain_flops)} flops, {len(missing)} on none, "
+          f"{len(repeated)} on more than one" + (f": {(missing + repeated)[:5]}" if missing or repeated else ""))
+    check(lengths and min(lengths) > 0 and max(lengths) - min(lengths) <= CHAIN_SPREAD,
+          f"segments of {' '.join(map(str, lengths))} flops, within {CHAIN_SPREAD} of each other")
 
 print(f"{len(failures)} failed")
 sys.stdout.flush()

@@ -50,9 +50,10 @@ report: place
 	  -- sh -c '$(OPENROAD) flow/report.tcl && $(PYTHON_EXE) flow/image.py $(LEVEL_DIR)/place.def $(LEVEL_DIR)/place.png'
 	@cat $(LEVEL_DIR)/place_summary.txt
 
-check: place
-	$(OPENROAD_PYTHON) flow/check_floorplan.py $(LEVEL) $(LEVEL_DIR)/place.odb flow/config/platform.mk \
-	  $(or $(CHECK_SETTINGS),flow/config/$(LEVEL).mk)
+# On the stitched placement, whose chains are traced against the stage's chain list
+check: stitch
+	$(OPENROAD_PYTHON) flow/check_floorplan.py $(LEVEL) $(LEVEL_DIR)/stitch.odb flow/config/platform.mk \
+	  $(or $(CHECK_SETTINGS),flow/config/$(LEVEL).mk) --chains $(LEVEL_DIR)/scan_chains.txt
 
 # One session per corner, so that no view takes another corner's delays. A level with a back end sets
 # ABSTRACT_DB = final and ABSTRACT_AFTER to its last stage, so that the views come from the routed layout.

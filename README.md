@@ -138,10 +138,12 @@ The test command, which CI runs:
     make test
 
 It runs the reference model's tests, the bench, coverage and mutants at both levels through `signoff run --only`,
-the partition through placement and the top on its abstract, the floorplan and scan check (and its bad input), and
-`signoff run --early` on both placed databases. Single flow stages are `make ra_site-place`, `make ra_site-final`,
-`make inishmore_ra-final` and so on. `make signoff` builds both levels to GDS and runs the whole sign-off of each
-and the project's own checks (`make checks`, with their bad inputs in `make checks-bad-inputs`), which take hours.
+both levels through placement and scan stitching (the top on the partition's abstract), the floorplan and scan check
+on the stitched databases with its bad inputs, which also traces every scan chain against the stitch stage's chain
+list, and `signoff run --early` on both placed databases. Single flow stages are `make ra_site-place`,
+`make ra_site-final`, `make inishmore_ra-final` and so on. `make signoff` builds both levels to GDS and runs the
+whole sign-off of each and the project's own checks (`make checks`, with their bad inputs in
+`make checks-bad-inputs`), which take hours.
 Its steps run side by side as far as what each reads allows, within 15 threads; each step's log and exit status
 are in `build/steps/`, with a summary in `build/steps/summary.txt`, and the target fails if any step failed. A
 release passes `SIGNOFF_FLAGS=--release`.
