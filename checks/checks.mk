@@ -247,9 +247,8 @@ check-ir-bad:
 	  || { echo "$(IR_BAD): failed for another reason, see $(CHECKS_OUT)/bad/ir_levels.txt"; exit 1; }
 
 # DC current density of each level's grid, from the segment currents of the sign-off runs with power
+comma := ,
 EM_TECH_LEF = $(CHECKS_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-EM_BAD = tests/cases/em_strap_over
-EM_BAD_DEF = tests/cases/em_strap.def
 
 .PHONY: check-em check-em-bad
 check-em:
@@ -259,13 +258,23 @@ check-em:
 	    $(CHECKS_SIGNOFF)/$$level/ir $(or $(BUILD_ROOT),build)/$$level/final.odb > $(CHECKS_OUT)/em_$$level.log 2>&1 || status=1; \
 	  echo "== $(CHECKS_OUT)/em_$$level.txt"; cat $(CHECKS_OUT)/em_$$level.txt; done; exit $$status
 
+# $(call em_bad,CASE,DEF,LINE): the check must fail on the case's currents and print LINE
+define em_bad
+	@if openroad -python -no_splash -exit checks/em_density.py $(CHECKS_OUT)/bad/$(1).txt $(EM_TECH_LEF) \
+	  tests/cases/$(1) tests/cases/$(2).def $(EM_TECH_LEF) > $(CHECKS_OUT)/bad/$(1).log 2>&1; then \
+	  echo "tests/cases/$(1): not rejected"; exit 1; fi; \
+	  grep -q "$(3)" $(CHECKS_OUT)/bad/$(1).txt \
+	  && echo "tests/cases/$(1): rejected as expected: $$(grep '^FAIL' $(CHECKS_OUT)/bad/$(1).txt | head -1)" \
+	  || { echo "tests/cases/$(1): failed for another reason, see $(CHECKS_OUT)/bad/$(1).txt"; exit 1; }
+endef
+
+# A strap over its limit, a segment over its limit across two abutting rectangles, and a wire and a via off the
+# net's shapes
 check-em-bad:
 	@mkdir -p $(CHECKS_OUT)/bad
-	@if openroad -python -no_splash -exit checks/em_density.py $(CHECKS_OUT)/bad/em.txt $(EM_TECH_LEF) $(EM_BAD) \
-	  $(EM_BAD_DEF) $(EM_TECH_LEF) > $(CHECKS_OUT)/bad/em.log 2>&1; then echo "$(EM_BAD): not rejected"; exit 1; fi; \
-	  grep -q '^FAIL VDD Metal5: 2.5 mA/um' $(CHECKS_OUT)/bad/em.txt \
-	  && echo "$(EM_BAD): rejected as expected: $$(grep '^FAIL' $(CHECKS_OUT)/bad/em.txt)" \
-	  || { echo "$(EM_BAD): failed for another reason, see $(CHECKS_OUT)/bad/em.txt"; exit 1; }
+	$(call em_bad,em_strap_over,em_strap,^FAIL VDD Metal5: 2.5 mA/um)
+	$(call em_bad,em_straddle_over,em_straddle,^FAIL VDD Metal5: 3.12 mA/um at Metal5 (50$(comma) 20) to (70$(comma) 20))
+	$(call em_bad,em_strap_off,em_strap,^FAIL VDD Metal5: 1 segments off the net)
 
 # Corner scaling of both levels' hand-off SPEFs, read with the factors of each level's own flow
 SPEF_CORNERS_LEVELS = ra_site inishmore_ra

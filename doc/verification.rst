@@ -176,12 +176,16 @@ also shows that shifted data never resets a chain. Shifted data also reaches the
 the check runs the SRAM models with their access rules unarmed (``+no_access_rules``); it judges the bits that leave
 the chains, not the memories' contents. ``make check-flat-timing`` first asks the flow whether the stages that made
 its netlists and parasitics are current, and fails if any is not. ``make check-spef-corners`` reads the hand-off
-SPEFs of both levels and fails when the total capacitance of the slow or fast file, ground and coupling together,
-is more than 0.1% away from the typical file's times the flow's factor for that corner, or when its resistance
-differs from the typical file's by as much. ``make check-xprop`` runs the RTL in Icarus for a reset and one
-region, and fails if a control output (``fail_ready``, ``result_valid``, ``scan_out``, and ``result_data`` while
-valid) or a partition's handshake, ``idle`` or ``bist_fail`` is unknown after reset. Each of the project's checks
-has a bad input, in ``tests/cases/`` or made at run time, that it must reject (``make checks-bad-inputs``).
+SPEFs of both levels and fails when the total capacitance of the slow or fast file, ground and coupling together, is
+more than 0.1% away from the typical file's times the flow's factor for that corner, or when its resistance differs
+from the typical file's by as much. ``make check-xprop`` runs the RTL in Icarus for a reset and one region, and
+fails if a control output (``fail_ready``, ``result_valid``, ``scan_out``, and ``result_data`` while valid) or a
+partition's handshake, ``idle`` or ``bist_fail`` is unknown after reset. ``make check-em`` reads the segment
+currents of both sign-off runs' grid analysis and judges every segment of each supply net against the technology
+LEF's limit for its layer, on the union of the net's shapes (special wires and vias, ports, and the pin shapes of
+cells and macros). A wire is taken at its narrowest cross-section, a via's current is split over its cuts, and a
+segment that lies off the net's shapes fails. Each of the project's checks has a bad input, in ``tests/cases/`` or
+made at run time, that it must reject (``make checks-bad-inputs``).
 
 Continuous integration
 ----------------------
