@@ -152,6 +152,9 @@ and columns, and a line is *assigned* once a spare covers it. For each lane with
 5. If the row's count now passes C, the row is must-repair: it takes a spare row, or aborts the region when all R
    spare rows are assigned. Then the same holds for the column against R.
 
+During capture a count only goes up, so the fails of a must-repair line stay in the counts of their crossing lines
+until the region closes.
+
 The result is the same as if records were taken one at a time, however closely they follow each other. A record
 right behind the one that made its line must-repair is dropped by step 3.
 
@@ -302,12 +305,12 @@ A BIST report is a packet of two result words, sent between signature packets.
 Memory BIST
 -----------
 
-A BIST start closes the ingress. ``fail_ready`` is low from the second cycle after the start is accepted, so at
-most one beat can follow it, and that beat is held in the ingress until the report has been sent. The start waits until the beats ahead of it are in the elastic buffers.
-If a site then has an open region, the start is refused at once with a report whose refused bit is set and whose
-flags are zero, because that region can only be closed by a ``last`` that is held behind the start. Otherwise the
-start waits until every elastic buffer is empty, then eight more cycles, then until every site is idle, and the
-test runs.
+A BIST start closes the ingress. ``fail_ready`` is low from the second cycle after the start is accepted, so at most
+one beat can follow it, and that beat is held in the ingress until the second word of the report has been taken on
+the result stream. The start waits until the beats ahead of it are in the elastic buffers. If a site then has an
+open region, the start is refused at once with a report whose refused bit is set and whose flags are zero, because
+that region can only be closed by a ``last`` that is held behind the start. Otherwise the start waits until every
+elastic buffer is empty, then eight more cycles, then until every site is idle, and the test runs.
 
 The test clears every fail flag and runs March SS, {w0; up(r0,r0,w0,r0,w1); up(r1,r1,w1,r1,w0);
 down(r0,r0,w0,r0,w1); down(r1,r1,w1,r1,w0); r0}, on all 20 macros at once, first through port A of every macro and
@@ -417,7 +420,8 @@ register.
    * - ``rec_cfg``, ``rec_data``
      - in
      - 1, 32
-     - 1 marks a command; a record or command word as above
+     - 1 marks a command; a record or command word as above. A command other than geometry or repair settings is
+       ignored
    * - ``link_in_valid``, ``link_in_ready``, ``link_in_data``
      - in, out, in
      - 1, 1, 16
@@ -429,7 +433,8 @@ register.
    * - ``bist_en``
      - in
      - 1
-     - high for the whole test
+     - high for the whole test. An operation counts only when ``bist_en`` is high in the two cycles before it, in its
+       own cycle and in the next, and is ignored otherwise
    * - ``bist_port``
      - in
      - 1

@@ -161,7 +161,8 @@ ECO_STAGE_CELLS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg
 # The tap spread (ns) that a new delay cell in a trim stage must gain in the second ECO round
 ECO_STAGE_GAIN = 0.01
 # The slowest edge (ns, slow corner) that a trimmed H-tree buffer may drive, if the tree's own worst is lower: the
-# specification's 150 ps of clock slew is at the typical corner, where the edges are about a quarter faster
+# sign-off command's limit of 150 ps of clock-pin slew is at the typical corner, where the edges are about a quarter
+# faster
 ECO_TAP_MAX_SLEW = 0.16
 ECO_TRIM_STEPS = 120
 # A gated clock net of at most this many registers that all arrive this much (ns) before the register target gets a
