@@ -77,8 +77,12 @@ flat check on run "inishmore_ra route 17" measured 4.417 ns at the slow corner a
 corner. The Liberty view carries that latency, and the chip's clock tree should be balanced against it so that the
 front end's and the consumer's registers see the same edge as the block's port registers.
 
-``rst_n`` is asynchronous and active low. Its assertion clears the block at once, however short it is. Its release
-is synchronized by two ``clk`` edges at the top and one more register in each partition, so ``clk`` must be running
+``rst_n`` is asynchronous and active low. Its assertion clears the block at once, and it must stay low for at least
+1.5 ns. In functional and BIST modes it clears only the two flops of the reset synchronizer, which need 0.22 ns at
+the slow corner. With ``test_mode`` high it drives every reset tree, and the slowest edge at a register (0.89 ns, in
+a partition) needs 1.47 ns. These figures come from the kit's pulse-width tables at the slews of run "inishmore_ra
+route 29" (``flow/reset_pulse_probe.tcl`` on the flat netlist and parasitics). The release of ``rst_n`` is
+synchronized by two ``clk`` edges at the top and one more register in each partition, so ``clk`` must be running
 when it is released. While reset is asserted or being released, ``fail_ready`` and ``result_valid`` are low. After
 the release, each site clears its count memories (256 cycles), so wait for ``fail_ready`` before sending beats.
 
