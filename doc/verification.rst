@@ -190,7 +190,8 @@ made at run time, that it must reject (``make checks-bad-inputs``).
 Continuous integration
 ----------------------
 
-Every landing runs ``make test``, within about 25 minutes:
+Every landing runs ``make test``, which aims at 20 minutes (trials in clean clones took 12 to 16 minutes, and 23
+beside a flow run):
 
 * the reference model's tests,
 * ``signoff run --only lock,design,bench,coverage,mutants`` on both levels,

@@ -745,6 +745,26 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 0 markers
      - taps 0.165 slow (miss), 0.131 typical, 0.108 fast; top hold cells 6.38%; check-scan, IR, current density,
        floorplan and SPEF corners pass
+   * - release 1.1 rebuild
+     - 1d52ad0
+     - GDS of both levels; ra_site SIGNOFF PASS; top --only levels,power,ir
+     - +0.21341 (ra_site sign-off)
+     -
+     - +0.064501 fast (ra_site sign-off)
+     -
+     -
+     - final DEF and netlists equal release 1.1's digests; 104.47 mW; check-em of 481cf1a: every grid segment
+       judged, worst Metal1 0.257 mA/um at the top
+   * - route 29 rebuild
+     - aae293e
+     - GDS; make signoff: both levels SIGNOFF PASS, every step but the flat check passes (skew 0.711 ns, as route 29)
+     - +0.24652 (sign-off)
+     - 0
+     - +0.076373 fast (sign-off)
+     - 196
+     - 0 markers
+     - repeats route 29 (taps, flat lines, sign-off figures); check-em of 481cf1a: every grid segment judged,
+       worst Metal1 0.343 mA/um at the top; rst_n needs 1.469 ns low in shift (reset pulse probe)
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
@@ -755,4 +775,4 @@ the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread 
 ``ra_site_signoff_7.rst``, ``inishmore_ra_place_trials.rst``, ``inishmore_ra_route_12.rst``,
 ``inishmore_ra_route_13.rst`` (with route 8's replay), ``inishmore_ra_route_14.rst``, ``inishmore_ra_route_15.rst``,
 ``inishmore_ra_route_16.rst`` (routes 16 and 17), ``release_1_0.rst``, ``inishmore_ra_route_18.rst`` (routes 18 to 21
-and their global-route and clock-tree trials), ``inishmore_ra_route_22.rst`` (routes 22 to 24, sign-offs 12 to 14), ``release_1_1.rst``, ``fast_rc_trial.rst``, ``inishmore_ra_route_25.rst`` (routes 25 to 30, with the ra_site sign-off). The recorded figures of both signed-off levels are in ``signoff.csv``.
+and their global-route and clock-tree trials), ``inishmore_ra_route_22.rst`` (routes 22 to 24, sign-offs 12 to 14), ``release_1_1.rst``, ``fast_rc_trial.rst``, ``inishmore_ra_route_25.rst`` (routes 25 to 30, with the ra_site sign-off), ``current_density.rst`` (the current-density check on release 1.1 and route 29 rebuilt). The recorded figures of both signed-off levels are in ``signoff.csv``.

@@ -58,7 +58,7 @@ integration notes), and replaces the post-route clock trim. Both levels are sign
 | Top hold cells | not above 7.04% (aim below 6.88%) | 7.04% | 6.38% (flat check) |
 | Global-route overflow | not above 87 | 87 | 196 (miss) |
 | Top back end, 8 threads | under 3 hours, 0 markers | 2,633 s | 5,367 s from the tree to the views (routing 3,144 s in the fast-rc trial's run), 0 markers |
-| Scan, IR, current density, floorplan | pass | pass | pass (IR VDD 0.495%, VSS 0.426%) |
+| Scan, IR, current density, floorplan | pass | pass | pass (IR VDD 0.495%, VSS 0.426%; every grid segment judged, worst Metal1 0.343 mA/um against 1.0, run "route 29 rebuild") |
 
 Open, with cause (rows in `signoff/pending` where the specification sets the target):
 
@@ -114,16 +114,16 @@ CI at both levels; CI trials in clean clones with an empty HOME passed on commit
 | Skew over all sinks | at most 0.7 ns (partition 0.50 ns) | 0.637 ns slow, 0.309 ns fast; inside a partition 0.453 ns slow (flat check) | release 1.1 |
 | Hold buffers | under 10% of cell area | partition 3.70%, top 7.04% (flat check); top data paths 6.23%, clock-balancing delay cells 0.81% | release 1.1 |
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | VDD 0.079% + 0.395% = 0.474%, VSS 0.061% + 0.362% = 0.423% (check-ir on both sign-offs) | release 1.1 |
-| DC current density of the grid | technology LEF's limits | both levels pass (check-em) | release 1.1 |
+| DC current density of the grid | technology LEF's limits | every segment of VDD and VSS judged at both levels, none off the nets' shapes; worst Metal1 0.257 mA/um at the top and 0.1 mA/um in the partition against 1.0 (check-em of commit 481cf1a, `runs/current_density.rst`) | release 1.1 rebuild |
 | DRC, LVS, antenna | clean | clean at both levels (the partition a black box at the top, clean in its own sign-off) | release 1.1 sign-offs |
 | Scan shift through every chain | every bit out | all four flat chains (4,497, 4,493, 4,492 and 4,492 flops) pass on both levels' final netlists (check-scan, 32 min) | check-scan, release 1.1 |
 | Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; lines and branches 99.8% and 99.8% partition, 99.8% and 99.5% top; mutants 90% and control 100% partition, 96.7% (29 of 30) and 95% (19 of 20) top | release 1.1 sign-offs |
 
-Every figure of the release table above comes from run "release 1.1" (commit 1d52ad0), whose layout is route 24's (commit
+Every figure of the release table above but the current density comes from run "release 1.1" (commit 1d52ad0), whose layout is route 24's (commit
 ed1ef18, partition flow of commit 0e30d64). The flat figures come
 from `make check-flat-timing` (`runs/inishmore_ra_route_24_flat.txt`, which this run repeats line for
 line), the flow's tap report is `runs/inishmore_ra_route_24_taps.txt` (repeated too), and the release 1.0 figures
-are in `runs/release_1_0.rst`. The SRAM figures rest on the kit's Liberty views.
+are in `runs/release_1_0.rst`. The current density comes from run "release 1.1 rebuild", the same commit built again from a clean build folder (its final DEF and netlists equal release 1.1's digests), judged by `make check-em` of commit 481cf1a, which places every segment of the grid. The SRAM figures rest on the kit's Liberty views.
 
 ## Building and testing
 
