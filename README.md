@@ -119,11 +119,13 @@ CI at both levels; CI trials in clean clones with an empty HOME passed on commit
 | Scan shift through every chain | every bit out | all four flat chains (4,497, 4,493, 4,492 and 4,492 flops) pass on both levels' final netlists (check-scan, 32 min) | check-scan, release 1.1 |
 | Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; lines and branches 99.8% and 99.8% partition, 99.8% and 99.5% top; mutants 90% and control 100% partition, 96.7% (29 of 30) and 95% (19 of 20) top | release 1.1 sign-offs |
 
-Every figure of the release table above but the current density comes from run "release 1.1" (commit 1d52ad0), whose layout is route 24's (commit
-ed1ef18, partition flow of commit 0e30d64). The flat figures come
-from `make check-flat-timing` (`runs/inishmore_ra_route_24_flat.txt`, which this run repeats line for
-line), the flow's tap report is `runs/inishmore_ra_route_24_taps.txt` (repeated too), and the release 1.0 figures
-are in `runs/release_1_0.rst`. The current density comes from run "release 1.1 rebuild", the same commit built again from a clean build folder (its final DEF and netlists equal release 1.1's digests), judged by `make check-em` of commit 481cf1a, which places every segment of the grid. The SRAM figures rest on the kit's Liberty views.
+Every figure of the release table above but the current density comes from run "release 1.1" (commit 1d52ad0), whose
+layout is route 24's (commit ed1ef18, partition flow of commit 0e30d64). The flat figures come from `make
+check-flat-timing` (`runs/inishmore_ra_route_24_flat.txt`, which this run repeats line for line), the flow's tap
+report is `runs/inishmore_ra_route_24_taps.txt` (repeated too), and the release 1.0 figures are in
+`runs/release_1_0.rst`. The current density comes from run "release 1.1 rebuild", the same commit built again from a
+clean build folder (its final DEF and netlists equal release 1.1's digests), judged by `make check-em` of commit
+481cf1a, which places every segment of the grid. The SRAM figures rest on the kit's Liberty views.
 
 ## Building and testing
 
