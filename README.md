@@ -89,9 +89,10 @@ Open, with cause (rows in `signoff/pending` where the specification sets the tar
 The figures of release 1.1 follow.
 
 RTL freeze is at commit e276eb1, the last change to `rtl/`. Coverage (90% of lines and branches) and mutants run in
-CI at both levels; CI trials in clean clones with an empty HOME passed on commits 2985ea6 (730 s), 9c14d73
-(699 s), 0e30d64 (1,405 s, beside a flow run), be5daa1 (1,398 s), 1d52ad0 (758 s, beside the release run), 45ccd9f (789 s), 7050952 (713 s, beside a flow run) and
-07e4339 (857 s, beside nothing but its own runs).
+CI at both levels; CI trials in clean clones with an empty HOME passed on commits 2985ea6 (730 s), 9c14d73 (699 s),
+0e30d64 (1,405 s, beside a flow run), be5daa1 (1,398 s), 1d52ad0 (758 s, beside the release run), 45ccd9f (789 s),
+7050952 (713 s, beside a flow run), 07e4339 (857 s, beside nothing but its own runs), 357d97c (924 s, beside two
+flow runs) and b5179c7 (857 s, beside the checks' bad inputs), the last two with the scan chains traced in CI.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
