@@ -3,11 +3,12 @@
 Usage: openroad -python -exit checks/em_density.py REPORT TECH_LEF IR_FOLDER DATABASE [LEF...]
 The grid analysis writes one NET.current.csv a supply net into IR_FOLDER, in amperes, with a row for each segment
 between two nodes. The net's shapes are its special wires and vias, its port shapes and the pin shapes of the cells
-and macros on it. A segment on one layer is judged against the union of those shapes on that layer: a straight
-one over the narrowest cross-section along it, one between a pin's node and a grid node over the narrower of the
-shapes under its two ends (mA per um). A segment between two layers belongs to the nearest via of that pair that
-lies on the shapes under both of its ends, and the via's current is split over its cuts (mA per cut, the kit's unit
-for cut layers). A segment that lies off the net's shapes, wholly or in part, fails the check.
+and macros on it. A segment on one layer is judged against the union of those shapes on that layer: a straight one
+over the narrowest cross-section along it, a slanted one, which the analysis draws from a pin's node to a nearby
+node, over the narrower of the shapes under its two ends (mA per um). A segment between two layers belongs to the
+nearest via of that pair that lies on the shapes under both of its ends, and the via's current is split over its
+cuts (mA per cut, the kit's unit for cut layers). A segment that lies off the net's shapes, wholly or in part, fails
+the check.
 """
 import csv
 import glob
