@@ -11,7 +11,7 @@ CI_OUT = build/ci
 # The test command of the README, run by CI
 test: ci
 
-ci: model-test bench-checks floorplan-checks early-checks
+ci: model-test bench-checks floorplan-checks early-checks check-antenna-bad
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests
@@ -48,12 +48,13 @@ views:
 # The steps run side by side as far as what each reads allows:
 #   - the partition's flow (6 threads), with the four-state simulation of the RTL beside it;
 #   - the top's flow (8 threads), with the partition's sign-off beside it on 6 cores, once the partition's views and
-#     GDS exist;
-#   - the top's sign-off (8 cores), with the scan shift check, flat timing, the floorplan targets and the SPEF corner
-#     check beside it, one thread each, once the top's final layout exists;
+#     GDS exist, and the partition's antenna check (one thread) once its GDS exists;
+#   - the top's sign-off (8 cores), with the scan shift check, flat timing, the floorplan targets, the SPEF corner
+#     check and the top's antenna check beside it, one thread each, once the top's final layout exists;
 #   - the IR drop and current-density checks, which read both sign-offs' power results, once both have ended.
-# That keeps at most 15 threads busy. Only the two flow steps build stages, the partition's before the top's, so two
-# makes never build one level's stages at once; each step's own make runs with -j1.
+# That keeps at most 15 threads busy, 16 while the partition's antenna check runs beside its sign-off. Only the two
+# flow steps build stages, the partition's before the top's, so two makes never build one level's stages at once;
+# each step's own make runs with -j1.
 # Every step runs even when another one failed, as long as what it reads was built; a flow step that fails stops
 # only the steps that read its level. Each step keeps its own folder (build/signoff/LEVEL for a sign-off,
 # build/checks for a check) and its own log in build/steps/STEP.log, with its exit status, start and end in
@@ -65,7 +66,8 @@ STEPS_DIR = build/steps
 # A step's make is named without $$(MAKE), so that 'make -n signoff' lists the steps without running them
 STEP_MAKE = make -j1
 SIGNOFF_STEPS = ra_site-flow check-xprop inishmore_ra-flow ra_site-signoff inishmore_ra-signoff check-scan \
-  check-flat-timing check-floorplan-targets check-spef-corners check-ir check-em
+  check-flat-timing check-floorplan-targets check-spef-corners check-ir check-em check-antenna-ra_site \
+  check-antenna-inishmore_ra
 
 # $(call step,NAME,COMMAND): runs COMMAND with its output in the step's log and writes its status; the recipe
 # fails only for a flow step, so that the steps that read its level don't start
@@ -111,3 +113,7 @@ step-check-ir: step-ra_site-signoff step-inishmore_ra-signoff
 	$(call step,check-ir,$(STEP_MAKE) check-ir)
 step-check-em: step-ra_site-signoff step-inishmore_ra-signoff
 	$(call step,check-em,$(STEP_MAKE) check-em)
+step-check-antenna-ra_site: step-ra_site-flow
+	$(call step,check-antenna-ra_site,$(STEP_MAKE) check-antenna-ra_site)
+step-check-antenna-inishmore_ra: step-inishmore_ra-flow
+	$(call step,check-antenna-inishmore_ra,$(STEP_MAKE) check-antenna-inishmore_ra)

@@ -5,9 +5,10 @@ CHECKS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECKS_SIGNOFF = $(or $(BUILD_ROOT),build)/signoff
 
 .PHONY: checks checks-bad-inputs
-checks: check-xprop check-scan check-flat-timing check-ir check-em check-floorplan-targets check-spef-corners
+checks: check-xprop check-scan check-flat-timing check-ir check-em check-floorplan-targets check-spef-corners \
+  check-antenna
 checks-bad-inputs: check-xprop-bad check-scan-bad check-flat-timing-bad check-ir-bad check-em-bad check-floorplan-targets-bad \
-  check-spef-corners-bad
+  check-spef-corners-bad check-antenna-bad
 
 # Four-state simulation of the top RTL in Icarus
 XPROP_RTL = $(sort $(wildcard rtl/*.sv))
@@ -320,6 +321,50 @@ check-spef-corners-bad:
 	  && [ $$(grep -c '^FAIL' $(CHECKS_OUT)/bad/spef_corners.txt) -eq 1 ] \
 	  && echo "$(SPEF_CORNERS_BAD): rejected as expected: $$(grep '^FAIL' $(CHECKS_OUT)/bad/spef_corners.txt)" \
 	  || { echo "$(SPEF_CORNERS_BAD): failed for another reason, see $(CHECKS_OUT)/bad/spef_corners.txt"; exit 1; }
+
+# Antenna ratios on each level's GDS, with the metal and gates inside the SRAMs that check_antennas reads only as
+# the LEF's summary. The kit's deck counts a diode on every layer once any metal joins it, which passes a gate whose
+# wire reaches its driver only through a higher metal, so the check runs a stricter copy of it, written at run time.
+ANTENNA_DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK = $(CHECKS_OUT)/antenna/strict.drc
+# The deck's net evaluation runs on one core whatever it is given
+ANTENNA_THREADS = 1
+ANTENNA_CASES = $(CHECKS_OUT)/bad/antenna
+
+.PHONY: check-antenna check-antenna-ra_site check-antenna-inishmore_ra check-antenna-bad antenna-deck
+antenna-deck:
+	@mkdir -p $(dir $(ANTENNA_DECK))
+	sh checks/antenna_deck.sh $(ANTENNA_DECK_DIR) $(ANTENNA_DECK)
+
+check-antenna: check-antenna-ra_site check-antenna-inishmore_ra
+
+check-antenna-ra_site check-antenna-inishmore_ra: check-antenna-%: antenna-deck
+	@rm -f $(CHECKS_OUT)/antenna/$*.lyrdb
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(or $(BUILD_ROOT),build)/$*/final.gds -rd topcell=$* \
+	  -rd report=$(abspath $(CHECKS_OUT))/antenna/$*.lyrdb -rd threads=$(ANTENNA_THREADS) > $(CHECKS_OUT)/antenna/$*.log 2>&1 \
+	  || { tail -5 $(CHECKS_OUT)/antenna/$*.log; exit 1; }
+	openroad -python -no_splash -exit checks/antenna_report.py $(CHECKS_OUT)/antenna_$*.txt $(CHECKS_OUT)/antenna/$*.lyrdb \
+	  $* $(or $(BUILD_ROOT),build)/$*/final.odb
+
+# $(call antenna_case,CASE,EXPECTED): runs the deck on a generated case, which must give the expected first line
+define antenna_case
+	@klayout -b -r $(ANTENNA_DECK) -rd input=$(ANTENNA_CASES)/$(1).gds -rd topcell=antenna_case \
+	  -rd report=$(abspath $(ANTENNA_CASES))/$(1).lyrdb -rd threads=1 > $(ANTENNA_CASES)/$(1).log 2>&1 \
+	  || { echo "$(1): the deck did not run, see $(ANTENNA_CASES)/$(1).log"; exit 1; }
+	@python3 checks/antenna_report.py $(ANTENNA_CASES)/$(1).txt $(ANTENNA_CASES)/$(1).lyrdb $(1) > /dev/null; \
+	  head -1 $(ANTENNA_CASES)/$(1).txt | grep -q '$(2)' \
+	  && echo "tests/cases/antenna_cases.py $(1): $$(head -1 $(ANTENNA_CASES)/$(1).txt)" \
+	  || { echo "tests/cases/antenna_cases.py $(1): expected '$(2)', see $(ANTENNA_CASES)/$(1).txt"; exit 1; }
+endef
+
+# A gate on a 100 um Metal2 wire must fail, also with a diode that only Metal3 joins, which the kit's own deck
+# passes; the same gate with the diode joined on Metal2 must pass
+check-antenna-bad: antenna-deck
+	@rm -rf $(ANTENNA_CASES) && mkdir -p $(ANTENNA_CASES)
+	$(PYTHON_EXE) tests/cases/antenna_cases.py $(ANTENNA_CASES)
+	$(call antenna_case,antenna_wire,^FAIL antenna_wire Ant.b: 1 gates over the limit of 200$(comma) worst ratio 310.2)
+	$(call antenna_case,antenna_wire_late_diode,^FAIL antenna_wire_late_diode Ant.b: 1 gates over the limit of 200)
+	$(call antenna_case,antenna_wire_diode,^PASS antenna_wire_diode)
 
 # Pin table of the routed top, included by the integration notes. PIN_TABLE_RUN names the run that made the DEF and
 # goes into the table's first line, so it must be given anew for each new layout.

@@ -184,8 +184,14 @@ partition's handshake, ``idle`` or ``bist_fail`` is unknown after reset. ``make 
 currents of both sign-off runs' grid analysis and judges every segment of each supply net against the technology
 LEF's limit for its layer, on the union of the net's shapes (special wires and vias, ports, and the pin shapes of
 cells and macros). A wire is taken at its narrowest cross-section, a via's current is split over its cuts, and a
-segment that lies off the net's shapes fails. Each of the project's checks has a bad input, in ``tests/cases/`` or
-made at run time, that it must reject (``make checks-bad-inputs``).
+segment that lies off the net's shapes fails. ``make check-antenna`` runs the kit's antenna deck on the final GDS of
+each level, with the gates and metal inside the SRAMs, which the router's check reads only as the LEF's summary. It
+uses a stricter copy of the deck, written at run time: a diffusion protects a gate only on the layers from the one
+that joins them upward, and the deck's higher limit for gates with a diode is not used. Every gate over the ratio of
+200 fails, named by the instance that holds it. Each of the project's checks has a bad input, in ``tests/cases/``
+or made at run time, that it must reject (``make checks-bad-inputs``). The antenna check's cases are a gate on a
+100 um Metal2 wire, once without a diode and once with a diode that only Metal3 joins, which the kit's own deck
+passes; the same wire with its diode joined on Metal2 must pass.
 
 Continuous integration
 ----------------------
@@ -204,8 +210,9 @@ beside a flow run):
   every scan flop must be on exactly one of them, each segment must end in its lock-up latch on the ungated clock,
   and the segments may differ by one flop at most, which is how the stitcher cuts them. Its bad inputs are a port
   layer above Metal5 and a partition with one flop taken off its chain,
-* ``signoff run --early`` on both placed databases, which also fails on a constraint that matches nothing.
+* ``signoff run --early`` on both placed databases, which also fails on a constraint that matches nothing,
+* the antenna check's three small cases.
 
 The full sign-off of every level and the project's own scripts (scan shift, four-state, flat timing, tap arrivals,
-hold-buffer area, IR drop of both levels, current density, the floorplan targets and the corner scaling of the
-hand-off SPEFs) run outside CI with ``make signoff``. The records of the runs are in ``runs/``.
+hold-buffer area, IR drop of both levels, current density, antenna ratios, the floorplan targets and the corner
+scaling of the hand-off SPEFs) run outside CI with ``make signoff``. The records of the runs are in ``runs/``.
