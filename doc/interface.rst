@@ -395,7 +395,9 @@ Partition ports
 
 Each partition is the same ``ra_site`` and differs only by ``site_id``. Every data, handshake and BIST input goes
 straight into a register, and each valid/ready input has a two-entry skid buffer, so that its ready comes from a
-register.
+register. While the partition's ``rst_n`` is low, and at the first two ``clk`` edges after it rises (the first edge
+alone with ``test_mode`` high), ``rec_ready``, ``link_in_ready`` and ``link_out_valid`` are low, so a word offered
+then is taken at a later edge.
 
 .. list-table::
    :header-rows: 1

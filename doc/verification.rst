@@ -109,6 +109,14 @@ runs together take less than 40 seconds.
      - reset alone, in capture, in allocation, in a packet and during BIST, and a beat in the first cycle after
        the release
 
+A second, small bench (``ra_site_tb``) drives one partition alone. The top resets its elastic buffers together with
+the partitions, so it never offers a partition a word while the partition is in reset, and only a bench at the
+partition's ports sees ``rec_ready`` and ``link_in_ready`` then. Its one run, reset, holds a record and a passing
+packet at the inputs through resets from power-up, in traffic and as short pulses, in functional and in test mode.
+It checks that both readys and ``link_out_valid`` are low through each reset and its release, and that each offered
+word is then taken once, giving the site's packet for region 0 and the passing packet whole. The partition's
+sign-off lists it as an extra bench, so it counts for coverage and mutants but not at a release.
+
 Figures
 -------
 

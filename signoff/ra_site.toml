@@ -82,6 +82,13 @@ model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
+# The top never offers a partition a word while the partition is in reset, so its readys in reset and in the
+# edges of its release are only seen from a bench of its own
+[[extra_bench]]
+top = "ra_site_tb"
+files = ["tb/ra_site_tb.sv"]
+plusargs = ["+test=reset"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
