@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 read_db $::env(LEVEL_DIR)/route.odb
 source flow/back_setup.tcl
+source flow/macro_diodes.tcl
 set block [ord::get_db_block]
 
 # Corner parasitics, scaled from the nominal rules as in the finish stage
@@ -152,12 +153,60 @@ foreach inst [$block getInsts] {
     $slack]
 }
 
-# Setup at the slow corner by sizing, then hold at the fast corner on paths with setup to spare. The resizer's
-# other moves rebuild a net's tree from global routes, which the routed database's guides don't give (RSZ-0074).
+# Setup at the slow corner by sizing. The resizer's other moves rebuild a net's tree from global routes, which the
+# routed database's guides don't give (RSZ-0074).
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup" -repair_tns 100
+
+# SRAM inputs near their slew limit with the diodes' wires: the driver goes up one size, ahead of hold repair. A
+# buf_1 taken to buf_4 left its pin 0.003 ns of hold once routed, which the repair, on the changed net's estimate, read
+# as 0.036 ns.
+# repair_design would count the diodes as fanout, over the kit's limit of 8, and buffer the nets instead.
+set upsized 0
+set sized_up [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew < $::env(ECO_SRAM_SLEW)} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {[dict exists $sized_up [$cell getName]] || ![regexp {^(.*_)([0-9]+)$} $master -> family size]} {
+        continue
+      }
+      dict set sized_up [$cell getName] 1
+      foreach larger {2 4 8 16} {
+        if {$larger > $size && [[ord::get_db] findMaster $family$larger] ne "NULL"} {
+          replace_cell [$cell getName] $family$larger
+          puts $report "SRAM input [$inst getName]/[[$iterm getMTerm] getName] at [format %.3f $slew] ns: [$cell getName] $master to $family$larger"
+          incr upsized
+          break
+        }
+      }
+    }
+  }
+}
+puts $report "SRAM input drivers sized up $upsized"
+
+# Hold at the fast corner on paths with setup to spare, then setup again
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_buffer_percent $::env(REPAIR_HOLD_BUFFER_PERCENT)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup" -repair_tns 100
+
+# Hold buffers in front of an SRAM pin leave its diode behind them
+puts $report "SRAM diodes added after repair [macro_diodes $::env(ANTENNA_MACRO_REACH)]"
 foreach corner {slow fast} {
   puts $report "after repair: [slack_line $corner] (extracted, changed nets estimated)"
 }
@@ -238,6 +287,9 @@ close $drc
 puts $report "antenna rounds $round, nets over the antenna ratio [check_antennas], router violations $violations"
 check_placement -verbose
 
+# Extraction drops the router's patches from the wires it reads, so the database is written before it, and again
+# only where the router has rebuilt the wires since
+write_db $::env(LEVEL_DIR)/eco.odb
 write_extracted eco_after
 read_extracted eco_after
 foreach corner {slow fast} {
@@ -273,6 +325,6 @@ if {[llength $split] > 0} {
   set violations [regexp -all -line {^\s*violation type} [read $drc]]
   close $drc
   puts $report "after routing the split nets: router violations $violations, nets over the antenna ratio [check_antennas]"
+  write_db $::env(LEVEL_DIR)/eco.odb
 }
-write_db $::env(LEVEL_DIR)/eco.odb
 close $report

@@ -2,6 +2,7 @@
 read_db $::env(LEVEL_DIR)/cts.odb
 set ::clock_tree_built 1
 source flow/back_setup.tcl
+source flow/macro_diodes.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -50,6 +51,9 @@ repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent 
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)
 # Hold padding on a shared fanout can cost the long branch its setup (the queue gates' enables): size it back
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -sequence "sizeup,swap"
+# The SRAM diodes come after the repairs, which would count each as fanout over the kit's limit of 8 and split the
+# shared BIST nets behind weak buffers; the ECO sizes up drivers whose slew the diodes' wires take near the limit
+puts "SRAM diodes: [macro_diodes $::env(ANTENNA_MACRO_REACH)]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(LEVEL_DIR)/grt_congestion_repair.rpt
 

@@ -314,10 +314,11 @@ foreach net $local_taps {
   }
 }
 puts "[llength $gated_nets] gated clock nets"
+# No dummy loads: the tree builder finds no layout for its dummy inverter and stops (CTS-0118)
 clock_tree_synthesis -clk_nets [join [concat $clock_nets $gated_nets]] -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -18,7 +18,7 @@ cts: stitch
 
 grt: cts
 	@$(STAGE) grt "$(filter-out ANTENNA_ROUTE_END_ITERATION,$(filter GRT_% REPAIR_% ANTENNA_%,$(.VARIABLES))) ROUTE_SIGNAL_MIN_LAYER ROUTE_CLOCK_MIN_LAYER \
-	  ROUTE_MAX_LAYER DONT_USE_CELLS PLACE_PAD" "$(LEVEL_DIR)/grt.odb" $(LEVEL_DIR)/cts.odb flow/groute.tcl \
+	  ROUTE_MAX_LAYER DONT_USE_CELLS PLACE_PAD" "$(LEVEL_DIR)/grt.odb" $(LEVEL_DIR)/cts.odb flow/groute.tcl flow/macro_diodes.tcl \
 	  flow/back_setup.tcl flow/rc.tcl $(FLOW_SDC) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) \
 	  -- $(OPENROAD) flow/groute.tcl
 
@@ -31,7 +31,7 @@ eco: route
 	@$(STAGE) eco "FILL_CELLS EXTRACT_RULES EXTRACT_SLOW_FACTOR EXTRACT_FAST_FACTOR SCAN_LOCKUP_PREFIX $(filter ECO_% GRT_ADJUST_% \
 	  REPAIR_HOLD_BUFFER_PERCENT CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_FANOUT SCAN_LOCKUP_CELL,$(.VARIABLES)) $(filter-out ANTENNA_ROUTE_END_ITERATION,$(filter ANTENNA_%,$(.VARIABLES))) \
 	  ROUTE_SIGNAL_MIN_LAYER ROUTE_CLOCK_MIN_LAYER ROUTE_MAX_LAYER DONT_USE_CELLS PLACE_PAD" \
-	  "$(LEVEL_DIR)/eco.odb $(LEVEL_DIR)/eco.rpt" $(LEVEL_DIR)/route.odb flow/eco.tcl flow/back_setup.tcl flow/rc.tcl \
+	  "$(LEVEL_DIR)/eco.odb $(LEVEL_DIR)/eco.rpt" $(LEVEL_DIR)/route.odb flow/eco.tcl flow/macro_diodes.tcl flow/back_setup.tcl flow/rc.tcl \
 	  $(FLOW_SDC) $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) $(EXTRACT_RULES) \
 	  -- sh -c 'ECO_STEP=extract $(OPENROAD) flow/eco.tcl && ECO_STEP=repair $(OPENROAD) flow/eco.tcl'
 	@cat $(LEVEL_DIR)/eco.rpt

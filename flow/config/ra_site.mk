@@ -102,6 +102,9 @@ GRT_ADJUST_UPPER = 0.15
 ANTENNA_DIODE = sg13g2_antennanp
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN = 10
+# An SRAM diode counts as beside its pin or gate within this distance (um). The legalizer puts a pin's diode outside
+# the 15 um halo, up to 65 um from the pin where the pins crowd.
+ANTENNA_MACRO_REACH = 70
 # Rounds of diodes and rerouting after detailed routing
 ANTENNA_ROUTE_ROUNDS = 3
 
@@ -127,6 +130,8 @@ ECO_ENABLE_BUFFER = sg13g2_buf_4
 # The kit's fast cells are faster too, and the flow read hold 0.056 ns below sign-off on the SRAM inputs, so
 # a small margin (ns) is enough
 ECO_HOLD_MARGIN = 0.03
+# SRAM input slew (ns, slow corner) above which the ECO sizes the driver up: 90% of the pins' 0.595 ns limit
+ECO_SRAM_SLEW = 0.535
 # Clock gates whose registers arrive later than this (ns) after the earliest register or SRAM clock pin move one
 # tree buffer up. The partition's share of the skew is 0.50 ns, and the rerouted clock nets may take a little.
 ECO_SKEW_TARGET = 0.46
