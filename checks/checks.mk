@@ -361,7 +361,7 @@ endef
 # passes; the same gate with the diode joined on Metal2 must pass
 check-antenna-bad: antenna-deck
 	@rm -rf $(ANTENNA_CASES) && mkdir -p $(ANTENNA_CASES)
-	$(PYTHON_EXE) tests/cases/antenna_cases.py $(ANTENNA_CASES)
+	$(or $(PYTHON_EXE),python3) tests/cases/antenna_cases.py $(ANTENNA_CASES)
 	$(call antenna_case,antenna_wire,^FAIL antenna_wire Ant.b: 1 gates over the limit of 200$(comma) worst ratio 310.2)
 	$(call antenna_case,antenna_wire_late_diode,^FAIL antenna_wire_late_diode Ant.b: 1 gates over the limit of 200)
 	$(call antenna_case,antenna_wire_diode,^PASS antenna_wire_diode)
