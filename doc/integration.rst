@@ -259,15 +259,27 @@ Port timing apply, which differ from release 1.0's.
        check's setup +0.132 ns slow into a clock gate and hold +0.033 ns fast
    * - static IR drop
      - ``VDD`` 0.474% and ``VSS`` 0.423% summed over both levels, against 3%
-   * - DRC, LVS, antenna, routing
+   * - DRC, LVS, routing
      - clean at both levels
+   * - antenna
+     - sign-off's check passes at both levels; the stricter deck of ``make check-antenna`` fails the partition
+       on 6 gates inside two SRAMs (see below)
    * - clock
      - insertion 4.444 ns, skew over all sinks 0.637 ns, partition taps within 0.031 ns (flat check, slow)
    * - scan
      - every bit shifted through all four chains (check-scan)
 
-The views of this release serve tape-out. What is still open is listed in the README. Two points concern the
+The views of this release serve tape-out. What is still open is listed in the README. Three points concern the
 views themselves:
+
+* The partition's GDS breaks the antenna rule on three SRAM inputs, each with two gates inside the macro:
+  ``u_sram_level_col.u_macro/A_ADDR[7]`` at a ratio of 224.5 from Metal2, ``u_sram_level_row.u_macro/B_ADDR[7]``
+  at 224.2 from Metal3, and a third input of ``u_sram_level_col`` at 211.5 from Metal3, against 200. The macros'
+  own wires carry up to 41% of the limit, and the router's check reads them only as the LEF's summary, so
+  sign-off's antenna check passes. The figures are from ``make check-antenna-ra_site`` on the partition of commit
+  1d52ad0 built again, whose final DEF and netlist equal the release's digests (run "release 1.1 antenna"). The
+  top's GDS holds the same partition four times and was not run through the deck. Since run "inishmore_ra route
+  31" every SRAM input has a diode beside its pin, and every gate that an SRAM drives has one beside it.
 
 * The fast views of releases 1.0 and 1.1 are light. Their fast SPEF of both levels, and the partition's fast
   Liberty view written from it, carry 0.786 times the nominal wire capacitance instead of 0.88, so every fast wire

@@ -765,6 +765,46 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 0 markers
      - repeats route 29 (taps, flat lines, sign-off figures); check-em of 481cf1a: every grid segment judged,
        worst Metal1 0.343 mA/um at the top; rst_n needs 1.469 ns low in shift (reset pulse probe)
+   * - antenna baseline
+     - 20cb6fa, empty build folder
+     - partition GDS; ``make check-antenna-ra_site`` FAIL: 6 gates inside two SRAMs over 200, worst 224.5
+     -
+     -
+     -
+     -
+     -
+     - the strict deck took 6 min 14 s on one core
+   * - release 1.1 antenna
+     - 1d52ad0, empty build folder
+     - partition GDS; ``make check-antenna-ra_site`` of 5441c75 FAIL: the same 6 gates
+     -
+     -
+     -
+     -
+     -
+     - final DEF and netlist equal release 1.1's digests
+   * - ra_site antenna trials 1 to 4
+     - the changes of 37ddf01 on the way
+     - GDS (trials 1 and 3 through sign-off)
+     -
+     -
+     -
+     -
+     -
+     - SRAM diodes in four orders with the slew repair; sign-off failed on SRAM input slew (1 and 13 pins),
+       the second trial's ECO on setup (-0.562), the fourth on fast hold (+0.003 at ``A_ADDR[2]``)
+       (``antenna_diodes.rst``)
+   * - inishmore_ra route 31
+     - 37ddf01
+     - ``make signoff``: both levels SIGNOFF PASS; check-antenna passes the partition and fails the top on 2 nets
+       (201.9, 200.6); flat check FAIL (skew 0.783 ns slow, fast hold -0.010 ns at ``result_data[7]``)
+     - +0.27488 (sign-off), +0.117 (flat)
+     - 0
+     - +0.072233 fast (sign-off), -0.010 fast (flat)
+     - 276
+     - 0 markers
+     - partition +0.21111 / +0.07269, 1,142 + 23 SRAM diodes; taps 0.107 slow, 0.113 typical, 0.128 fast; top
+       flow 1,730 s; top hold cells 6.39%
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
@@ -775,4 +815,4 @@ the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread 
 ``ra_site_signoff_7.rst``, ``inishmore_ra_place_trials.rst``, ``inishmore_ra_route_12.rst``,
 ``inishmore_ra_route_13.rst`` (with route 8's replay), ``inishmore_ra_route_14.rst``, ``inishmore_ra_route_15.rst``,
 ``inishmore_ra_route_16.rst`` (routes 16 and 17), ``release_1_0.rst``, ``inishmore_ra_route_18.rst`` (routes 18 to 21
-and their global-route and clock-tree trials), ``inishmore_ra_route_22.rst`` (routes 22 to 24, sign-offs 12 to 14), ``release_1_1.rst``, ``fast_rc_trial.rst``, ``inishmore_ra_route_25.rst`` (routes 25 to 30, with the ra_site sign-off), ``current_density.rst`` (the current-density check on release 1.1 and route 29 rebuilt). The recorded figures of both signed-off levels are in ``signoff.csv``.
+and their global-route and clock-tree trials), ``inishmore_ra_route_22.rst`` (routes 22 to 24, sign-offs 12 to 14), ``release_1_1.rst``, ``fast_rc_trial.rst``, ``inishmore_ra_route_25.rst`` (routes 25 to 30, with the ra_site sign-off), ``current_density.rst`` (the current-density check on release 1.1 and route 29 rebuilt), ``antenna_diodes.rst`` (the antenna check, its baselines, the partition's trials and route 31). The recorded figures of both signed-off levels are in ``signoff.csv``.

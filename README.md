@@ -40,36 +40,48 @@ What release 1.1 changed against release 1.0:
 - `make signoff` runs its steps side by side as far as what each reads allows (the partition's sign-off beside the
   top's flow, the scan shift check beside the top's sign-off), each with its own log in `build/steps/`.
 
-The next release, 1.2, is built on run "inishmore_ra route 29" (commit 92b2577, record
+The next release, 1.2, was to be built on run "inishmore_ra route 29" (commit 92b2577, record
 `runs/inishmore_ra_route_25.rst`, which covers routes 25 to 30; its die is drawn in
-`runs/inishmore_ra_route_29.png` and `runs/inishmore_ra_route_29_centre.png`). It corrects the fast-corner parasitics, which
-releases 1.0 and 1.1 wrote at 0.786 of nominal instead of 0.88 (their fast views are 10.7% light, see the
-integration notes), and replaces the post-route clock trim. Both levels are signed off on it and recorded in
-`runs/signoff.csv`. Its clean `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, its record and the tag
-`v1.2` are still to come, so release 1.1 stays current until then.
+`runs/inishmore_ra_route_29.png` and `runs/inishmore_ra_route_29_centre.png`). It corrects the fast-corner
+parasitics, which releases 1.0 and 1.1 wrote at 0.786 of nominal instead of 0.88 (their fast views are 10.7% light,
+see the integration notes), and replaces the post-route clock trim. Its partition, like release 1.1's, breaks the
+antenna rule on three SRAM inputs inside the macros, which sign-off does not see (integration notes).
 
-| Target of release 1.2 | Limit | Release 1.1 | Route 29 |
-|---|---|---|---|
-| Fast parasitics, hand-off SPEFs | 0.88 of nominal (slow 1.12), within 0.1% | 0.7857 (FAIL) | 0.880000 and 1.120000 at both levels (check-spef-corners) |
-| Sign-off, both levels | SIGNOFF PASS | PASS | PASS: ra_site setup +0.21346 ns, hold +0.05175 ns fast; top setup +0.24652 ns, hold +0.076373 ns fast |
-| Flat check, every mode and corner | passes, hold at least 0.020 ns | passes, hold +0.033 ns fast | FAIL on one item: skew over all sinks 0.711 ns slow against 0.7; hold +0.036 ns fast, +0.099 typical, +0.145 slow; setup +0.095 ns slow |
-| Taps after the trim | 0.125 ns slow (aim 0.100), 150 ps at every corner | 0.125 / 0.101 / 0.106 ns | 0.165 ns slow (miss), 0.131 typical, 0.108 fast (flow) |
-| Skew over all sinks, clock-pin slew | 0.7 ns; slew within the limit | 0.637 ns; pass | 0.711 ns slow (miss), 0.327 fast; slew passes (sign-off clocks) |
-| Top hold cells | not above 7.04% (aim below 6.88%) | 7.04% | 6.38% (flat check) |
-| Global-route overflow | not above 87 | 87 | 196 (miss) |
-| Top back end, 8 threads | under 3 hours, 0 markers | 2,633 s | 5,367 s from the tree to the views (routing 3,144 s in the fast-rc trial's run), 0 markers |
-| Scan, IR, current density, floorplan | pass | pass | pass (IR VDD 0.495%, VSS 0.426%; every grid segment judged, worst Metal1 0.343 mA/um against 1.0, run "route 29 rebuild") |
+Run "inishmore_ra route 31" (commit 37ddf01, record `runs/antenna_diodes.rst`) therefore replaces it as the base of
+release 1.2. Every SRAM input has a diode beside its pin, and every gate that an SRAM drives has one beside it. Both
+levels pass sign-off on it (the record check holds every figure within 2% of `runs/signoff.csv`), and the partition
+passes the stricter antenna deck of `make check-antenna`. Its clean `make signoff SIGNOFF_FLAGS=--release` from a
+fresh clone, its record and the tag `v1.2` are still to come, so release 1.1 stays current until then.
+
+| Target of release 1.2 | Limit | Release 1.1 | Route 29 | Route 31 |
+|---|---|---|---|---|
+| Fast parasitics, hand-off SPEFs | 0.88 of nominal (slow 1.12), within 0.1% | 0.7857 (FAIL) | 0.880000 and 1.120000 at both levels | the same (check-spef-corners) |
+| Sign-off, both levels | SIGNOFF PASS | PASS | PASS: ra_site setup +0.21346 ns, hold +0.05175 ns fast; top setup +0.24652 ns, hold +0.076373 ns fast | PASS: ra_site setup +0.21111 ns, hold +0.07269 ns fast; top setup +0.27488 ns, hold +0.072233 ns fast |
+| Antenna ratio in the GDS (check-antenna) | no gate over 200 | partition FAIL, 6 gates up to 224.5 (run "release 1.1 antenna") | partition FAIL, the same 6 gates (run "antenna baseline") | partition passes; top FAIL, 4 gates on 2 top nets at 201.9 and 200.6 (miss) |
+| Flat check, every mode and corner | passes, hold at least 0.020 ns | passes, hold +0.033 ns fast | FAIL on one item: skew over all sinks 0.711 ns slow; hold +0.036 ns fast, +0.099 typical, +0.145 slow; setup +0.095 ns slow | FAIL: skew over all sinks 0.783 ns slow; hold -0.010 ns fast at the output `result_data[7]`, +0.070 typical, +0.107 slow; setup +0.117 ns slow |
+| Taps after the trim | 0.125 ns slow (aim 0.100), 150 ps at every corner | 0.125 / 0.101 / 0.106 ns | 0.165 ns slow (miss), 0.131 typical, 0.108 fast | 0.107 ns slow, 0.113 typical, 0.128 fast (flow) |
+| Skew over all sinks, clock-pin slew | 0.7 ns; slew within the limit | 0.637 ns; pass | 0.711 ns slow (miss), 0.327 fast; slew passes | 0.783 ns slow (miss), 0.400 fast; slew passes (sign-off clocks) |
+| Top hold cells | not above 7.04% (aim below 6.88%) | 7.04% | 6.38% | 6.39% (flat check) |
+| Global-route overflow | not above 87 | 87 | 196 (miss) | 276 (miss) |
+| Top back end, 8 threads | under 3 hours, 0 markers | 2,633 s | 5,367 s from the tree to the views, 0 markers | 1,730 s for the whole top flow (detailed routing 978 s), 0 markers |
+| Scan, IR, current density, floorplan | pass | pass | pass (IR VDD 0.495%, VSS 0.426%; worst Metal1 0.343 mA/um against 1.0, run "route 29 rebuild") | pass (check-scan: all four flat chains, 28 min; IR VDD 0.497%, VSS 0.442%; worst Metal1 0.298 mA/um; floorplan targets) |
 
 Open, with cause (rows in `signoff/pending` where the specification sets the target):
 
-- Global-route overflow is 196 on routes 25 to 29 against none, and against release 1.1's 87 (Metal4 49, Metal5 75,
-  TopMetal1 64). The corrected fast views changed the hold repair after the tree and with it 2.5% of the vertical
-  wire within 200 um of the centre, where Metal2, Metal4 and TopMetal1 were already within 20 tracks of full in
-  release 1.1. Four changes to the global route or the placement did not bring it to 87 (`groute_overflow`).
-  Detailed routing ends with 0 markers.
-- The taps are not matched before the post-route trim: 0.379 ns slow and 0.243 ns fast on the routed tree, against
-  150 ps; the tree is not routed ahead of the signal nets (`htree_ndr`). After the trim they meet the target at
-  every corner and the aim of 0.100 ns at the slow corner.
+- Global-route overflow is 276 on route 31 (Metal4 150, Metal5 83, TopMetal1 28), against none and release 1.1's
+  87; routes 25 to 29 read 196. The corrected fast views, and now the partition's new views, changed the hold repair
+  after the tree, and with it the wire in the centre of the cross, where Metal2, Metal4 and TopMetal1 were already
+  within 20 tracks of full in release 1.1. Four changes to the global route or the placement did not bring it to 87
+  (`groute_overflow`). Detailed routing ends with 0 markers.
+- The taps are not matched before the post-route trim: 0.472 ns slow and 0.300 ns fast on route 31's routed tree,
+  against 150 ps; the tree is not routed ahead of the signal nets (`htree_ndr`). After the trim they meet the target
+  at every corner.
+- The flat check fails on route 31 in two ways. The skew over all sinks is 0.783 ns at the slow corner against 0.7
+  (`flat_skew`), although the taps after the trim lie within 0.107 ns. Fast hold reads -0.010 ns at the output
+  `result_data[7]` against at least 0.020 ns (`flat_hold`), where sign-off reads the top's fast hold at +0.072 ns.
+  Neither cause was examined.
+- The top's GDS has two nets over the antenna ratio of 200 in the stricter deck, at 201.9 and 200.6, both from
+  Metal5 (`antenna_top`). Sign-off's check and the router's pass them, and no diode was added.
 - Sign-off reads the flow platform's copy of the standard-cell Liberty (revision 0.1.3); the flow and the flat
   check read the kit's (revision 0.1.4), which gives input pins a capacitance range. On release 1.1's parasitics
   the kit's views read the worst setup path 146 ps worse and the worst input hold paths 51 ps worse, so the flow's
@@ -79,11 +91,8 @@ Open, with cause (rows in `signoff/pending` where the specification sets the tar
   the same (34 minutes in the fast-rc trial). Once tens of markers remain the router turns to guides-tiles passes,
   and the first one inherits a dense cluster of markers in the west arm on nets that run 600 to 970 um along it,
   which one large worker routes alone. Shorter wire spans (`REPAIR_MAX_WIRE`) would likely shorten it; not tried.
-- Route 29 misses three targets of release 1.2, each listed above and in `signoff/pending` (`tap_spread`,
-  `flat_skew`, `groute_overflow`): the antenna stage, which runs after the ECO, rerouted the `clk_htree_north00`
-  tap's net and moved it 0.08 ns late, which also makes the skew over all sinks 11 ps too long. Picking the trim's
-  delay cells again after the antenna repair (route 30) matched the taps (0.073 ns) but missed hold by 0.002 ns once
-  routed, so it is not in the flow.
+- Route 29 missed the taps after the trim (0.165 ns slow): its antenna stage, which runs after the ECO, rerouted the
+  `clk_htree_north00` tap's net and moved it 0.08 ns late. Route 31 meets them with the same flow.
 - Release 1.2's clean release run and tag are still to come.
 
 The figures of release 1.1 follow.
@@ -92,7 +101,8 @@ RTL freeze is at commit e276eb1, the last change to `rtl/`. Coverage (90% of lin
 CI at both levels; CI trials in clean clones with an empty HOME passed on commits 2985ea6 (730 s), 9c14d73 (699 s),
 0e30d64 (1,405 s, beside a flow run), be5daa1 (1,398 s), 1d52ad0 (758 s, beside the release run), 45ccd9f (789 s),
 7050952 (713 s, beside a flow run), 07e4339 (857 s, beside nothing but its own runs), 357d97c (924 s, beside two
-flow runs) and b5179c7 (857 s, beside the checks' bad inputs), the last two with the scan chains traced in CI.
+flow runs), b5179c7 (857 s, beside the checks' bad inputs) and 5b6f82f (707 s, beside route 31's flows), the last
+three with the scan chains traced in CI and the last with the partition's reset bench and the antenna cases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -116,7 +126,7 @@ flow runs) and b5179c7 (857 s, beside the checks' bad inputs), the last two with
 | Hold buffers | under 10% of cell area | partition 3.70%, top 7.04% (flat check); top data paths 6.23%, clock-balancing delay cells 0.81% | release 1.1 |
 | Static IR drop | 3% per rail (2.0% partition, 1.0% top) | VDD 0.079% + 0.395% = 0.474%, VSS 0.061% + 0.362% = 0.423% (check-ir on both sign-offs) | release 1.1 |
 | DC current density of the grid | technology LEF's limits | every segment of VDD and VSS judged at both levels, none off the nets' shapes; worst Metal1 0.257 mA/um at the top and 0.1 mA/um in the partition against 1.0 (check-em of commit 481cf1a, `runs/current_density.rst`) | release 1.1 rebuild |
-| DRC, LVS, antenna | clean | clean at both levels (the partition a black box at the top, clean in its own sign-off) | release 1.1 sign-offs |
+| DRC, LVS, antenna | clean | DRC and LVS clean at both levels (the partition a black box at the top, clean in its own sign-off); sign-off's antenna check clean, but the stricter deck of `make check-antenna` fails the partition on 6 gates inside two SRAMs, worst ratio 224.5 against 200 | release 1.1 sign-offs; run "release 1.1 antenna" |
 | Scan shift through every chain | every bit out | all four flat chains (4,497, 4,493, 4,492 and 4,492 flops) pass on both levels' final netlists (check-scan, 32 min) | check-scan, release 1.1 |
 | Bench, coverage, mutants | 12 runs pass; 90%; 85% and 70% | pass; lines and branches 99.8% and 99.8% partition, 99.8% and 99.5% top; mutants 90% and control 100% partition, 96.7% (29 of 30) and 95% (19 of 20) top | release 1.1 sign-offs |
 
@@ -143,11 +153,11 @@ The test command, which CI runs:
 It runs the reference model's tests, the bench, coverage and mutants at both levels through `signoff run --only`,
 both levels through placement and scan stitching (the top on the partition's abstract), the floorplan and scan check
 on the stitched databases with its bad inputs, which also traces every scan chain against the stitch stage's chain
-list, and `signoff run --early` on both placed databases. Single flow stages are `make ra_site-place`,
+list, `signoff run --early` on both placed databases, and the antenna check's three small cases. Single flow stages are `make ra_site-place`,
 `make ra_site-final`, `make inishmore_ra-final` and so on. `make signoff` builds both levels to GDS and runs the
 whole sign-off of each and the project's own checks (`make checks`, with their bad inputs in
 `make checks-bad-inputs`), which take hours.
-Its steps run side by side as far as what each reads allows, within 15 threads; each step's log and exit status
+Its steps run side by side as far as what each reads allows, within 16 threads; each step's log and exit status
 are in `build/steps/`, with a summary in `build/steps/summary.txt`, and the target fails if any step failed. A
 release passes `SIGNOFF_FLAGS=--release`.
 
