@@ -3,8 +3,9 @@
 # its pins: in the fast-rc trial that moved whole branches by up to 0.05 ns from the trim's reading, and buffers
 # that the trim put below early taps came 0.2 to 0.3 ns late. An early subtree gets a delay cell in front of its
 # root instead, on the root's input net, which keeps its extracted wire in the timer and its global route in the
-# ECO. The centre's net is left alone. The second ECO round reads the routed result and picks each delay cell again
-# (trim_repick).
+# ECO. The centre's net is left alone. The local trees' balancing cells then step as in clock_trim_top.tcl, and a
+# branch that is still early with all its cells at the slowest gets more at the end of its chain (trim_extend). The
+# second ECO round reads the routed result and picks each delay cell again (trim_repick).
 
 # A net whose pins are disconnected and connected again loses its extracted wire in the timer, even when the same
 # pins come back, and reads as pin capacitance alone. The trim gives the wire back as a load on the net.
@@ -216,6 +217,79 @@ proc trim_repick {report} {
   puts $report [format "clock trim: tap spread %.3f ns" [trim_spread]]
 }
 
+# One more delay cell at the end of a balancing chain, between its last cell and the branch's root: the delay cell of
+# HTREE_DELAY_CELLS that brings the branch's mean late arrival nearest to the target without a clock pin's edge
+# slower than ECO_TAP_MAX_SLEW, placed at the last cell and driving the old net's wire, which keeps its extracted load
+# in the timer; none if no cell brings the mean nearer. The new net is routed by the ECO. Returns the new cell's name.
+proc trim_extend {chain names registers target} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set last [$block findInst [lindex $names end]]
+  set driver [$last findITerm X]
+  set net [$driver getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend loads $iterm
+    }
+  }
+  set wire_load [trim_wire_load [$net getName]]
+  set index 0
+  foreach name $names {
+    regexp {_([0-9]+)$} $name -> number
+    set index [expr {max($index, $number + 1)}]
+  }
+  set name ${chain}_$index
+  set best ""
+  set best_error [expr {abs($target - [trim_mean $registers])}]
+  foreach master $::env(HTREE_DELAY_CELLS) {
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set out [odb::dbNet_create $block ${name}_clk]
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $out
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    $inst setLocation {*}[$last getLocation]
+    $inst setPlacementStatus PLACED
+    trim_set_wire_load [$out getName] $wire_load
+    trim_set_wire_load [$net getName] {0 0}
+    set trial [trim_mean $registers]
+    set slew 0
+    foreach iterm $loads {
+      set slew [expr {max($slew, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    trim_set_wire_load [$net getName] $wire_load
+    if {$slew <= $::env(ECO_TAP_MAX_SLEW) && abs($target - $trial) < $best_error} {
+      set best $master
+      set best_error [expr {abs($target - $trial)}]
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $best] $name]
+  set out [odb::dbNet_create $block ${name}_clk]
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $out
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  $inst setLocation {*}[$last getLocation]
+  $inst setPlacementStatus PLACED
+  trim_set_wire_load [$out getName] $wire_load
+  trim_set_wire_load [$net getName] {0 0}
+  return $name
+}
+
 proc clock_trim {report} {
   trim_tap_spread $report extracted
   dict for {buffer pin} [trim_taps] {
@@ -223,7 +297,7 @@ proc clock_trim {report} {
       [get_property [get_cells $buffer] ref_name]]
   }
 
-  # The partitions' register window: their tap arrival plus the view's mean internal latency
+  # The partitions' registers: their tap arrival (late) plus their mean late latency inside
   set partition_sum 0
   set partition_count 0
   dict for {buffer pin} [trim_taps] {
@@ -232,22 +306,13 @@ proc clock_trim {report} {
       incr partition_count
     }
   }
-  set file [open [lindex $::env(MACRO_LIBS_SLOW) 0]]
-  set text [read $file]
-  close $file
-  set start [string first "pin(\"$::env(HTREE_CLOCK_PORT)\")" $text]
-  set section [string range $text $start [string first "pin(" $text [expr {$start + 1}]]]
-  set internal 0
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[-0-9.\]+)\"\\)" $section -> value
-    set internal [expr {$internal + $value / 2}]
-  }
-  set target [expr {$partition_sum / $partition_count + $internal}]
-  puts $report [format "clock trim: register target %.3f ns (partition taps and the view's mean internal latency)" $target]
+  set target [expr {$partition_sum / $partition_count + [partition_clock slow late_mean]}]
+  puts $report [format "clock trim: register target %.3f ns (partition taps and the partition's mean late latency)" $target]
 
   # Delay cells from the longest down
   set cells $::env(HTREE_DELAY_CELLS)
   set swaps 0
+  set extended 0
   dict for {chain names} [trim_chains] {
     set registers [trim_registers [get_pins [lindex $names 0]/A]]
     if {[llength $registers] == 0} {
@@ -276,11 +341,24 @@ proc clock_trim {report} {
         replace_cell $name $old
       }
     }
+    # A branch still early with every cell of its chain at the slowest takes one more delay cell at the chain's end
+    set added 0
+    while {$mean < $target - $::env(HTREE_BALANCE_TOLERANCE) && $added < $::env(ECO_CHAIN_ADD_MAX)} {
+      set name [trim_extend $chain $names $registers $target]
+      if {$name eq ""} {
+        break
+      }
+      lappend names $name
+      set mean [trim_mean $registers]
+      incr added
+      incr extended
+    }
     if {abs($mean - $before) > 0.001} {
-      puts $report [format "  %s: %d registers, mean %.3f -> %.3f ns" $chain [llength $registers] $before $mean]
+      puts $report [format "  %s: %d registers, mean %.3f -> %.3f ns%s" $chain [llength $registers] $before $mean \
+        [expr {$added ? ", $added delay cells added" : ""}]]
     }
   }
-  puts $report "clock trim: $swaps balancing cell swaps"
+  puts $report "clock trim: $swaps balancing cell swaps, $extended delay cells added to chains"
 
   # No stage is picked again after the balancing, since that would move whole branches that were balanced to the
   # old taps: in route 25 a later pick moved clk_htree_north00 by 0.114 ns and its registers to 4.62 ns, 0.49 ns

@@ -3,7 +3,7 @@
 #    first, while none of its taps passes the latest tap; a tap still early then gets a copy of its buffer below
 #    it, and the sizing steps go on;
 # 2. local trees: each branch's balancing delay cells (clk_balance_*) step between the delay cells and buffers of
-#    HTREE_DELAY_CELLS until the branch's mean register arrival is nearest to the partitions' register window;
+#    HTREE_DELAY_CELLS until the branch's mean register arrival is nearest to the partitions' registers' mean (late);
 # 3. a gated clock net with a few registers that all arrive early gets one delay cell (a new cell and net).
 # Sourced by eco_top.tcl, which has the design, the parasitics and the global router's incremental run open.
 
@@ -253,7 +253,7 @@ proc clock_trim {report} {
       [get_property [get_cells $buffer] ref_name]]
   }
 
-  # The partitions' register window: their tap arrival plus the view's mean internal latency
+  # The partitions' registers: their tap arrival (late) plus their mean late latency inside
   set partition_sum 0
   set partition_count 0
   dict for {buffer pin} [trim_taps] {
@@ -262,18 +262,8 @@ proc clock_trim {report} {
       incr partition_count
     }
   }
-  set file [open [lindex $::env(MACRO_LIBS_SLOW) 0]]
-  set text [read $file]
-  close $file
-  set start [string first "pin(\"$::env(HTREE_CLOCK_PORT)\")" $text]
-  set section [string range $text $start [string first "pin(" $text [expr {$start + 1}]]]
-  set internal 0
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[-0-9.\]+)\"\\)" $section -> value
-    set internal [expr {$internal + $value / 2}]
-  }
-  set target [expr {$partition_sum / $partition_count + $internal}]
-  puts $report [format "clock trim: register target %.3f ns (partition taps and the view's mean internal latency)" $target]
+  set target [expr {$partition_sum / $partition_count + [partition_clock slow late_mean]}]
+  puts $report [format "clock trim: register target %.3f ns (partition taps and the partition's mean late latency)" $target]
 
   # Delay cells from the longest down
   set cells $::env(HTREE_DELAY_CELLS)

@@ -197,6 +197,9 @@ if {$::env(ECO_STEP) eq "extract"} {
     clock_trim $report
   } elseif {$round == 2} {
     trim_repick $report
+  }
+  puts $report [whole_block_budgets]
+  if {$round == 2} {
     puts $report "hold cells removed, each path keeping $::env(ECO_HOLD_KEEP) ns of hold: [remove_spare_hold \
       $::env(ECO_HOLD_KEEP) $::env(ECO_HOLD_MAX_FANOUT)]"
   }

@@ -87,6 +87,8 @@ global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_con
 clock_tree_built
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+set budgets [whole_block_budgets]
+puts $budgets
 
 # Repair on the global routes: setup reads worse here than on the placement estimate, and the local trees' wires
 # move hold by up to 0.2 ns (a margin of 0.05 ns before global routing left -0.159 ns after it). The changed nets
@@ -165,6 +167,7 @@ set report [open $::env(LEVEL_DIR)/grt.rpt w]
 foreach corner {slow fast} {
   puts $report "[slack_line $corner] (global route parasitics)"
 }
+puts $report $budgets
 puts $report "chained rebuffer cells removed $chains"
 if {$hold_stop ne ""} {
   puts $report "hold repair stopped: $hold_stop"

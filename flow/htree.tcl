@@ -327,20 +327,12 @@ estimate_parasitics -placement
 source flow/clock_trim_top.tcl
 trim_tap_spread stdout "placement estimate"
 
-# Balancing delay: each local tree is delayed until its registers' mean arrival lands in the middle of the
-# partitions' register window, which is the partition tap's arrival plus the view's internal latency.
-proc clock_tree_path {lib_file type} {
-  set file [open $lib_file]
-  set text [read $file]
-  close $file
-  set start [string first "pin(\"$::env(HTREE_CLOCK_PORT)\")" $text]
-  set end [string first "pin(" $text [expr {$start + 1}]]
-  set section [string range $text $start $end]
-  regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[-0-9.\]+)\"\\)" $section -> value
-  return $value
-}
-set view [lindex $::env(MACRO_LIBS_SLOW) 0]
-set internal [expr {([clock_tree_path $view min_clock_tree_path] + [clock_tree_path $view max_clock_tree_path]) / 2}]
+# Balancing delay: each local tree is delayed until its registers' mean late arrival meets the partitions' registers'
+# mean late arrival, which is the partition tap's arrival plus the partition's mean late latency inside. (The midpoint
+# of the view's clock-tree arcs, the earliest early and the latest late arrival, lies about 0.14 ns before that mean
+# at the slow corner.) With the top's registers at the partitions' mean, the top's port budgets, which count from
+# its own registers, match those of flat timing, which count from every register.
+set internal [partition_clock slow late_mean]
 
 proc late_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
@@ -389,7 +381,7 @@ foreach net $partition_taps {
   }
 }
 set target [expr {$partition_arrival + $internal}]
-puts [format "partition taps at %.3f ns, internal latency %.3f ns, register target %.3f ns (slow)" \
+puts [format "partition taps at %.3f ns, mean late latency inside %.3f ns, register target %.3f ns (slow)" \
   $partition_arrival $internal $target]
 
 # Latency of the clock's rising edge at a pin. A lock-up latch on an inverted clock sees it as a fall, and its

@@ -1,6 +1,6 @@
 # Back end of the top, from the stitched placement on the partition's views to GDS
 BACK_FROM ?= stitch
-BACK_LIBS = $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
+BACK_LIBS = $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST) $(MACRO_CLOCK_SLOW) $(MACRO_CLOCK_FAST)
 BACK_SESSION = flow/session_top.tcl flow/rc.tcl $(SDC_FUNC) $(BACK_LIBS)
 # The flow's constraints are the functional ones with scan_en left free, so that the top's scan paths and the
 # hops between partitions get hold repair too; sign-off fixes scan_en in each mode
@@ -94,7 +94,7 @@ timing: finish
 	  "$(LEVEL_DIR)/taps_route.rpt $(LEVEL_DIR)/taps.rpt $(LEVEL_DIR)/final_timing.rpt $(foreach corner,$(EXTRACT_CORNERS),$(LEVEL_DIR)/final_$(corner).spef) \
 	  $(TIMING_SUMMARIES:%=$(LEVEL_DIR)/%)" $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route_slow.spef $(LEVEL_DIR)/route_fast.spef \
 	  flow/extract_top.tcl flow/taps_top.tcl flow/final_timing.tcl $(RCX_RULES) \
-	  $(foreach mode,$(TIMING_MODES),constraints/$(DESIGN).$(mode).sdc) $(BACK_LIBS) $(LIB_TYP) $(MACRO_LIBS_TYP) \
+	  $(foreach mode,$(TIMING_MODES),constraints/$(DESIGN).$(mode).sdc) $(BACK_LIBS) $(LIB_TYP) $(MACRO_LIBS_TYP) $(MACRO_CLOCK_TYP) \
 	  -- sh -c 'rm -f $(LEVEL_DIR)/taps_route.rpt $(LEVEL_DIR)/taps.rpt \
 	  $(LEVEL_DIR)/final_timing.rpt $(LEVEL_DIR)/route_timing.rpt && \
 	  for corner in slow fast; do CORNER=$$corner TAPS_DB=$(LEVEL_DIR)/route.odb \

@@ -63,7 +63,8 @@ ABSTRACT_AFTER ?= report
 ABSTRACT_INPUTS = $(LEVEL_DIR)/$(ABSTRACT_DB).odb $(if $(filter place,$(ABSTRACT_DB)),,$(foreach corner,slow typ fast,\
   $(LEVEL_DIR)/$(ABSTRACT_DB)_$(corner).spef))
 abstract: $(ABSTRACT_AFTER)
-	@$(STAGE) abstract "ABSTRACT_DB" "$(VIEWS)/$(DESIGN).lef $(foreach corner,slow typ fast,$(VIEWS)/$(DESIGN)_$(corner).lib)" \
+	@$(STAGE) abstract "ABSTRACT_DB" "$(VIEWS)/$(DESIGN).lef $(foreach corner,slow typ fast,$(VIEWS)/$(DESIGN)_$(corner).lib \
+	  $(VIEWS)/$(DESIGN)_$(corner)_clock.txt)" \
 	  $(ABSTRACT_INPUTS) flow/abstract.tcl $(SDC_FUNC) $(LIB_SLOW) $(LIB_TYP) $(LIB_FAST) $(MACRO_LIBS_SLOW) \
 	  $(MACRO_LIBS_TYP) $(MACRO_LIBS_FAST) -- sh -c 'mkdir -p $(VIEWS) && \
 	  sed "/set_driving_cell/d" $(SDC_FUNC) > $(LEVEL_DIR)/view.sdc && \

@@ -19,15 +19,45 @@ foreach entry [split $::env(PLACE_PARTIAL_BLOCKAGES) ";"] {
   $blockage setMaxDensity $percent
 }
 
+# Regions, 'name x0 y0 x1 y1 module...' (um) each: every cell of the modules stays inside the box, and other cells
+# may join them. The elastic buffers keep to the horizontal arm on their sites' side of the vertical arm, where the
+# sites take their records. Left to itself, global placement spreads site 3's along the north arm, and its input bus,
+# which comes along the horizontal arm from the ingress, then climbs the vertical arm through the crossing, whose
+# Metal4 and TopMetal1 tracks the links between the sites already fill.
+foreach entry [split $::env(PLACE_REGIONS) ";"] {
+  set modules [lassign $entry name x0 y0 x1 y1]
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] \
+    [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach module $modules {
+      if {[string match $module/* [$inst getName]]} {
+        $group addInst $inst
+        incr count
+      }
+    }
+  }
+  puts "region $name: $count cells of $modules in $x0 $y0 $x1 $y1"
+}
+
 # Global placement, timing driven
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(PLACE_PAD) -pad_right $::env(PLACE_PAD)
 
-# The partial blockages steer global placement only
+# The partial blockages and the regions steer global placement only: the repairs below remove tie cells of the
+# modules, and the detailed placer stops on a group that held them
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] < 100} {
     odb::dbBlockage_destroy $blockage
   }
+}
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
 }
 
 # Ties, each shared by up to the kit's fanout limit, since every flop without a reset ties its RESET_B high

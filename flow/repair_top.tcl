@@ -91,6 +91,8 @@ foreach bterm [$block getBTerms] {
 }
 puts "$port_buffers port buffers added"
 estimate_parasitics -placement
+set budgets [whole_block_budgets]
+puts $budgets
 
 # Electrical repair to the flow's own slew limit and wire length, far below the kit's 2.5 ns. A slow edge on a
 # long wire in the cross gains most from coupling once extracted: a nand2_1 driving 870 um of the west arm read
@@ -112,6 +114,7 @@ foreach corner {slow fast} {
 }
 set area [cell_area *]
 set hold_area [expr {$area - $area_before}]
+puts $report $budgets
 puts $report "port buffers added $port_buffers, chained rebuffer cells removed $chains"
 puts $report [format "top cell area %.0f um2, hold repair %.0f um2 (%.1f%%, limit 10%%)" $area $hold_area \
   [expr {100 * $hold_area / $area}]]

@@ -23,9 +23,59 @@ set_routing_layers -signal $::env(ROUTE_MIN_LAYER)-$::env(ROUTE_MAX_LAYER) \
   -clock $::env(HTREE_MIN_LAYER)-$::env(HTREE_MAX_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# One figure of the partition's register clock latency at a corner (ns), as its abstract stage wrote it: registers,
+# late_min, late_mean, late_max, early_min, early_mean or early_max
+proc partition_clock {corner name} {
+  set file [open $::env(MACRO_CLOCK_[string toupper $corner])]
+  set text [read $file]
+  close $file
+  if {![regexp -line "^$name (\\S+)$" $text -> value]} {
+    error "partition_clock: no $name in $::env(MACRO_CLOCK_[string toupper $corner])"
+  }
+  return $value
+}
+
 proc clock_tree_built {} {
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
+}
+
+# The outputs' hold budget of the whole block. The SDC counts port budgets from the register nearest the mean clock
+# arrival of the session's registers; a partition's registers are hidden in its view, so here that is the mean of the
+# top's own registers, while flat timing counts every register, the partitions' among them. The whole block's mean
+# at each corner is estimated from each partition's tap and its registers' latency inside (the clock summary of its
+# abstract stage), and where it lies after the top's reference, the outputs' minimum delay is raised by the largest
+# such gap at any corner, so that hold repair pads the outputs for flat timing as well. The top's balancing aims its
+# registers at the partitions' mean, which keeps the gap small. Maximum delays and inputs keep the SDC's budgets.
+# Called once the parasitics are in place, before hold repair; returns a line for the stage's report.
+proc whole_block_budgets {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set reference [at_mean_arrival clk]
+  set reference_pin [lindex $reference end]
+  set reference_times [dict get [::clock_arrival::at_vertex [lindex [$reference_pin vertices] 0] rise 1] clk]
+  set top_count [dict size $pins]
+  set site_count [partition_clock slow registers]
+  set sites [get_pins -of_objects [get_cells -filter "ref_name == $::env(PARTITION)" *] -filter "name == clk"]
+  set gap 0.0
+  set text {}
+  dict for {corner top_mean} $means {
+    set inside [expr {([partition_clock $corner late_mean] + [partition_clock $corner early_mean]) / 2 * 1e-9}]
+    set sum [expr {$top_mean * $top_count}]
+    foreach pin $sites {
+      set tap [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]
+      set sum [expr {$sum + ($tap + $inside) * $site_count}]
+    }
+    set whole [expr {$sum / ($top_count + [llength $sites] * $site_count)}]
+    set corner_gap [expr {$whole - [dict get $reference_times $corner]}]
+    set gap [expr {max($gap, $corner_gap)}]
+    lappend text [format "%s: top's mean %.3f ns, reference %.3f ns, whole block's mean %.3f ns" $corner \
+      [sta::time_sta_ui $top_mean] [sta::time_sta_ui [dict get $reference_times $corner]] [sta::time_sta_ui $whole]]
+  }
+  set gap [sta::time_sta_ui $gap]
+  if {$gap > 0} {
+    set_output_delay {*}$reference -min [format %.4f $gap] [all_outputs]
+  }
+  return [format "outputs' hold budget raised by %.3f ns (%s)" $gap [join $text "; "]]
 }
 
 # repair_timing can string dozens of rebuffer cells in a row on a side path and then fail on it: a chain of 32

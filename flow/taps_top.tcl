@@ -1,4 +1,4 @@
-# Clock taps of the top at one corner, with the partitions' internal latency from their timing views
+# Clock taps of the top at one corner, with the partitions' registers from their clock summaries
 set corner $::env(CORNER)
 set suffix [string toupper $corner]
 set_thread_count $::env(THREADS)
@@ -18,18 +18,18 @@ if {[info exists ::env(TAPS_SPEF)] && $::env(TAPS_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-proc view_latency {lib_file type} {
-  set file [open $lib_file]
+# The partitions' registers, late, from the clock summary that the partition's abstract stage writes
+proc partition_figure {name} {
+  set file [open $::env(MACRO_CLOCK_$::suffix)]
   set text [read $file]
   close $file
-  set start [string first "pin(\"$::env(HTREE_CLOCK_PORT)\")" $text]
-  set section [string range $text $start [string first "pin(" $text [expr {$start + 1}]]]
-  regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[-0-9.\]+)\"\\)" $section -> value
+  if {![regexp -line "^$name (\\S+)$" $text -> value]} {
+    error "no $name in $::env(MACRO_CLOCK_$::suffix)"
+  }
   return $value
 }
-set view [lindex $::env(MACRO_LIBS_$suffix) 0]
-set internal_min [view_latency $view min_clock_tree_path]
-set internal_max [view_latency $view max_clock_tree_path]
+set internal_min [partition_figure late_min]
+set internal_max [partition_figure late_max]
 
 # Taps: a partition's clock pin, or the output of an H-tree buffer that drives a local tree
 set block [ord::get_db_block]
@@ -94,9 +94,15 @@ foreach pair $partition_arrivals {
   lappend sink_late [expr {$late + $internal_min}] [expr {$late + $internal_max}]
 }
 set top_mean [expr {[tcl::mathop::+ {*}$top_late] / [llength $top_late]}]
-puts $report [format "partition internal latency %.3f to %.3f ns (view)" $internal_min $internal_max]
+puts $report [format "partition registers late %.3f to %.3f ns after the tap (clock summary)" $internal_min $internal_max]
 puts $report [format "top registers %d, late arrival %.3f to %.3f ns, mean %.3f ns" [llength $top_late] \
   [tcl::mathfunc::min {*}$top_late] [tcl::mathfunc::max {*}$top_late] $top_mean]
+set partition_mean 0
+foreach pair $partition_arrivals {
+  set partition_mean [expr {$partition_mean + ([lindex $pair 0] + [partition_figure late_mean]) / [llength $partition_arrivals]}]
+}
+puts $report [format "partition registers, late arrival mean %.3f ns; top mean against it %+.3f ns" $partition_mean \
+  [expr {$top_mean - $partition_mean}]]
 puts $report [format "insertion %.3f ns (limit 5.100)" [tcl::mathfunc::max {*}$sink_late]]
 puts $report [format "skew over all sinks %.3f ns (limit 0.700)" \
   [expr {[tcl::mathfunc::max {*}$sink_late] - [tcl::mathfunc::min {*}$sink_late]}]]

@@ -10,6 +10,10 @@ MACRO_LEFS = $(PARTITION_DIR)/views/$(PARTITION).lef
 MACRO_LIBS_SLOW = $(PARTITION_DIR)/views/$(PARTITION)_slow.lib
 MACRO_LIBS_TYP = $(PARTITION_DIR)/views/$(PARTITION)_typ.lib
 MACRO_LIBS_FAST = $(PARTITION_DIR)/views/$(PARTITION)_fast.lib
+# The partition's register clock latency at each corner, which its abstract stage writes beside the views
+MACRO_CLOCK_SLOW = $(PARTITION_DIR)/views/$(PARTITION)_slow_clock.txt
+MACRO_CLOCK_TYP = $(PARTITION_DIR)/views/$(PARTITION)_typ_clock.txt
+MACRO_CLOCK_FAST = $(PARTITION_DIR)/views/$(PARTITION)_fast_clock.txt
 MACRO_GDS = $(PARTITION_DIR)/final.gds
 
 # Synthesis
@@ -77,6 +81,10 @@ PLACE_TIE_FANOUT = 8
 # 35%: its rows came out at 71 to 76% after repair in routes 8, 12 and 13, and it held 391 of route 8's 670 markers
 # after pass 3 and 1,145 of route 13's 1,441 after pass 7.
 PLACE_PARTIAL_BLOCKAGES = 40 1228.5 440 1278.48 30; 1380 1228.5 1620 1278.48 35
+# Regions of the elastic buffers (flow/place_top.tcl): 1,300 um of the horizontal arm on each side of the vertical
+# arm, where sites 0 and 1 (west) and 2 and 3 (east) take their records
+PLACE_REGIONS = elastic_west 511.52 1228.5 1811.52 1278.48 u_elastic0 u_elastic1; \
+  elastic_east 1861.44 1228.5 3161.44 1278.48 u_elastic2 u_elastic3
 PLACE_SCRIPT = flow/place_top.tcl
 # The cross is long and narrow, so legalisation after the tree and repair may move cells far along an arm (um)
 PLACE_MAX_DISPLACEMENT = 1000 200
@@ -156,8 +164,9 @@ ROUTE_END_ITERATION = 12
 # a buf_2, whose next step, a delay cell, overshot the latest tap
 ECO_TAP_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
 ECO_TAP_TOLERANCE = 0.05
-# The post-route trim's delay cells for the stage below an early subtree, fastest first (flow/clock_trim_eco.tcl)
-ECO_STAGE_CELLS = sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+# The post-route trim's delay cells for the stage below an early subtree, fastest first (flow/clock_trim_eco.tcl).
+# buf_8 lets the second round take back most of a stage that came out of routing later than the first round read
+ECO_STAGE_CELLS = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 # The tap spread (ns) that a new delay cell in a trim stage must gain in the second ECO round
 ECO_STAGE_GAIN = 0.01
 # The slowest edge (ns, slow corner) that a trimmed H-tree buffer may drive, if the tree's own worst is lower: the
@@ -165,6 +174,8 @@ ECO_STAGE_GAIN = 0.01
 # faster
 ECO_TAP_MAX_SLEW = 0.16
 ECO_TRIM_STEPS = 120
+# Delay cells that the post-route balancing may add at the end of a branch's chain, once all its cells are the slowest
+ECO_CHAIN_ADD_MAX = 3
 # A gated clock net of at most this many registers that all arrive this much (ns) before the register target gets a
 # delay cell. At 0.3, route 26's flat check missed the skew over all sinks by 3 ps at two u_elastic1 registers that
 # came 0.263 ns before the target.
