@@ -210,6 +210,37 @@ if {$::env(ECO_STEP) eq "extract"} {
   if {$hold_stop ne ""} {
     puts $report "hold repair stopped: $hold_stop"
   }
+  # The third round puts a diode beside each gate pin of ANTENNA_ECO_PINS (INSTANCE/PIN), the gates over the ratio
+  # of 200 that the strict antenna deck found in this layout's GDS (make check-antenna-inishmore_ra). The router's
+  # check passes them, since it counts the driver's diffusion, which the strict deck doesn't; the net is routed
+  # again with the diode, which is joined on Metal1 beside the gate.
+  if {$round == 3} {
+    set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+    set diode_pin ""
+    foreach mterm [$diode_master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL"} {
+        set diode_pin [$mterm getName]
+      }
+    }
+    set eco_diodes 0
+    foreach name $::env(ANTENNA_ECO_PINS) {
+      set found ""
+      foreach iterm [[ord::get_db_block] getITerms] {
+        if {[string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] eq $name} {
+          set found $iterm
+          break
+        }
+      }
+      if {$found eq "" || [$found getNet] eq "NULL"} {
+        error "ANTENNA_ECO_PINS: no connected pin $name"
+      }
+      set diode [odb::dbInst_create [ord::get_db_block] $diode_master antenna_eco_[incr eco_diodes]]
+      [$diode findITerm $diode_pin] connect [$found getNet]
+      $diode setLocation {*}[[$found getInst] getLocation]
+      $diode setPlacementStatus PLACED
+    }
+    puts $report "diodes beside the strict deck's gates: $eco_diodes"
+  }
   set_placement_padding -global -left 0 -right 0
   detailed_placement -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
   check_placement -verbose

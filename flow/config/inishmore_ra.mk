@@ -136,6 +136,11 @@ ANTENNA_PORT_REACH = 400
 # Diode rounds after detailed routing, and the margin on the antenna ratio that repair aims below (%)
 ANTENNA_ROUNDS = 2
 ANTENNA_MARGIN = 10
+# Gate pins (INSTANCE/PIN) that the strict antenna deck finds over the ratio of 200 in the routed top and the
+# router's check passes: the ECO's third round puts a diode beside each. They name cells of this layout, so the list
+# is read again from make check-antenna-inishmore_ra whenever the layout changes (run "inishmore_ra route 32":
+# report_word1[8] at 202.4 from Metal4).
+ANTENNA_ECO_PINS = u_result/result_data[8]_reg_D_sg13g2_nand2_1_Y_A_sg13g2_a22oi_1_Y/A1
 # Detailed routing passes at most after each diode round
 ANTENNA_ROUTE_END_ITERATION = $(ROUTE_END_ITERATION)
 # The cross has few tracks for its crossings, so global routing keeps back no capacity
