@@ -50,7 +50,8 @@ views:
 #   - the top's flow (8 threads), with the partition's sign-off beside it on 6 cores, once the partition's views and
 #     GDS exist, and the partition's antenna check (one thread) once its GDS exists;
 #   - the top's sign-off (8 cores), with the scan shift check, flat timing, the floorplan targets, the SPEF corner
-#     check and the top's antenna check beside it, one thread each, once the top's final layout exists;
+#     check and the top's antenna check beside it, one thread each, once the top's final layout exists; the top's
+#     sign-off also waits for the partition's, whose report its DRC and LVS read for the black box;
 #   - the IR drop and current-density checks, which read both sign-offs' power results, once both have ended.
 # That keeps at most 15 threads busy, 16 while the partition's antenna check runs beside its sign-off. Only the two
 # flow steps build stages, the partition's before the top's, so two makes never build one level's stages at once;
@@ -99,7 +100,7 @@ step-inishmore_ra-flow: step-ra_site-flow
 	$(call step,inishmore_ra-flow,$(STEP_MAKE) inishmore_ra-final)
 step-ra_site-signoff: step-ra_site-flow
 	$(call step,ra_site-signoff,$(SIGNOFF) run signoff/ra_site.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS_BESIDE_FLOW))
-step-inishmore_ra-signoff: step-inishmore_ra-flow
+step-inishmore_ra-signoff: step-inishmore_ra-flow step-ra_site-signoff
 	$(call step,inishmore_ra-signoff,$(SIGNOFF) run signoff/inishmore_ra.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS))
 step-check-scan: step-inishmore_ra-flow
 	$(call step,check-scan,$(STEP_MAKE) check-scan)

@@ -236,6 +236,10 @@ paths. None of them is committed.
      - extracted parasitics for the slow, typical and fast corners, one file a corner and level
    * - SDC
      - constraints for ``func``, ``mbist`` and ``shift``
+   * - clock summary
+     - the registers' clock latency behind the clock pin, late and early (lowest, mean, highest), with their count,
+       one file a corner (``LEVEL_CORNER_clock.txt``); the top's flow balances its own registers to the
+       partition's late mean
 
 Sign-off status
 ---------------
@@ -269,8 +273,8 @@ Port timing apply, which differ from release 1.0's.
    * - scan
      - every bit shifted through all four chains (check-scan)
 
-The views of this release serve tape-out. What is still open is listed in the README. Three points concern the
-views themselves:
+The views of this release serve integration. Its GDS is not fit for tape-out until the partition's antenna faults
+below are repaired. What is still open is listed in the README. Three points concern the views themselves:
 
 * The partition's GDS breaks the antenna rule on three SRAM inputs, each with two gates inside the macro:
   ``u_sram_level_col.u_macro/A_ADDR[7]`` at a ratio of 224.5 from Metal2, ``u_sram_level_row.u_macro/B_ADDR[7]``
@@ -294,10 +298,12 @@ views themselves:
 
 Release 1.0's views come with the notes of its tag.
 
-The next release is built on run "inishmore_ra route 29" (commit 92b2577). Both levels pass sign-off on it, and its
-fast views carry 0.88 of nominal. It is not yet released: its taps read 0.165 ns apart at the slow corner and the
-flat check reads 0.711 ns of skew over all sinks against 0.7, and its clean release run is still to come. Until
-then the views to integrate are release 1.1's, with its fast corner taken from the scaled typical SPEF as above.
+The next release is built on run "inishmore_ra route 33" (commit 5846828). Both levels pass sign-off on it, its
+fast views carry 0.88 of nominal, both levels pass the stricter antenna deck and the flat check passes every mode
+and corner. What it misses, as the README gives it: its taps read 0.284 ns apart at the slow corner before the
+post-route trim, against 150 ps (0.087 ns after the trim). It is not yet released: its clean release run is still
+to come. Until then the views to integrate are release 1.1's, with its fast corner taken from the scaled typical
+SPEF as above.
 
 Known limits
 ------------

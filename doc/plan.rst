@@ -632,7 +632,11 @@ placed beside the port's loads or its driver rather than at the pin, so that the
 wall off the arm's west end. Global placement fills the first 400 um of the west arm to 30% at most and the 240 um
 west of the partitions' pin openings to 35%, since the port buffers, hold cells and elastic buffers that gather there
 otherwise left rows 70 to 77% full after repair, and the router could not finish (runs "inishmore_ra route 12" to
-"inishmore_ra route 14").
+"inishmore_ra route 14"). Each elastic buffer keeps to 1,300 um of the horizontal arm on its site's side of the vertical arm
+during global placement, beside the site's record pins: left free, site 3's spread along the north arm, and its
+input bus from the ingress climbed the vertical arm through the crossing, whose Metal4 and TopMetal1 tracks the
+links between the sites already fill (global-route overflow 276 in run "inishmore_ra route 31", none in run
+"inishmore_ra route 32").
 
 Clocking
 --------
@@ -643,13 +647,20 @@ with equal stages on every branch drives the taps, which are the four partition 
 the roots of the top's local trees along the arms. The branches to the partition pins are short, so the clock script
 gives them delay to bring every tap within 150 ps of the others, and it reports each tap's arrival at both corners.
 The local trees are built with ``clock_tree_synthesis -clk_nets`` on the tap nets only. They carry a balancing delay
-so that the top's registers fall inside the partitions' register window. A clock gate whose registers lie nearer to
+so that the mean late arrival of each branch's registers meets the partitions' registers' mean: the partition tap's
+arrival plus the mean late latency behind the partition's clock pin, which the partition's abstract stage writes
+into its clock summary (*Inishmore-RA integration notes*, Hand-off views). With the top's registers at the
+partitions' mean, the top's port budgets, which sign-off counts from the top's own registers, match those of flat
+timing, which counts every register. Before each hold repair the flow also estimates the whole block's mean
+arrival from the partitions' taps and clock summaries, and where it lies after the top's own reference it raises
+the outputs' minimum delay by the largest gap at any corner. A clock gate whose registers lie nearer to
 several taps is cloned first, one copy per tap among the registers that it takes over, so that no gated tree spans
 more than one tap's reach: the ingress bank's single gate drove 130 registers spread over 1.6 mm, whose clock then
 arrived 1.2 ns after the rest of the top (run "inishmore_ra route 2"). The estimates that balance the tree before
 routing miss by up to 0.4 ns at the taps, so a post-route ECO trims the clock on the extracted layout before it
 repairs setup and hold: H-tree buffers whose taps all arrive early are sized down (a short branch to a partition
-pin may take a delay cell), the balancing cells of each branch step toward the partitions' register window, and a
+pin may take a delay cell), the balancing cells of each branch step toward the partitions' mean, a branch still
+early with all its cells at the slowest takes up to three more at the end of its chain, and a
 small gated clock net whose registers all arrive early gets one delay cell (run "inishmore_ra route 5": tap
 spread 0.407 to 0.155 ns).
 

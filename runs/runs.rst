@@ -805,6 +805,43 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 0 markers
      - partition +0.21111 / +0.07269, 1,142 + 23 SRAM diodes; taps 0.107 slow, 0.113 typical, 0.128 fast; top
        flow 1,730 s; top hold cells 6.39%
+   * - route 32 trial a
+     - 0ae34d4 without the regions and ``buf_8``
+     - GDS, flow and flat check (scratch build)
+     - +0.153 (flow), +0.153 (flat)
+     - 0
+     - +0.052 fast (flat)
+     - 282
+     - 0 markers
+     - flat check passes (skew 0.553 ns); taps 0.424 ns before the trim, 0.179 ns slow after it (miss)
+   * - route 32 trial b
+     - 0ae34d4 without ``buf_8``
+     - GDS, flow and flat check (scratch build)
+     - +0.378 (flow), +0.401 (flat)
+     - 0
+     - +0.054 fast (flat)
+     - 0
+     - 0 markers
+     - elastic buffers kept beside their sites; flat check passes (skew 0.535 ns); top hold cells 3.74%
+   * - inishmore_ra route 32
+     - 0ae34d4
+     - ``make signoff``: both levels' checks pass but the top's record; check-antenna fails one top net (202.4)
+     - +0.65355 (sign-off), +0.401 (flat)
+     - 0
+     - +0.080538 fast (sign-off), +0.054 fast (flat)
+     - 0
+     - 0 markers
+     - trial b's layout; taps 0.284 slow before the trim, 0.087 after; top flow 1,551 s from placement
+   * - inishmore_ra route 33
+     - 5846828
+     - ``make signoff SIGNOFF_FLAGS=--record``, the top's sign-off run again on its own: both levels SIGNOFF PASS,
+       every check of the project's own passes
+     - +0.65355 (sign-off), +0.401 (flat)
+     - 0
+     - +0.080538 fast (sign-off), +0.054 fast (flat)
+     - 0
+     - 0 markers
+     - route 32 with a diode at ``report_word1[8]``'s gate; 109,620 um2 top cell area; taps 0.087 / 0.063 / 0.057 ns
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
@@ -815,4 +852,4 @@ the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread 
 ``ra_site_signoff_7.rst``, ``inishmore_ra_place_trials.rst``, ``inishmore_ra_route_12.rst``,
 ``inishmore_ra_route_13.rst`` (with route 8's replay), ``inishmore_ra_route_14.rst``, ``inishmore_ra_route_15.rst``,
 ``inishmore_ra_route_16.rst`` (routes 16 and 17), ``release_1_0.rst``, ``inishmore_ra_route_18.rst`` (routes 18 to 21
-and their global-route and clock-tree trials), ``inishmore_ra_route_22.rst`` (routes 22 to 24, sign-offs 12 to 14), ``release_1_1.rst``, ``fast_rc_trial.rst``, ``inishmore_ra_route_25.rst`` (routes 25 to 30, with the ra_site sign-off), ``current_density.rst`` (the current-density check on release 1.1 and route 29 rebuilt), ``antenna_diodes.rst`` (the antenna check, its baselines, the partition's trials and route 31). The recorded figures of both signed-off levels are in ``signoff.csv``.
+and their global-route and clock-tree trials), ``inishmore_ra_route_22.rst`` (routes 22 to 24, sign-offs 12 to 14), ``release_1_1.rst``, ``fast_rc_trial.rst``, ``inishmore_ra_route_25.rst`` (routes 25 to 30, with the ra_site sign-off), ``current_density.rst`` (the current-density check on release 1.1 and route 29 rebuilt), ``antenna_diodes.rst`` (the antenna check, its baselines, the partition's trials and route 31), ``inishmore_ra_route_32.rst`` (the causes of route 31's flat and overflow misses, the trials, routes 32 and 33). The recorded figures of both signed-off levels are in ``signoff.csv``.

@@ -40,59 +40,56 @@ What release 1.1 changed against release 1.0:
 - `make signoff` runs its steps side by side as far as what each reads allows (the partition's sign-off beside the
   top's flow, the scan shift check beside the top's sign-off), each with its own log in `build/steps/`.
 
-The next release, 1.2, was to be built on run "inishmore_ra route 29" (commit 92b2577, record
-`runs/inishmore_ra_route_25.rst`, which covers routes 25 to 30; its die is drawn in
-`runs/inishmore_ra_route_29.png` and `runs/inishmore_ra_route_29_centre.png`). It corrects the fast-corner
-parasitics, which releases 1.0 and 1.1 wrote at 0.786 of nominal instead of 0.88 (their fast views are 10.7% light,
-see the integration notes), and replaces the post-route clock trim. Its partition, like release 1.1's, breaks the
-antenna rule on three SRAM inputs inside the macros, which sign-off does not see (integration notes).
+The next release, 1.2, is built on run "inishmore_ra route 33" (commit 5846828, record
+`runs/inishmore_ra_route_32.rst`, which covers routes 32 and 33; its die is drawn in
+`runs/inishmore_ra_route_33.png` and `runs/inishmore_ra_route_33_centre.png`). Against release 1.1 it:
 
-Run "inishmore_ra route 31" (commit 37ddf01, record `runs/antenna_diodes.rst`) therefore replaces it as the base of
-release 1.2. Every SRAM input has a diode beside its pin, and every gate that an SRAM drives has one beside it. Both
-levels pass sign-off on it (the record check holds every figure within 2% of `runs/signoff.csv`), and the partition
-passes the stricter antenna deck of `make check-antenna`. Its clean `make signoff SIGNOFF_FLAGS=--release` from a
-fresh clone, its record and the tag `v1.2` are still to come, so release 1.1 stays current until then.
+- corrects the fast-corner parasitics, which releases 1.0 and 1.1 wrote at 0.786 of nominal instead of 0.88 (their
+  fast views are 10.7% light, see the integration notes), and replaces the post-route clock trim;
+- puts a diode beside every SRAM input of the partition and beside every gate that an SRAM drives, and one beside
+  the top gate that the stricter antenna deck named (`ANTENNA_ECO_PINS`), so that both levels pass that deck
+  (`make check-antenna`; release 1.1's partition fails it on 6 gates, see the integration notes);
+- balances the top's registers to the partitions' mean late latency, which the partition's new clock summary gives,
+  and pads the outputs' hold against the whole block's mean clock arrival, so that flat timing passes;
+- keeps each elastic buffer beside its site's record pins in global placement, which leaves the global route
+  without overflow.
 
-| Target of release 1.2 | Limit | Release 1.1 | Route 29 | Route 31 |
+Both levels pass sign-off on it, with the record renewed (`runs/signoff.csv`), and every check of the project's own
+passes. Its clean `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, its record and the tag `v1.2` are still
+to come, so release 1.1 stays current until then.
+
+| Target of release 1.2 | Limit | Release 1.1 | Route 31 | Route 33 |
 |---|---|---|---|---|
 | Fast parasitics, hand-off SPEFs | 0.88 of nominal (slow 1.12), within 0.1% | 0.7857 (FAIL) | 0.880000 and 1.120000 at both levels | the same (check-spef-corners) |
-| Sign-off, both levels | SIGNOFF PASS | PASS | PASS: ra_site setup +0.21346 ns, hold +0.05175 ns fast; top setup +0.24652 ns, hold +0.076373 ns fast | PASS: ra_site setup +0.21111 ns, hold +0.07269 ns fast; top setup +0.27488 ns, hold +0.072233 ns fast |
-| Antenna ratio in the GDS (check-antenna) | no gate over 200 | partition FAIL, 6 gates up to 224.5 (run "release 1.1 antenna") | partition FAIL, the same 6 gates (run "antenna baseline") | partition passes; top FAIL, 4 gates on 2 top nets at 201.9 and 200.6 (miss) |
-| Flat check, every mode and corner | passes, hold at least 0.020 ns | passes, hold +0.033 ns fast | FAIL on one item: skew over all sinks 0.711 ns slow; hold +0.036 ns fast, +0.099 typical, +0.145 slow; setup +0.095 ns slow | FAIL: skew over all sinks 0.783 ns slow; hold -0.010 ns fast at the output `result_data[7]`, +0.070 typical, +0.107 slow; setup +0.117 ns slow |
-| Taps after the trim | 0.125 ns slow (aim 0.100), 150 ps at every corner | 0.125 / 0.101 / 0.106 ns | 0.165 ns slow (miss), 0.131 typical, 0.108 fast | 0.107 ns slow, 0.113 typical, 0.128 fast (flow) |
-| Skew over all sinks, clock-pin slew | 0.7 ns; slew within the limit | 0.637 ns; pass | 0.711 ns slow (miss), 0.327 fast; slew passes | 0.783 ns slow (miss), 0.400 fast; slew passes (sign-off clocks) |
-| Top hold cells | not above 7.04% (aim below 6.88%) | 7.04% | 6.38% | 6.39% (flat check) |
-| Global-route overflow | not above 87 | 87 | 196 (miss) | 276 (miss) |
-| Top back end, 8 threads | under 3 hours, 0 markers | 2,633 s | 5,367 s from the tree to the views, 0 markers | 1,730 s for the whole top flow (detailed routing 978 s), 0 markers |
-| Scan, IR, current density, floorplan | pass | pass | pass (IR VDD 0.495%, VSS 0.426%; worst Metal1 0.343 mA/um against 1.0, run "route 29 rebuild") | pass (check-scan: all four flat chains, 28 min; IR VDD 0.497%, VSS 0.442%; worst Metal1 0.298 mA/um; floorplan targets) |
+| Sign-off, both levels | SIGNOFF PASS | PASS | PASS: ra_site setup +0.21111 ns, hold +0.07269 ns fast; top setup +0.27488 ns, hold +0.072233 ns fast | PASS: ra_site the same (partition unchanged); top setup +0.65355 ns, hold +0.080538 ns fast, 104.47 mW |
+| Antenna ratio in the GDS (check-antenna) | no gate over 200 | partition FAIL, 6 gates up to 224.5 (run "release 1.1 antenna") | partition passes; top FAIL, 4 gates on 2 top nets at 201.9 and 200.6 | both levels pass |
+| Flat check, every mode and corner | passes, hold at least 0.020 ns | passes, hold +0.033 ns fast | FAIL: skew over all sinks 0.783 ns slow; hold -0.010 ns fast at the output `result_data[7]`, +0.070 typical, +0.107 slow; setup +0.117 ns slow | passes: hold +0.054 ns fast (outputs +0.19 ns), +0.114 typical, +0.202 slow; setup +0.401 ns slow |
+| Taps after the trim | 0.125 ns slow (aim 0.100), 150 ps at every corner | 0.125 / 0.101 / 0.106 ns | 0.107 ns slow, 0.113 typical, 0.128 fast (flow) | 0.087 ns slow, 0.063 typical, 0.057 fast (flow) |
+| Taps before the trim | 150 ps (open, `htree_ndr`) | 0.320 / 0.176 ns | 0.472 ns slow, 0.300 fast | 0.284 ns slow, 0.162 fast |
+| Skew over all sinks, clock-pin slew | 0.7 ns; slew within the limit | 0.637 ns; pass | 0.783 ns slow (miss), 0.400 fast; slew passes (sign-off clocks) | 0.535 ns slow, 0.261 fast; slew passes (sign-off clocks) |
+| Top registers against the partitions' mean (late) | | not read | not read | +0.061 ns slow, +0.017 typical, -0.005 fast (flow, after the trim) |
+| Top hold cells | not above 7.04% (aim below 6.88%) | 7.04% | 6.39% | 3.74% (flat check) |
+| Global-route overflow | none | 87 | 276 | 0 |
+| Top back end, 8 threads | under 3 hours, 0 markers | 2,633 s | 1,730 s for the whole top flow (detailed routing 978 s), 0 markers | 1,551 s for the top flow from placement (route 32, which route 33 repeats to its ECO; detailed routing 1,040 s), 0 markers; 458 s for route 33's ECO and antenna stages |
+| Scan, IR, current density, floorplan | pass | pass | pass (check-scan: all four flat chains, 28 min; IR VDD 0.497%, VSS 0.442%; worst Metal1 0.298 mA/um; floorplan targets) | pass (check-scan: all four flat chains, 33 min; IR VDD 0.486%, VSS 0.437%; worst Metal1 0.247 mA/um; floorplan targets) |
 
 Open, with cause (rows in `signoff/pending` where the specification sets the target):
 
-- Global-route overflow is 276 on route 31 (Metal4 150, Metal5 83, TopMetal1 28), against none and release 1.1's
-  87; routes 25 to 29 read 196. The corrected fast views, and now the partition's new views, changed the hold repair
-  after the tree, and with it the wire in the centre of the cross, where Metal2, Metal4 and TopMetal1 were already
-  within 20 tracks of full in release 1.1. Four changes to the global route or the placement did not bring it to 87
-  (`groute_overflow`). Detailed routing ends with 0 markers.
-- The taps are not matched before the post-route trim: 0.472 ns slow and 0.300 ns fast on route 31's routed tree,
-  against 150 ps; the tree is not routed ahead of the signal nets (`htree_ndr`). After the trim they meet the target
-  at every corner.
-- The flat check fails on route 31 in two ways. The skew over all sinks is 0.783 ns at the slow corner against 0.7
-  (`flat_skew`), although the taps after the trim lie within 0.107 ns. Fast hold reads -0.010 ns at the output
-  `result_data[7]` against at least 0.020 ns (`flat_hold`), where sign-off reads the top's fast hold at +0.072 ns.
-  Neither cause was examined.
-- The top's GDS has two nets over the antenna ratio of 200 in the stricter deck, at 201.9 and 200.6, both from
-  Metal5 (`antenna_top`). Sign-off's check and the router's pass them, and no diode was added.
+- The taps are not matched before the post-route trim: 0.284 ns slow and 0.162 ns fast on route 33's routed tree,
+  against 150 ps; the tree is not routed ahead of the signal nets (`htree_ndr`). The tree stage matches the taps on
+  the placement estimate, which sees neither the layers nor the coupling that routing gives the trunk and H-tree:
+  the vertical arm's branches route on TopMetal1 and arrive early, and the west arm's share Metal5 with the trunk
+  and arrive late. After the trim the taps meet the target at every corner.
 - Sign-off reads the flow platform's copy of the standard-cell Liberty (revision 0.1.3); the flow and the flat
   check read the kit's (revision 0.1.4), which gives input pins a capacitance range. On release 1.1's parasitics
   the kit's views read the worst setup path 146 ps worse and the worst input hold paths 51 ps worse, so the flow's
   report is harsher than sign-off's, never kinder (`runs/release_1_1.rst`); the flat check, on the kit's views,
   passes.
-- The top's detailed routing spends one pass of 21 to 24 minutes on about one core, and the antenna stage can do
-  the same (34 minutes in the fast-rc trial). Once tens of markers remain the router turns to guides-tiles passes,
-  and the first one inherits a dense cluster of markers in the west arm on nets that run 600 to 970 um along it,
-  which one large worker routes alone. Shorter wire spans (`REPAIR_MAX_WIRE`) would likely shorten it; not tried.
-- Route 29 missed the taps after the trim (0.165 ns slow): its antenna stage, which runs after the ECO, rerouted the
-  `clk_htree_north00` tap's net and moved it 0.08 ns late. Route 31 meets them with the same flow.
+- The top's detailed routing spends most of its time in its last passes on one cluster of markers: in route 33,
+  three passes on 42 markers at site 1's corner of the crossing, of 1,040 s in all. Shorter wire spans
+  (`REPAIR_MAX_WIRE`) or more room at that corner would likely shorten it; not tried.
+- `ANTENNA_ECO_PINS` names a cell of route 33's layout. A layout that differs needs the list read again from
+  `make check-antenna-inishmore_ra`; the flow does not run the stricter deck itself.
 - Release 1.2's clean release run and tag are still to come.
 
 The figures of release 1.1 follow.
@@ -164,19 +161,21 @@ release passes `SIGNOFF_FLAGS=--release`.
 ### Hand-off views
 
 `make views` builds the views of both levels, the partition's first, since the top is built on its abstract and
-GDS. A level's `views` target also builds its abstract (LEF and Liberty), and its `gds` target the layout.
+GDS. A level's `views` target also builds its abstract (LEF, Liberty and the clock summary of its registers' latency), and its `gds` target the layout.
 
 | Level | View | Target | Path |
 |---|---|---|---|
 | `ra_site` | GDS | `make ra_site-gds` | `build/ra_site/final.gds` |
 | `ra_site` | LEF abstract | `make ra_site-abstract` | `build/ra_site/views/ra_site.lef` |
 | `ra_site` | Liberty, slow, typical and fast | `make ra_site-abstract` | `build/ra_site/views/ra_site_{slow,typ,fast}.lib` |
+| `ra_site` | clock summary, slow, typical and fast | `make ra_site-abstract` | `build/ra_site/views/ra_site_{slow,typ,fast}_clock.txt` |
 | `ra_site` | netlist | `make ra_site-views` | `build/ra_site/views/ra_site.v` |
 | `ra_site` | SPEF, slow, typical and fast | `make ra_site-views` | `build/ra_site/views/ra_site_{slow,typ,fast}.spef` |
 | `ra_site` | SDC, one a mode | `make ra_site-views` | `build/ra_site/views/ra_site.{func,mbist,shift}.sdc` |
 | `inishmore_ra` | GDS, partitions merged | `make inishmore_ra-gds` | `build/inishmore_ra/final.gds` |
 | `inishmore_ra` | LEF abstract | `make inishmore_ra-abstract` | `build/inishmore_ra/views/inishmore_ra.lef` |
 | `inishmore_ra` | Liberty, slow, typical and fast | `make inishmore_ra-abstract` | `build/inishmore_ra/views/inishmore_ra_{slow,typ,fast}.lib` |
+| `inishmore_ra` | clock summary, slow, typical and fast | `make inishmore_ra-abstract` | `build/inishmore_ra/views/inishmore_ra_{slow,typ,fast}_clock.txt` |
 | `inishmore_ra` | netlist | `make inishmore_ra-views` | `build/inishmore_ra/views/inishmore_ra.v` |
 | `inishmore_ra` | SPEF, slow, typical and fast | `make inishmore_ra-views` | `build/inishmore_ra/views/inishmore_ra_{slow,typ,fast}.spef` |
 | `inishmore_ra` | SDC, one a mode | `make inishmore_ra-views` | `build/inishmore_ra/views/inishmore_ra.{func,mbist,shift}.sdc` |
