@@ -73,8 +73,8 @@ Clock and reset
 pin, a trunk of placed buffers runs north in the west margin on TopMetal1 and east along the horizontal arm on
 TopMetal2 to the centre of the cross, where an H-tree drives the four partition clock pins and the roots of the top
 logic's local trees. The specification allows up to 5.1 ns of insertion from the pin to any register or macro. The
-flat check on run "inishmore_ra route 17" measured 4.417 ns at the slow corner and 1.872 ns at the fast
-corner. The Liberty view carries that latency, and the chip's clock tree should be balanced against it so that the
+flat check on release 1.2 (run "inishmore_ra route 33") measured 4.478 ns at the slow corner and 1.976 ns at the
+fast corner. The Liberty view carries that latency, and the chip's clock tree should be balanced against it so that the
 front end's and the consumer's registers see the same edge as the block's port registers.
 
 ``rst_n`` is asynchronous and active low. Its assertion clears the block at once, and it must stay low for at least
@@ -137,9 +137,9 @@ The minimum delay is 0 ns on every synchronous port. The block therefore meets h
 changes no earlier than the mean clock arrival at its port registers. Every port of the block is registered, so no
 path runs through it from an input to an output.
 
-Sign-off timed every port against these budgets on the layout of run "inishmore_ra route 24", which release 1.1
-reproduces, in every mode at the
-slow, typical and fast corners (see Sign-off status).
+Sign-off timed every port against these budgets on the layout of run "inishmore_ra route 33", which release 1.2
+reproduces, in every mode at the slow, typical and fast corners, counting from the top's own registers; the flat
+check counts from every register, the partitions' among them, and passes too (see Sign-off status).
 
 Modes and scan test
 -------------------
@@ -244,37 +244,50 @@ paths. None of them is committed.
 Sign-off status
 ---------------
 
-The views to integrate are those of release 1.1 (commit 1d52ad0, tag ``v1.1``, record ``runs/release_1_1.rst``).
+The views to integrate are those of release 1.2 (commit cc7d7b9, tag ``v1.2``, record ``runs/release_1_2.rst``).
 One ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout built both levels and passed the whole sign-off
 of each with the release bars (SIGNOFF PASS, 30 checks for the partition and 31 for the top) and every check of the
-project's own. Its layout is that of run "inishmore_ra route 24". The top is signed off with the partitions timed
-through their Liberty views and checked for DRC and LVS as black boxes that passed at their own level. Its lock-up
-latches are open while the clock is low, so ``scan_out`` changes after the falling edge and the scan budgets of
-Port timing apply, which differ from release 1.0's.
+project's own. Its layout is that of run "inishmore_ra route 33". What it misses, as the README gives it: its taps
+read 0.284 ns apart at the slow corner before the post-route trim, against 150 ps (0.087 ns after the trim). The top
+is signed off with the partitions timed through their Liberty views and checked for DRC and LVS as black boxes that
+passed at their own level.
 
 .. list-table::
    :header-rows: 1
    :widths: 35 65
 
    * - Check
-     - Result, release 1.1
+     - Result, release 1.2
    * - setup and hold, every mode, slow, typical and fast
-     - met at both levels; the top's worst setup +0.278 ns slow and hold +0.0569 ns fast (sign-off); the flat
-       check's setup +0.132 ns slow into a clock gate and hold +0.033 ns fast
+     - met at both levels; the top's worst setup +0.654 ns slow and hold +0.0805 ns fast (sign-off); the flat
+       check's setup +0.401 ns slow into a clock gate and hold +0.054 ns fast (the outputs +0.19 ns)
+   * - fast parasitics
+     - 0.88 of nominal in every fast SPEF and in the partition's fast Liberty view (``make check-spef-corners``)
    * - static IR drop
-     - ``VDD`` 0.474% and ``VSS`` 0.423% summed over both levels, against 3%
+     - ``VDD`` 0.486% and ``VSS`` 0.437% summed over both levels, against 3%
    * - DRC, LVS, routing
-     - clean at both levels
+     - clean at both levels; sign-off's DRC does not check metal density
    * - antenna
-     - sign-off's check passes at both levels; the stricter deck of ``make check-antenna`` fails the partition
-       on 6 gates inside two SRAMs (see below)
+     - sign-off's check and the stricter deck of ``make check-antenna`` pass at both levels
    * - clock
-     - insertion 4.444 ns, skew over all sinks 0.637 ns, partition taps within 0.031 ns (flat check, slow)
+     - insertion 4.478 ns, skew over all sinks 0.535 ns, partition taps within 0.075 ns (flat check, slow); all
+       15 taps within 0.087 ns after the post-route trim, 0.284 ns before it (the target of 150 ps before the trim
+       is open, see the README)
    * - scan
      - every bit shifted through all four chains (check-scan)
 
-The views of this release serve integration. Its GDS is not fit for tape-out until the partition's antenna faults
-below are repaired. What is still open is listed in the README. Three points concern the views themselves:
+The views of this release serve integration. Metal density and fill are not checked by the sign-off and are the
+chip's. What is still open is listed in the README. Sign-off timed the levels with the flow platform's copy of the
+standard-cell Liberty (revision 0.1.3), the flow and the flat check with the kit's (revision 0.1.4), on which the
+worst setup path reads up to 146 ps less slack; the flat check's figures above are on the kit's views.
+
+Release 1.1's views
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 (commit 1d52ad0, tag ``v1.1``, record ``runs/release_1_1.rst``) has the layout of run "inishmore_ra
+route 24". Its lock-up latches and scan budgets are those of release 1.2. The views of this release serve
+integration. Its GDS is not fit for tape-out until the partition's antenna faults below are repaired. Two points
+concern its views:
 
 * The partition's GDS breaks the antenna rule on three SRAM inputs, each with two gates inside the macro:
   ``u_sram_level_col.u_macro/A_ADDR[7]`` at a ratio of 224.5 from Metal2, ``u_sram_level_row.u_macro/B_ADDR[7]``
@@ -282,28 +295,15 @@ below are repaired. What is still open is listed in the README. Three points con
   own wires carry up to 41% of the limit, and the router's check reads them only as the LEF's summary, so
   sign-off's antenna check passes. The figures are from ``make check-antenna-ra_site`` on the partition of commit
   1d52ad0 built again, whose final DEF and netlist equal the release's digests (run "release 1.1 antenna"). The
-  top's GDS holds the same partition four times and was not run through the deck. Since run "inishmore_ra route
-  31" every SRAM input has a diode beside its pin, and every gate that an SRAM drives has one beside it.
-
+  top's GDS holds the same partition four times and was not run through the deck. Release 1.2 puts a diode beside
+  every SRAM input and beside every gate that an SRAM drives.
 * The fast views of releases 1.0 and 1.1 are light. Their fast SPEF of both levels, and the partition's fast
   Liberty view written from it, carry 0.786 times the nominal wire capacitance instead of 0.88, so every fast wire
   is 10.7% short of its capacitance and hold read on them is optimistic. A team that holds those views should
-  time the fast corner on the typical SPEF scaled by 0.88 (``flow/spef_scale.py``), or take the views of the next
-  release. On the scaled parasitics release 1.1's flat check passes with hold +0.039 ns. Since commit 46cfd7b
-  every fast view carries 0.88 of nominal, and ``make check-spef-corners`` holds each level's slow and fast SPEF
-  to its factor within 0.1%.
-* Sign-off timed the levels with the flow platform's copy of the standard-cell Liberty (revision 0.1.3), the flow
-  and the flat check with the kit's (revision 0.1.4), on which the worst setup path reads 146 ps less slack. The
-  flat check's figures above are on the kit's views.
+  time the fast corner on the typical SPEF scaled by 0.88 (``flow/spef_scale.py``), or take release 1.2's. On the
+  scaled parasitics release 1.1's flat check passes with hold +0.039 ns.
 
 Release 1.0's views come with the notes of its tag.
-
-The next release is built on run "inishmore_ra route 33" (commit 5846828). Both levels pass sign-off on it, its
-fast views carry 0.88 of nominal, both levels pass the stricter antenna deck and the flat check passes every mode
-and corner. What it misses, as the README gives it: its taps read 0.284 ns apart at the slow corner before the
-post-route trim, against 150 ps (0.087 ns after the trim). It is not yet released: its clean release run is still
-to come. Until then the views to integrate are release 1.1's, with its fast corner taken from the scaled typical
-SPEF as above.
 
 Known limits
 ------------

@@ -842,6 +842,16 @@ input hold that the tree stage repairs. Areas are standard cells (placed cells i
      - 0
      - 0 markers
      - route 32 with a diode at ``report_word1[8]``'s gate; 109,620 um2 top cell area; taps 0.087 / 0.063 / 0.057 ns
+   * - release 1.2
+     - cc7d7b9
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone: both levels SIGNOFF PASS with the release bars,
+       every step passes
+     - +0.65355 (sign-off), +0.401 (flat)
+     - 0
+     - +0.080538 fast (sign-off), +0.054 fast (flat)
+     - 0
+     - 0 markers
+     - route 33's layout (DEF and netlists equal by digest); 1 h 23 min (4,992 s) in all (``release_1_2.rst``)
 
 Records: ``first_synthesis.rst``, ``ra_site_place.rst``, ``inishmore_ra_place.rst``, ``ra_site_signoff_1.rst``,
 ``ra_site_signoff_3.rst``, ``ra_site_signoff_4.rst``, ``ra_site_signoff_5.rst``, ``inishmore_ra_route.rst``,
@@ -852,4 +862,4 @@ the setup margin trial), ``inishmore_ra_route_10.rst`` (with its pin and thread 
 ``ra_site_signoff_7.rst``, ``inishmore_ra_place_trials.rst``, ``inishmore_ra_route_12.rst``,
 ``inishmore_ra_route_13.rst`` (with route 8's replay), ``inishmore_ra_route_14.rst``, ``inishmore_ra_route_15.rst``,
 ``inishmore_ra_route_16.rst`` (routes 16 and 17), ``release_1_0.rst``, ``inishmore_ra_route_18.rst`` (routes 18 to 21
-and their global-route and clock-tree trials), ``inishmore_ra_route_22.rst`` (routes 22 to 24, sign-offs 12 to 14), ``release_1_1.rst``, ``fast_rc_trial.rst``, ``inishmore_ra_route_25.rst`` (routes 25 to 30, with the ra_site sign-off), ``current_density.rst`` (the current-density check on release 1.1 and route 29 rebuilt), ``antenna_diodes.rst`` (the antenna check, its baselines, the partition's trials and route 31), ``inishmore_ra_route_32.rst`` (the causes of route 31's flat and overflow misses, the trials, routes 32 and 33). The recorded figures of both signed-off levels are in ``signoff.csv``.
+and their global-route and clock-tree trials), ``inishmore_ra_route_22.rst`` (routes 22 to 24, sign-offs 12 to 14), ``release_1_1.rst``, ``fast_rc_trial.rst``, ``inishmore_ra_route_25.rst`` (routes 25 to 30, with the ra_site sign-off), ``current_density.rst`` (the current-density check on release 1.1 and route 29 rebuilt), ``antenna_diodes.rst`` (the antenna check, its baselines, the partition's trials and route 31), ``inishmore_ra_route_32.rst`` (the causes of route 31's flat and overflow misses, the trials, routes 32 and 33), ``release_1_2.rst``. The recorded figures of both signed-off levels are in ``signoff.csv``.
